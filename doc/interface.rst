@@ -7,36 +7,36 @@ packets into the input, each starting with a header that names the cores it is
 for, and reads result and status packets from the output. This document gives
 what is seen at the ports, the packet formats, the control registers and the
 control word, with the outcome wherever two requests can meet on one address or
-resource. The design itself is described in the specification (doc/spec.rst).
+resource. The design itself is described in the Fluorite-DSP specification.
 
 Ports
 -----
 
 Every stream word carries four valid bytes, so there is no ``tkeep``.
 
-================  ===  =========  ==========  =====  ============================================
-Port              Dir  Width      Clock       Edge   Function
-================  ===  =========  ==========  =====  ============================================
-``stream_clk``    in   1                      north  input stream clock, 54 MHz
-``stream_rst_n``  in   1                      north  stream domain reset, active low
-``s_axis_tdata``  in   32         stream_clk  north  input stream data
-``s_axis_tvalid`` in   1          stream_clk  north  input stream valid
-``s_axis_tlast``  in   1          stream_clk  north  last word of an input packet
-``s_axis_tready`` out  1          stream_clk  north  input stream ready
-``core_clk``      in   1                      south  core clock, 130 MHz
-``core_rst_n``    in   1                      south  core domain reset, active low
-``m_axis_tdata``  out  32         core_clk    south  output stream data
-``m_axis_tvalid`` out  1          core_clk    south  output stream valid
-``m_axis_tlast``  out  1          core_clk    south  last word of an output packet
-``m_axis_tready`` in   1          core_clk    south  output stream ready
-``sb_halt_req``   in   NUM_CORES  core_clk    south  halt request, one level per core
-``sb_halted``     out  NUM_CORES  core_clk    south  core is halted, one per core
-``sb_error``      out  1          core_clk    south  some core has an error flag set
-``scan_mode``     in   1                      west   test mode: reset synchronizers bypassed
-``scan_en``       in   1                      west   scan shift enable, clock gates forced open
-``scan_in``       in   16         either      west   scan chain inputs
-``scan_out``      out  16         either      west   scan chain outputs
-================  ===  =========  ==========  =====  ============================================
+=================  ===  =========  ==========  =====  ==========================================
+Port               Dir  Width      Clock       Edge   Function
+=================  ===  =========  ==========  =====  ==========================================
+``stream_clk``     in   1                      north  input stream clock, 54 MHz
+``stream_rst_n``   in   1                      north  stream domain reset, active low
+``s_axis_tdata``   in   32         stream_clk  north  input stream data
+``s_axis_tvalid``  in   1          stream_clk  north  input stream valid
+``s_axis_tlast``   in   1          stream_clk  north  last word of an input packet
+``s_axis_tready``  out  1          stream_clk  north  input stream ready
+``core_clk``       in   1                      south  core clock, 130 MHz
+``core_rst_n``     in   1                      south  core domain reset, active low
+``m_axis_tdata``   out  32         core_clk    south  output stream data
+``m_axis_tvalid``  out  1          core_clk    south  output stream valid
+``m_axis_tlast``   out  1          core_clk    south  last word of an output packet
+``m_axis_tready``  in   1          core_clk    south  output stream ready
+``sb_halt_req``    in   NUM_CORES  core_clk    south  halt request, one level per core
+``sb_halted``      out  NUM_CORES  core_clk    south  core is halted, one per core
+``sb_error``       out  1          core_clk    south  some core has an error flag set
+``scan_mode``      in   1                      west   test mode: reset synchronizers bypassed
+``scan_en``        in   1                      west   scan shift enable, clock gates forced open
+``scan_in``        in   16         either      west   scan chain inputs
+``scan_out``       out  16         either      west   scan chain outputs
+=================  ===  =========  ==========  =====  ==========================================
 
 Both AXI4-Stream ports follow the AXI4-Stream protocol: a word moves on a rising
 edge where valid and ready are both high, and a source never withdraws valid or
@@ -59,8 +59,8 @@ length, including one shorter than a clock period of either domain.
 Event                          Outcome
 =============================  =================================================================
 ``stream_rst_n`` low           ``s_axis_tready`` low. The FIFO is flushed on both sides. The packet
-                               router drops the packet it was passing, so a data half that was
-                               being loaded stays empty. The cores keep running.
+                               router drops the packet it was passing, so a half that was loading
+                               returns to empty. The cores keep running.
 ``core_rst_n`` low             Every core is halted and cleared (below). The output stream is
                                empty with ``m_axis_tvalid`` low. The FIFO is flushed on both
                                sides, ``s_axis_tready`` is low during the flush, and after it the
@@ -144,6 +144,10 @@ data packet for a full half, core running              the packet waits until th
 (including a core paused by ``sb_halt_req``)           ``s_axis_tready`` falls once the FIFO fills
 data packet for a full half, core halted by a halt     the packet is dropped up to its tlast, error HALTED
 word, a halt command or reset
+packet waiting for a full half when the core then      the waiting packet is dropped up to its tlast, error
+halts by a halt word or a halt command                 HALTED
+core claim and first data item meet on an empty half   the claim wins: the half becomes full, and the packet
+in the same cycle                                      waits as for any full half
 core claims an empty half                              empty to full
 core claims a loading half                             the claiming word waits until the half is full
 core claims a full half                                no change

@@ -1,0 +1,666 @@
+Fluorite-DSP specification
+==========================
+
+Fluorite-DSP is a cluster of ``NUM_CORES`` identical media DSP cores for a
+handheld radio and camera SoC. Each core is a horizontally microcoded machine
+with two vector MACs, a vector ALU, switching and packing networks, two address
+generators and its own program and data memories. Packets arrive on one 32-bit
+AXI4-Stream input on ``stream_clk`` (54 MHz). Their headers send them to the
+cores' data memories, program memories and control registers. Results and status
+leave on one 32-bit AXI4-Stream output on ``core_clk`` (130 MHz). The cluster is
+delivered as one signed-off hard macro in IHP SG13G2.
+
+The cores run voice and channel coding at the baseband sample rate, and motion
+search and transforms for the video path. The host gives each core one channel
+or one slice of a frame and feeds it through the two halves of its data
+memories, so that loading and computing overlap. The datapath follows the MDSP
+core of "Design and Implementation of a DSP Chip for Portable Multimedia
+Applications" (section III, Figs. 3 to 8). The way the work is shared between
+cores follows "On Implementation of MPEG-2 like Real-Time Parallel Media
+Applications on MDSP SoC Cradle Architecture" (sections 3 and 4.3).
+
+What is seen at the ports is given in the interface specification (Fluorite-DSP
+interface): ports, resets, packets, half states, registers, the control word,
+the latencies and the outcome of each conflict. This document describes the
+design behind it and does not repeat those tables. The failing cases found when
+the plan was reviewed, with the fix and the run that covers each, are in the
+design review (Fluorite-DSP design review).
+
+Cluster
+-------
+
+The block is one flat level, ``fluorite``, with top module ``fluorite``. At
+about 100,000 cells it fits one sign-off run, and a flat level needs no timing,
+IR-drop or clock-latency budget across a partition edge. The RTL hierarchy is
+kept through synthesis so that the floorplan scripts can find each core's cells
+by instance name.
+
+The parameter ``NUM_CORES`` on ``fluorite`` sets the size. Three cores are
+planned, and two to four are allowed. The value is chosen by trial synthesis,
+from the cell count against the sign-off capacity (about 150,000 cells at 130
+nm) and from the partial-load power at two cores (section Power). The chosen
+value and the cell counts of the trial synthesis are recorded in the run
+records.
+
+The targets below are the specification's and stand in the sign-off limits.
+
+==================  ==========================================================================
+Target              Value
+==================  ==========================================================================
+Core clock          ``core_clk`` 130 MHz (7.692 ns), setup uncertainty 0.23 ns
+Stream clock        ``stream_clk`` 54 MHz (18.518 ns), asynchronous to ``core_clk``, setup
+                    uncertainty 0.5 ns
+Hold uncertainty    0.05 ns on both clocks
+Corners             slow (1.08 V, 125 C) with 5% OCV for setup and hold, fast for hold
+Modes               ``func``, and ``shift`` (scan shift, both clock ports at 25 MHz)
+Throughput          64-tap FIR at 32 cycles per output sample on each core
+Outline             4:1 rectangle, long edges north and south, 62% starting utilization
+Layers              signals on Metal1 to Metal5, supply grid on Metal5 and TopMetal1,
+                    TopMetal2 left to the chip
+Static IR drop      3% per rail
+Idle power          at most 15% of full-load standard-cell power
+Partial-load power  at most 40% of full-load standard-cell power
+==================  ==========================================================================
+
+The core
+--------
+
+Each core is one instance of ``dsp_core``, with ``CORE_INDEX`` giving its index.
+
+Units
+~~~~~
+
+=================  ==================  ===============================================================
+Unit               Module              Function
+=================  ==================  ===============================================================
+Sequencer          ``sequencer``       PC and fetch, four-deep loop stack, halt, run and restart,
+                                       stall control
+Program memory     ``sram_512x64``     512 control words of 64 bits, read by fetch, written by
+                                       program packets while the core is halted
+Address            ``agu`` (X and Y)   four 9-bit address registers each, with start, step, jump
+generators                             and length or mask, for linear, modulo and bit-reversed order
+Data memories      ``sram_512x32_2p``  X and Y, 512 words of 32 bits in two halves each. Port A is
+                   (X and Y)           the core's (read or write), port B the loader's (write only)
+Loader             ``loader``          skid buffer on the packet bus, writes data items through port
+                                       B, writes program words and registers, keeps the half states
+Operand registers  ``operand_regs``    X0, X1, Y0, Y1, loaded straight from the memory outputs
+Switching network  ``switch_net``      the 16 operand patterns into the multipliers, and the delay
+                                       register D
+Vector MACs        ``vmac`` (two)      one 16x16 or two 8x8 products, signed or unsigned, Q15 shift,
+                                       operand isolation. Accumulators A0, A1 (MAC0) and A2, A3
+                                       (MAC1) of 40 bits
+Vector ALU         ``valu``            lane add and subtract with wraparound or saturation, min, max,
+                                       absolute difference, and the second-stage SAD adder
+Packing network    ``pack_net``        rounding right shift, saturation, packing into R
+Output queue       ``emit_queue``      16 result words with end marks
+Control registers  ``core_regs``       CMD, START_PC, MODE and the AGU registers, run and halt
+                                       state, error flags, pending status packet
+=================  ==================  ===============================================================
+
+Pipeline
+~~~~~~~~
+
+A word passes eight stages, one a cycle. Each field of the control word acts in
+the stage of its unit.
+
+=====  ===========================================================================================
+Stage  Work
+=====  ===========================================================================================
+F1     The PC addresses the program memory. The next PC is the body start of the innermost loop
+       when the PC is that loop's end word and passes remain, and PC + 1 otherwise.
+F2     The program memory reads, and the control word register at the macro's pins captures it.
+D      Decode into registered unit enables, which drive the unit clock gates, and into AGU
+       operations. A loop word is pushed onto the loop stack here, and the stalls for the next
+       cycle are computed here.
+A      Each AGU register in use addresses port A and then updates. Claims and releases act, and
+       a write word writes R.
+M      The data memories are read, and the operand registers at the macros' pins capture the
+       data. D takes the old X0 whenever X0 is loaded.
+E1     Switching network, operand isolation and multiply to a carry-save product. The ALU reads
+       its accumulators and computes its first stage.
+E2     Accumulate with saturation into A0 to A3, and the ALU's second stage (saturation,
+       min and max select, sum of four absolute byte differences).
+W      The packing network writes R, and a push puts R into the output queue.
+=====  ===========================================================================================
+
+A loop word is recognised in D, two cycles after it was fetched. By then the
+word after it has been fetched, which is why that word runs once before the
+body, and the body's first word is being fetched in the same cycle. The loop end
+is compared with the fetch PC in F1. A taken loop end therefore costs no cycle,
+and even a one-word body is caught on its first fetch (interface specification,
+section Loops).
+
+Accumulate loop
+~~~~~~~~~~~~~~~
+
+A MAC that depends on the previous word's MAC issues back to back. The multiply
+ends in E1 as a carry-save pair, and E2 needs only a 3:2 compression into the
+40-bit accumulator, one 40-bit carry-lookahead add and the saturation select.
+The estimate is about 0.5 ns for the compression, 1.5 to 2 ns for the add, about
+1 ns for overflow detection and the clamp, and about 0.6 ns for the lane and
+operation selects. With clock-to-output and setup the loop is about 4.6 ns, well
+inside the 7.46 ns left of the period after setup uncertainty. The loop closes
+on the accumulator register itself. The next word's E2 uses the new value
+without a bypass, and the distance from MAC to MAC is one.
+
+Each address generator also updates every cycle. A 9-bit add with the modulo
+correction or the reversed-carry add is about 2.5 ns. The selected register
+reaches port A's address pins through a 4:1 select, and those pins have negative
+setup.
+
+Exposed pipeline
+~~~~~~~~~~~~~~~~
+
+There are no interlocks between words. The program keeps each result away from
+its users by at least the distance in the interface specification, section
+Pipeline and latencies. Stalls can only stretch the time between two words in
+different stages, never shorten it, because a half wait lets the older words run
+on while the younger ones wait. A program that reads a register while a write to
+it is still in flight would see the old or the new value depending on stalls.
+The shadow rule therefore forbids any program that relies on reading an old
+value inside a result's distance, and the reference model rejects such programs.
+
+Stalls
+~~~~~~
+
+Two conditions stop words. Both are computed one cycle ahead, from the half
+states, the queue's fill level and the registered decode of the words in flight,
+so the stall reaches the stage registers and the memory enables straight from a
+flop.
+
+A half wait is raised for a word at A whose access or claim needs a half that is
+not full yet. That word and the younger words (D, F2 and F1) hold. The program
+memory's enable is dropped to keep the word in F2 at its output, and no word is
+lost or fetched twice (design review, case R5). The older words in M, E1, E2 and
+W go on and complete, and bubbles enter M behind them. Results that are already
+computed can therefore leave the core while it waits for its next input half,
+which a host may hold back until it has seen those results (case S5).
+
+A queue-full stall is raised when the word entering W pushes into a full queue.
+It holds every stage, including the program memory's output, until a word has
+left the queue. The pushing word is the oldest in flight, and nothing could
+complete past it anyway.
+
+Halt, run and restart
+~~~~~~~~~~~~~~~~~~~~~
+
+A halt from ``sb_halt_req`` or the CMD halt bit freezes the core in place. The
+root clock gate closes and the core's memory ports are deselected. Each word in
+flight keeps its stage, including a word that waits for a half or for the queue.
+``sb_halted`` rises the next cycle. Run opens the gate again, and the pipeline
+goes on as if it had not stopped, with any stall judged afresh. Because nothing
+is discarded, a halt can come at any point of a loop without losing or repeating
+a pass (design review, case S1). A halt word differs only in where it stops. The
+words behind it are held in F1 and F2 while it and the older words drain, and
+the core stops once the halt word has completed W.
+
+Only a restart throws words away. It empties the pipeline, clears the loop stack
+and sets the PC and the address registers to their start values before the core
+runs.
+
+While a core is halted its loader, half states, control registers and the read
+side of its output queue stay clocked. The core can then be loaded, configured,
+asked for status and drained. The outcomes of configuration items, data for
+full halves and run commands while halted are in the interface specification,
+sections Program and control packets, Data memory halves and Halt and run.
+
+Example: 64-tap FIR
+~~~~~~~~~~~~~~~~~~~
+
+The FIR workload shows how a core keeps both MACs busy in each cycle. An
+output is y[n] = h[0] x[n] + h[1] x[n-1] + ... + h[63] x[n-63]. It needs 64
+products, and two MACs give one output per 32 cycles when no cycle is lost.
+
+Samples are stored two to a word with the earlier one in bits 15:0. X word w
+holds x[2w] and x[2w+1]. The 64 Q15 coefficients fill words 0 to 31 of half Y0,
+with h[2j] in bits 15:0 of word j. The core does not release Y0.
+
+MAC0 computes y[2p] and MAC1 computes y[2p+1], where X word p holds x[2p] and
+x[2p+1]. In each cycle both MACs take the same coefficient (a broadcast) with
+samples one apart. For an even tap 2j both samples are in word p-j, the aligned
+case (switch pattern 2). For an odd tap 2j+1, MAC0 needs x[2p-2j-1] in the high
+half of word p-j-1 and MAC1 needs x[2p-2j] in the low half of word p-j. Word p-j
+was in X0 just before word p-j-1 was loaded and now sits in the delay register,
+the straddled case (pattern 5). Each X word from p down to p-32 is read once per
+pair and each coefficient word once, 33 and 32 reads in 64 cycles.
+
+The 64 words that run for one output pair are built from six program words.
+
+=========  ========  =====  ===============  =======  =====================  ==================
+Word       Runs      Tap    MACs             Pattern  X register 0           Y register 0
+=========  ========  =====  ===============  =======  =====================  ==================
+``head0``  once      0      load             2        read word p, step      read word 0, step
+``head1``  once      1      add              5        read word p-1, step
+``even``   30 times  2j     add              2                               read word j, step
+``odd``    30 times  2j+1   add              5        read word p-j-1, step
+``tail0``  once      62     add              2                               read word 31, step
+``tail1``  once      63     add, pack, push  5        read word p-32, jump
+=========  ========  =====  ===============  =======  =====================  ==================
+
+X register 0 is linear with step -1 and jump +33. The 32 steps and the jump
+of one pair move it on by one word, and its addresses wrap modulo 512 around
+both halves of X. Y register 0 is modulo with start 0, length 32 and step 1. The
+word ``tail1`` packs {A2, A0} to 16 bits with a shift of 15 and pushes R, which
+then holds y[2p] in bits 15:0 and y[2p+1] in bits 31:16, the same format as the
+input.
+MODE is zero (signed 16x16 products, no Q15 shift, signed packing). The sum of
+64 products of two Q15 values stays within 2^36, well inside the 40-bit
+accumulators.
+
+For pair p = 3 of X0 (outputs y[6] and y[7]) the first four cycles and the last
+two run as follows. Negative sample indices belong to the previous block, which
+the circular buffer keeps at the top of X1.
+
+=====  ===============  ====================  ======  ================  ========  ========
+Cycle  Word             X0                    D       Y0                MAC0      MAC1
+=====  ===============  ====================  ======  ================  ========  ========
+0      ``head0``        X[3] (x7, x6)                 Y[0] (h1, h0)     x6 h0     x7 h0
+1      ``head1``        X[2] (x5, x4)         X[3]    Y[0]              x5 h1     x6 h1
+2      ``even``, j = 1  X[2]                  X[3]    Y[1] (h3, h2)     x4 h2     x5 h2
+3      ``odd``, j = 1   X[1] (x3, x2)         X[2]    Y[1]              x3 h3     x4 h3
+62     ``tail0``        X[484] (x-55, x-56)   X[485]  Y[31] (h63, h62)  x-56 h62  x-55 h62
+63     ``tail1``        X[483] (x-57, x-58)   X[484]  Y[31]             x-57 h63  x-56 h63
+=====  ===============  ====================  ======  ================  ========  ========
+
+The last products are h[63] x[6-63] and h[63] x[7-63], as they should be.
+
+To repeat pairs without a lost cycle, ``head0`` is a loop word whose two-word
+body is ``even`` and ``odd`` with 30 passes, and ``head1`` is its delay word, so
+a pair takes 2 + 60 + 2 = 64 cycles. The words ``tail0`` and ``tail1`` of the
+first pair then serve as the loop word and delay word of a pair loop whose
+six-word body is the next pair. A block of twelve program words therefore runs
+n + 1 pairs in exactly 64 (n + 1) cycles.
+
+======  =========  ===========================================================
+Offset  Word       Sequencer field
+======  =========  ===========================================================
+0       ``head0``  loop, body at offsets 2 and 3, 30 passes
+1       ``head1``
+2       ``even``
+3       ``odd``    end of the inner loop
+4       ``tail0``  loop, body at offsets 6 to 11, n passes
+5       ``tail1``
+6       ``head0``  loop, body at offsets 8 and 9, 30 passes
+7       ``head1``
+8       ``even``
+9       ``odd``    end of the inner loop
+10      ``tail0``
+11      ``tail1``  end of the pair loop
+======  =========  ===========================================================
+
+Each half takes two blocks. Block A runs pairs 0 to 31 with n = 31. These pairs
+still read the previous block from the other half. Block B runs pairs 32 to 255
+with n = 223, and its first word also releases the other half. The last read of
+the other half was made by the word before it, and a release acts after the
+word's own access, so the loader may refill the other half from then on. An
+outer loop, with its loop word and delay word at addresses 0 and 1, has the four
+blocks of X0 and X1 as its 48-word body (addresses 2 to 49) and up to 256
+passes. Address 49 ends both the pair loop and the outer loop, and address 50
+holds a halt word. The deepest nesting is three.
+
+A half is 256 pairs, which take 256 x 64 = 16,384 cycles and give 512 outputs,
+so the core spends exactly 32 cycles per output sample. Its 256 result words
+leave as 16 packets of 16, closed by the queue's 16-word auto-close, and the
+program does not set ``push_last``.
+
+Before the first run the host loads Y0, the last 32 words of X1 with the history
+(zeros at the start of a stream) and the first 256 words into X0. The next X1
+packet may follow at once. It waits at the router until block B of X0 releases
+X1, 2048 cycles into the half, and then takes 257 stream cycles, about 620 core
+cycles. At three cores the three packets take about 1,900 core cycles, well
+inside the 14,336 cycles between the release and the first read of X1. A waiting
+packet holds ``s_axis_tready`` low once the FIFO is full, which delays no core
+because each half still arrives in time. The three cores use 3 x 257 words per
+126 us, about 11% of the input's 54 Mwords/s, and 3 x 16 x 17 words per 16,384
+cycles, about 5% of the output.
+
+Around the cores
+----------------
+
+==============  =================  ==============================================================
+Unit            Module             Function
+==============  =================  ==============================================================
+Stream FIFO     ``stream_fifo``    16 words of 33 bits (tdata and tlast), written on stream_clk,
+                                   read on core_clk, flush handshake for both resets
+Packet router   ``packet_router``  parses headers and passes each body to the cores named by the
+                                   mask over the packet bus
+Bus slice       ``bus_slice``      register slice with a skid entry, one on the packet bus for each
+                                   core column
+Output merge    ``output_merge``   takes complete packets from the cores' queues in turn and
+                                   drives the output port
+==============  =================  ==============================================================
+
+Stream FIFO and resets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The stream FIFO sits in the north window under the stream pins. Its pointers
+cross in Gray code through ``sync_2ff``. A round trip of the pointers takes
+about two stream cycles of synchronization, one stream and three core cycles of
+registers, about five stream cycles in all. The 16 words cover that three times
+over, and the rest absorbs the router's pauses at headers and broadcasts.
+
+Each reset is asserted asynchronously only inside its own domain and released
+through ``reset_sync``. The other domain learns of it through a flush handshake.
+The reset sets a flush request flop in the same domain, which stays set after
+the reset has gone. The request crosses through a synchronizer, the other side
+flushes at a clock edge of its domain and acknowledges through a synchronizer,
+and neither side leaves the flush before the other has acknowledged. The
+pointers, ``s_axis_tready``, the router state, the bus slices and the packet
+tracker thus clear together at a clock edge and meet their timing. This holds
+for a pulse of any length, including one shorter than a clock period of either
+domain, and no stale write pointer survives a short reset (design review, case
+S4). After ``core_rst_n`` alone the write side discards the rest of the packet
+in flight up to its tlast. The next word that the router sees is then a header.
+
+The only crossings are the two Gray pointers, the flush requests and
+acknowledges, and the two resets. They are listed for the crossing check.
+
+Packet router and bus
+~~~~~~~~~~~~~~~~~~~~~
+
+The router reads the FIFO on core_clk and sends each body over a packet bus that
+runs east and west along the middle band to the core columns. The bus has one
+register slice for each column, and each loader takes words through a skid
+buffer. Valid and ready are registered at both ends of each hop, and no
+combinational path runs from one column to another. A hop spans one column,
+about 1500 um at three cores, and is estimated at about 2 ns with repeaters. A
+broadcast moves an item when the skid buffers of all named cores have room.
+
+Output merge
+~~~~~~~~~~~~
+
+The output merge sits in the south window. Each core's queue hands words to it
+from flop to flop, so no combinational path runs from a column to the window. It
+takes packets from the cores in turn (round-robin) and starts a packet only when
+its end mark is in the queue. A packet thus does not wait on the core that makes
+it, and it can be no longer than the queue, 16 words. Longer packets would let
+one core hold the output for a whole FIR half of 16,384 cycles while the other
+queues fill and their cores stall (design review, case R4). The output port is a
+two-entry skid buffer, and ``m_axis_tready`` reaches only the enables of its two
+registers.
+
+Memories and timing budget
+--------------------------
+
+Each core has one RM_IHPSG13_1P_512x64_c2_bm_bist for its program, behind
+``sram_512x64``, and two RM_IHPSG13_2P_512x32_c2_bm_bist for X and Y, behind
+``sram_512x32_2p``. Both ports of a data memory are on core_clk.
+
+Read path
+~~~~~~~~~
+
+At the slow corner a read takes 6.4 ns (512x64) and 6.6 to 6.7 ns (512x32
+two-port) from the clock pin. The 5% late derate makes these 6.7 and 7.0 ns. The
+period less setup uncertainty is 7.692 - 0.23 = 7.46 ns, so about 0.4 ns is left
+for the wire and the capturing flop's setup at a data memory, and about 0.7 ns
+at the program memory. Each memory output therefore goes straight into a
+register placed at the macro's pins with no logic in between (the control word
+register and the operand registers). The clock pin of each read port (port A and
+the program memory) is tapped about 0.5 ns earlier on the clock tree than its
+capturing registers, which raises the margin to about 0.9 ns.
+
+Memory inputs
+~~~~~~~~~~~~~
+
+Address and data have negative setup times and most of a cycle. The enables
+(MEN, WEN, REN) need 0.3 to 1.0 ns of setup, and the early clock adds 0.5 ns, so
+an enable path has about 7.46 - 0.5 - 1.0 = 5.96 ns from its launching clock.
+The stall and the unit enables come from flops through a gate or two, and have
+nearly 6 ns to spare.
+
+Hold into the memories is about 1.0 ns at the slow corner for data, and the
+kit's tables give 0.8 to 1.0 ns for addresses at usual slews. The early memory
+clock takes about 0.5 ns of that off and the launching flop's clock-to-output
+about 0.3 ns more. The rest is fixed with delay cells close to the pins, and the
+band along each macro's pin edge must keep room for them. The byte masks are
+tied high in the wrappers and have no timing. Each memory's DLY pin is tied to 1
+and its BIST pins to 0.
+
+Ports
+~~~~~
+
+Each port has a flop next to its pin. The budget inside the block is the period
+less the outside delay and the setup uncertainty.
+
+=====================================================  ==========  =======  ============================
+Ports                                                  Clock       Outside  Inside
+=====================================================  ==========  =======  ============================
+``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``  stream_clk  7.4 ns   18.518 - 7.4 - 0.5 = 10.6 ns
+``s_axis_tready``                                      stream_clk  7.4 ns   10.6 ns
+``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``  core_clk    3.1 ns   7.692 - 3.1 - 0.23 = 4.36 ns
+``m_axis_tready``, ``sb_halt_req``                     core_clk    3.1 ns   4.36 ns
+``sb_halted``, ``sb_error``                            core_clk    3.8 ns   7.692 - 3.8 - 0.23 = 3.66 ns
+``scan_in``, ``scan_out``                              either      25%      10 ns in shift (40 ns)
+=====================================================  ==========  =======  ============================
+
+The sideband outputs leave room for a clock-to-output and the wire from the
+south window, and for no logic. ``sb_error`` is the OR of all cores' error
+flags, and that OR is placed before its register. The port flops of each
+interface are balanced on the clock tree, because sign-off checks the skew at
+port registers.
+
+Half ownership
+~~~~~~~~~~~~~~
+
+The two ports of a data memory never address the same half in one cycle, and the
+macro's behaviour on a collision is not relied on. Each half has one owner at a
+time. The loader owns a half that is empty or loading, and writes only into a
+half that is loading. The core owns a full half, reads or writes only full
+halves, and makes a word that needs any other half wait at A. The loader hands a
+half over when its last item is written. The core hands it back by a release,
+and takes an empty half by a claim when it needs room for results. A release
+acts at A after the word's own access, and the loader's first write into the
+released half comes a cycle later at the earliest. A claim of a loading half
+waits until the loader has made it full. When a claim and the loader's first
+item meet on one empty half in the same cycle, the claim wins and the packet
+waits as it would for a full half. The check at A and the loader's write enable
+both come from the same registered half states, one cycle ahead.
+
+Floorplan
+---------
+
+The core area is the standard-cell area after scan insertion plus the macro
+area, divided by the starting utilization of 0.62. The program memory is 784.48
+x 191.34 um (0.150 mm2) and a data memory 685.49 x 219.77 um (0.151 mm2). The
+nine memories of three cores take 3 x 0.150 + 6 x 0.151 = 1.354 mm2. With
+100,000 cells of about 18 um2 (1.80 mm2) the core area is (1.80 + 1.354) / 0.62
+= 5.09 mm2. A 4:1 rectangle of that area is 4510 x 1128 um. These figures are
+the estimate that the floorplan starts from. The scripts compute the positions
+from the synthesized cell area and the real outline.
+
+The memories lie in two rows of strips along the long edges, flush with the core
+boundary. Each macro has its signal pins on one long edge (on Metal2), on its
+south edge in R0. With the north row placed in R0 and the south row in MX, all
+pin edges face the middle band, where each core's logic sits between its
+memories. The rows are 219.77 um deep, which leaves a middle band of 1128 - 2 x
+219.77 = 688 um. Channels between macros are at least 40 um wide and carry soft
+placement blockages.
+
+A window of at least 100 um is kept free of macros at the middle of both long
+edges, from x = 2205 to 2305 um at 4510 um. The north window takes the 37 stream
+pins with the stream FIFO just below them. The south window takes ``core_clk``,
+``core_rst_n``, the output and the sideband pins, 44 at three cores, with the
+output merge. At a 2 um pin pitch these need 74 and 88 um. The scan pins are on
+the west edge.
+
+For three cores the macros are placed as follows, from the west edge.
+
+====  =====  ====  ====================  ===========
+Row   Macro  Core  x (um)                Orientation
+====  =====  ====  ====================  ===========
+N     P0     0     0 to 784              R0
+N     P1     1     1421 to 2205          R0
+N     Y1     1     2305 to 2990          R0
+N     P2     2     3726 to 4510          R0
+S     X0     0     0 to 685              MX
+S     Y0     0     725 to 1411           MX
+S     X1     1     1520 to 2205          MX
+S     X2     2     3099 to 3785          MX
+S     Y2     2     3825 to 4510          MX
+====  =====  ====  ====================  ===========
+
+P0 and X0 are flush west, P2 and Y2 flush east, P1 and X1 end at the window's
+west side and Y1 starts at its east side, and X0 to Y0 and X2 to Y2 are 40 um
+apart. The north row covers 67% of the width and the south row 76%. The macro
+script computes these positions from the macros' lengths, the window and the
+channels, and not from the width divided by ``NUM_CORES``.
+
+At four cores, about 131,000 cells and twelve memories (1.806 mm2) give 6.72 mm2
+and a core of 5183 x 1296 um. A column is then 1296 um wide, while X and Y side
+by side need 2 x 685.49 + 40 = 1411 um and a program and a data memory 1510 um,
+so a core's memories no longer fit under its own column. The twelve macros, 8622
+um long in all, still fit in the two rows, which offer 2 x 5183 - 2 x 100 =
+10,166 um outside the windows with room for the channels. The memories are then
+placed by data flow, and each read path from a memory's capture register to E1
+gets one more register stage. All cores get it, so that programs stay the same
+for all of them (design review, case R7). The distance from a pack to a memory
+write of R then grows from 5 to 6. The floorplan check holds the windows,
+channels, orientations and pin edges at any ``NUM_CORES``.
+
+Clocks, gating and test
+-----------------------
+
+``core_clk`` enters in the south window. Its trunk runs north into the middle
+band and then east and west to the centre of each core column, where the tree
+for that core splits into two branches. ``stream_clk`` enters in the north
+window and clocks only the write side of the FIFO, the stream port flops and the
+stream side of the flush handshake.
+
+=================  ===============================  ==============================================
+Branch             Gate                             Clocks
+=================  ===============================  ==============================================
+Ungated            none                             loader and skid buffer, half states,
+                                                    ``core_regs`` with run and halt control, port
+                                                    B of X and Y, read side of the output queue
+Root-gated         root clock gate at the column's  fetch, sequencer and loop stack, AGUs, operand
+                   centre, closed while halted      registers, switching network, MACs, ALU,
+                                                    packing network, write side of the output
+                                                    queue, port A of X and Y
+Program memory     own gate, open while the core    the program memory
+                   runs or a program write is
+                   pending
+Cluster            none                             FIFO read side, router, bus slices, output
+                                                    merge, port flops
+=================  ===============================  ==============================================
+
+Below the root gate, the registered decode enables drive the unit clock gates,
+several hundred in all. Each is a ``clock_gate`` wrapper around
+``sg13g2_slgcp_1`` with ``scan_en`` on its scan enable. A unit gate's enable is
+a flop output with a whole cycle less the gate's clock lead over its leaf flops.
+Synthesis infers more gates on register enables. Operand isolation holds the
+multiplier inputs still whenever a MAC is idle. An idle core or an ALU-only
+program thus burns no multiplier power. The memories are deselected whenever
+they are not read or written.
+
+Every flop is a scan flop (``sg13g2_sdfrbp_*``) on one of 16 chains. Chains 0 to
+13 hold core_clk flops and chains 14 and 15 hold stream_clk flops. No chain
+mixes clocks or needs a lockup latch. No chain ends on the first stage of a
+synchronizer. In ``scan_mode`` each reset synchronizer is bypassed by its reset
+port, and ``scan_en`` forces all clock gates open. Shift runs at 25 MHz on both
+clock ports. The scan ports are tied off in the RTL, and the chains are stitched
+after placement.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, and each memory's VDD! and VDDARRAY!
+pins are on VDD. The grid has Metal1 rails along the standard-cell rows,
+horizontal Metal5 straps and vertical TopMetal1 straps, whose TopMetal1 shapes
+are the block's supply pins. The Metal5 straps cross each memory's Metal4
+supply pins and connect to them there.
+
+Static IR drop is judged with the supply fed where the chip's TopMetal2 straps
+would cross the TopMetal1 pins, one row every 200 um, about five rows over the
+1128 um height. The limit is 3% on each rail, about 32 mV at 1.08 V. The block
+is one level, and the whole 3% belongs to it.
+
+The idle case (all cores halted, clocks running) and the partial case (core 0 on
+the 8-bit absolute-difference search, the others halted) are compared with full
+load, all cores on the FIR. Write full load as S + N C, where S is the power
+that all three cases have (clock trunk, ungated branches, stream side) and C is
+one FIR core's power above that. The partial case is then S + a C, with a the
+search core's power relative to a FIR core, and its ratio to full load is never
+below a / N. A search core still fetches, reads X and Y in most cycles and
+clocks its tree, and a is likely 0.6 to 0.8. At two cores the bound alone is 0.3
+to 0.4 and leaves almost nothing for S, so two cores are chosen only if the
+partial run measures under 40% at two (design review, case R8). At three cores
+the idle target is the tighter one. S must stay below 0.15 (S + 3 C), that is
+below about 0.53 C, while the partial target allows S up to 0.67 C at a = 0.8.
+
+Verification
+------------
+
+The C reference model comes first. It is bit-exact for every unit and for whole
+programs, and its generator writes the expected results that the testbench
+reads. It checks the program rules of the interface specification (loop nesting,
+delay words and the shadow rule) and rejects a program that breaks one. Test
+inputs that the project writes itself are in tests/cases/.
+
+The testbench ``fluorite_tb`` is written from this specification and the
+interface specification by someone other than the RTL's author. It has twelve
+runs, each selected by ``+test=NAME``, all under 40 seconds of RTL simulation
+together, and each with a watchdog.
+
+================  ==============================================================================
+Run               Covers
+================  ==============================================================================
+workload          the 64-tap FIR on all cores with X halves streamed continuously. Prints
+                  ``FIGURE fir_cycles_per_sample X`` for the worst core over a steady-state window
+                  of whole halves, and gives the full-load activity
+partial           core 0 on the 8-bit absolute-difference motion search, the others halted,
+                  for the partial-load activity
+idle              all cores halted, clocks running, no traffic after set-up, for the idle
+                  activity
+units             directed programs for every unit: MAC modes, ALU operations and lanes, pack
+                  operations and shifts, all 16 switch patterns, AGU linear, modulo,
+                  bit-reversed, jump and reload, nested loops (four deep, one-word loop, shared
+                  end word, 256 passes), output end marks and the 16-word auto-close
+startup           all cores loaded and started straight after reset, and a broadcast of
+                  program, data and control to halted cores
+halts             halts of a core waiting on an empty half and of a core stalled on a full
+                  queue, halt then program back to back, sideband halt and release at many
+                  points of a looping program with results equal to the uninterrupted run,
+                  control-word halt and resume
+stalls            half waits and queue-full stalls at every word position of a loop, including
+                  a one-word loop and a loop end word
+halves            claims and releases with core writes, a loader waiting on a claimed half, a
+                  result leaving the core while a younger word waits for the next half
+errors            configuration to a running core, data for a full half of a halted core,
+                  LENGTH and RANGE errors, clear errors, status command
+backpressure      ``m_axis_tready`` held low and toggled while all cores stream results, and
+                  gaps in ``s_axis_tvalid``
+core_reset        ``core_rst_n`` alone in mid-traffic, on a tlast word and as a pulse shorter
+                  than a clock period, with an access in the first cycle after release
+stream_reset      ``stream_rst_n`` alone in mid-traffic, with pulses shorter than a stream_clk
+                  period and between stream edges, and an access in the first cycle after
+                  release
+================  ==============================================================================
+
+The generator writes its vectors under tb/vectors/CASE/, and the testbench reads
+them with ``$readmemh`` from the project root. Each file has one word a line in
+9 hex digits, a flag digit and then 8 digits of data. In ``stream.hex``, the
+input stream, flag bit 0 is tlast and bit 3 marks the end of the list. In
+``expect.hex``, all packets of core 0 in order, then core 1's and so on, headers
+included, flag bit 0 is tlast, bit 1 marks a word whose data is don't-care
+except the header's kind and core fields, and bit 3 marks the end of the list.
+The testbench splits the output into packets, sorts them by the header's core
+field and compares each core's packets in order, since packets of different
+cores may interleave. Where a run injects halts it compares each core's result
+words end to end instead, because a halt can close a packet early. The testbench
+sets ``NUM_CORES`` in one place, and it must equal the default of ``fluorite``,
+which the generator also takes.
+
+Sign-off runs on the level ``fluorite`` with signoff/fluorite.toml, which includes
+the specification's limits. It checks the testbench on RTL and netlists, coverage and
+mutants, equivalence, clock-domain crossings, timing in both modes at both
+corners with extracted parasitics and 5% OCV, port budgets and skew at port
+registers, slew, capacitance and fanout, placement, routing, antennas, the power
+grid and IR drop, DRC and LVS. It reads the workload's figure as
+``bench_fir_cycles_per_sample`` with a limit of 32.0. The project's own scripts cover the
+rest: a scan shift simulation through every chain, a short four-state simulation
+in which no control output is unknown after reset, the idle and partial power
+figures from the routed netlist with extracted parasitics, and the placement
+check. That check holds the placed design and the flow settings to the floorplan
+and scan targets (utilization, windows and channels, pin sides, macro
+orientations, chains, routing layers). Whatever is not met yet stands in
+signoff/pending with its figure.
