@@ -1,0 +1,82 @@
+"""Directed programs for every unit, spread over the cores in phases."""
+
+import os
+import random
+
+from streamlib import (BITREV, CORNER_WORDS, LANES16, LINEAR, MODULO, MUL8, PACK_UNSIGNED, Q15,
+                       UNSIGNED, Phase, Stream, agu_a, agu_b, load_program, run_phases)
+
+MAC_MODES = [
+    0, UNSIGNED | PACK_UNSIGNED, Q15, UNSIGNED | Q15, MUL8, MUL8 | UNSIGNED,
+    MUL8 | LANES16, MUL8 | LANES16 | UNSIGNED | Q15, MUL8 | Q15 | PACK_UNSIGNED, LANES16,
+]
+
+
+def operands(seed, count):
+    generator = random.Random(seed)
+    words = list(CORNER_WORDS)
+    while len(words) < count:
+        words.append(generator.getrandbits(32))
+    generator.shuffle(words)
+    return words[:count]
+
+
+def build(cores, folder):
+    stream = Stream(cores)
+
+    def program(name):
+        return load_program(os.path.join(folder, name))[0]
+
+    phases = []
+    # words 0 to 79 (X) and 0 to 63 (Y) feed the switch patterns, 80 to 83 the packing
+    for n, mode in enumerate(MAC_MODES):
+        x = operands(10 + n, 84)
+        y = operands(20 + n, 84)
+        x[80:84] = [0x7fffffff, 0x80000000, 0x00017fff, 0xfffe8001]
+        y[80:84] = [0x12345678, 0xff00ff80, 0x7f7f0080, 0x80000001]
+        phases.append(Phase(program("units_mac.fasm"), mode=mode,
+                            xa=(agu_a(0, 1), agu_a(80, 1), 0, 0),
+                            ya=(agu_a(0, 1), agu_a(80, 1), 0, 0),
+                            data=[("x", 0, x), ("y", 0, y)]))
+
+    # up to 304 X and 152 Y operand words, then the words for the 40-bit constants
+    for n, name in enumerate(("units_alu2.fasm", "units_alu1.fasm")):
+        x = operands(30 + n, 320)
+        y = operands(40 + n, 160)
+        x[319] = 0x7fffffff
+        y[159] = 0x80000001
+        phases.append(Phase(program(name),
+                            xa=(agu_a(0, 1), agu_a(319), 0, 0),
+                            ya=(agu_a(0, 1), agu_a(159), 0, 0),
+                            yb=(agu_b(255, MODULO), 0, 0, 0),
+                            data=[("x", 0, x[:256]), ("x", 256, x[256:]), ("y", 0, y)]))
+
+    xmem = [0xa0000000 | a for a in range(512)]
+    ymem = [0xb0000000 | a for a in range(512)]
+    phases.append(Phase(program("units_agu.fasm"),
+                        xa=(agu_a(500, 5, -200), agu_a(16, 3, -4), agu_a(0x130, 8, 4),
+                            agu_a(2, -1, 256)),
+                        xb=(agu_b(0, LINEAR), agu_b(9, MODULO), agu_b(15, BITREV), agu_b(0, 3)),
+                        ya=(agu_a(100, 5, -5), agu_a(0, 0x100, 0x80), agu_a(0x1a5, 0x80, 0x10),
+                            agu_a(256, -3, 100)),
+                        yb=(agu_b(4, MODULO), agu_b(511, BITREV), agu_b(0xf0, BITREV),
+                            agu_b(255, MODULO)),
+                        data=[("x", 0, xmem[:256]), ("x", 256, xmem[256:]),
+                              ("y", 0, ymem[:256]), ("y", 256, ymem[256:])]))
+
+    # 269 X words for the ticks, then the 1 * 1 operands
+    x = operands(50, 288)
+    x[280] = 0x00010001
+    phases.append(Phase(program("units_seq.fasm"),
+                        xa=(agu_a(0, 1), agu_a(280), 0, 0), ya=(0, agu_a(10), 0, 0),
+                        data=[("x", 0, x[:256]), ("x", 256, x[256:]),
+                              ("y", 0, [0x00010001] * 16)]))
+
+    phases.append(Phase(program("units_queue.fasm"), xa=(agu_a(0, 1), 0, 0, 0),
+                        data=[("x", 0, operands(60, 112))]))
+
+    # consecutive phases on one core share a program where they can
+    share = -(-len(phases) // cores)
+    per_core = [phases[c * share:(c + 1) * share] for c in range(cores)]
+    run_phases(stream, per_core)
+    return stream, []
