@@ -1,0 +1,153 @@
+// Packing network of stage W, which rounds, saturates and packs accumulator values into R.
+// Four slots each take one 40-bit value (an accumulator, or a 16-bit lane of one), shift it right
+// with rounding half up and clamp it to 8, 16 or 32 bits, and the slots fill R from bit 0 up.
+// Rounding adds bit s-1 of the value to the value shifted right by s, which gives the same result
+// as adding 2^(s-1) before the shift but needs no 41-bit add ahead of the shifter.
+module pack_net (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [1:0]  w_op,
+  input  logic [1:0]  w_src,
+  input  logic [4:0]  w_shift,
+  input  logic        mode_unsigned,
+  input  logic        mode_pack_unsigned,
+  input  logic [39:0] acc0,
+  input  logic [39:0] acc1,
+  input  logic [39:0] acc2,
+  input  logic [39:0] acc3,
+  output logic [31:0] result,
+  output logic [31:0] result_next
+);
+
+  import fluorite_pkg::*;
+
+  function automatic logic [39:0] lane_value(logic [15:0] lane, logic unsigned_lane);
+    return {{24{~unsigned_lane & lane[15]}}, lane};
+  endfunction
+
+  function automatic logic [39:0] round_shift(logic [39:0] value, logic [4:0] shift);
+    logic signed [39:0] whole;
+    logic [31:0] padded;
+    logic [39:0] shifted;
+    whole   = value;
+    padded  = {value[30:0], 1'b0};
+    shifted = whole >>> shift;
+    return shifted + 40'(padded[shift]);
+  endfunction
+
+  // Clamp to the width of the packing operation, signed or unsigned
+  function automatic logic [31:0] clamp(logic [39:0] value, logic [1:0] op, logic unsigned_out);
+    logic fits;
+    logic [31:0] limit;
+    case (op)
+      PACK_8: begin
+        fits  = unsigned_out ? ~|value[39:8] : (&value[39:7] | ~|value[39:7]);
+        limit = unsigned_out ? 32'h0000_00ff : (value[39] ? 32'h0000_0080 : 32'h0000_007f);
+      end
+      PACK_16: begin
+        fits  = unsigned_out ? ~|value[39:16] : (&value[39:15] | ~|value[39:15]);
+        limit = unsigned_out ? 32'h0000_ffff : (value[39] ? 32'h0000_8000 : 32'h0000_7fff);
+      end
+      default: begin
+        fits  = unsigned_out ? ~|value[39:32] : (&value[39:31] | ~|value[39:31]);
+        limit = unsigned_out ? 32'hffff_ffff : (value[39] ? 32'h8000_0000 : 32'h7fff_ffff);
+      end
+    endcase
+    if (fits) begin
+      return value[31:0];
+    end
+    if (unsigned_out && value[39]) begin
+      return 32'h0;
+    end
+    return limit;
+  endfunction
+
+  // Slot inputs
+  // Unused slots are held at zero, so the shifters do not follow every accumulator write
+  logic [39:0] slot [4];
+
+  always_comb begin
+    slot[0] = '0;
+    slot[1] = '0;
+    slot[2] = '0;
+    slot[3] = '0;
+    case (w_op)
+      PACK_16: begin
+        case (w_src)
+          2'd0: begin
+            slot[0] = acc0;
+            slot[1] = acc2;
+          end
+          2'd1: begin
+            slot[0] = acc1;
+            slot[1] = acc3;
+          end
+          2'd2: begin
+            slot[0] = acc0;
+            slot[1] = acc1;
+          end
+          default: begin
+            slot[0] = acc2;
+            slot[1] = acc3;
+          end
+        endcase
+      end
+      PACK_8: begin
+        if (w_src == 2'd1) begin
+          slot[0] = lane_value(acc0[15:0], mode_unsigned);
+          slot[1] = lane_value(acc0[31:16], mode_unsigned);
+          slot[2] = lane_value(acc2[15:0], mode_unsigned);
+          slot[3] = lane_value(acc2[31:16], mode_unsigned);
+        end else if (w_src == 2'd2) begin
+          slot[0] = lane_value(acc1[15:0], mode_unsigned);
+          slot[1] = lane_value(acc1[31:16], mode_unsigned);
+          slot[2] = lane_value(acc3[15:0], mode_unsigned);
+          slot[3] = lane_value(acc3[31:16], mode_unsigned);
+        end else begin
+          slot[0] = acc0;
+          slot[1] = acc1;
+          slot[2] = acc2;
+          slot[3] = acc3;
+        end
+      end
+      PACK_32: begin
+        case (w_src)
+          2'd0:    slot[0] = acc0;
+          2'd1:    slot[0] = acc1;
+          2'd2:    slot[0] = acc2;
+          default: slot[0] = acc3;
+        endcase
+      end
+      default: ;
+    endcase
+  end
+
+  // Round, shift and clamp
+  logic [31:0] packed_slot [4];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      packed_slot[k] = clamp(round_shift(slot[k], w_shift), w_op, mode_pack_unsigned);
+    end
+  end
+
+  always_comb begin
+    case (w_op)
+      PACK_16: result_next = {packed_slot[1][15:0], packed_slot[0][15:0]};
+      PACK_8:  result_next = {packed_slot[3][7:0], packed_slot[2][7:0], packed_slot[1][7:0],
+                              packed_slot[0][7:0]};
+      PACK_32: result_next = packed_slot[0];
+      default: result_next = result;
+    endcase
+  end
+
+  // Result register R
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result <= '0;
+    end else if (w_op != PACK_NONE) begin
+      result <= result_next;
+    end
+  end
+
+endmodule
