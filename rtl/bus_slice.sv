@@ -1,0 +1,55 @@
+// Register slice with a skid entry, so valid, data and ready all leave flops on both sides
+module bus_slice #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             flush,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data,
+  output logic             idle
+);
+
+  logic             skid_valid;
+  logic [WIDTH-1:0] skid_data;
+  logic             main_free;
+
+  assign in_ready  = ~skid_valid;
+  assign idle      = ~out_valid & ~skid_valid;
+  assign main_free = ~out_valid | out_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (flush) begin
+      out_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (main_free) begin
+      out_valid  <= skid_valid | in_valid;
+      skid_valid <= 1'b0;
+    end else if (in_valid && !skid_valid) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data  <= '0;
+      skid_data <= '0;
+    end else if (main_free) begin
+      if (skid_valid) begin
+        out_data <= skid_data;
+      end else if (in_valid) begin
+        out_data <= in_data;
+      end
+    end else if (in_valid && !skid_valid) begin
+      skid_data <= in_data;
+    end
+  end
+
+endmodule
