@@ -2,7 +2,7 @@
 BUILD ?= ../build/model
 CC ?= gcc
 CFLAGS ?= -O2 -std=c99 -Wall -Wextra -Werror
-CORES ?= 3
+CORES ?= 4
 
 MODEL := $(BUILD)/fluorite_model
 SOURCES := fluorite_model.c units.c unit_test.c

@@ -1,7 +1,7 @@
 // Fluorite-DSP cluster: stream FIFO and packet router at the north edge, one column per core with
 // its bus slice, output merge and sideband registers at the south edge.
 module fluorite #(
-  parameter int NUM_CORES = 3
+  parameter int NUM_CORES = 4
 ) (
   input  logic                 stream_clk,
   input  logic                 stream_rst_n,

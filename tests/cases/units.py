@@ -28,14 +28,14 @@ def build(cores, folder):
         return load_program(os.path.join(folder, name))[0]
 
     phases = []
-    # words 0 to 79 (X) and 0 to 63 (Y) feed the switch patterns, 80 to 83 the packing
+    # words 0 to 95 (X) and 0 to 63 (Y) feed the switch patterns, X 96 to 99 and Y 80 to 83 the packing
     for n, mode in enumerate(MAC_MODES):
-        x = operands(10 + n, 84)
+        x = operands(10 + n, 100)
         y = operands(20 + n, 84)
-        x[80:84] = [0x7fffffff, 0x80000000, 0x00017fff, 0xfffe8001]
+        x[96:100] = [0x7fffffff, 0x80000000, 0x00017fff, 0xfffe8001]
         y[80:84] = [0x12345678, 0xff00ff80, 0x7f7f0080, 0x80000001]
         phases.append(Phase(program("units_mac.fasm"), mode=mode,
-                            xa=(agu_a(0, 1), agu_a(80, 1), 0, 0),
+                            xa=(agu_a(0, 1), agu_a(96, 1), 0, 0),
                             ya=(agu_a(0, 1), agu_a(80, 1), 0, 0),
                             data=[("x", 0, x), ("y", 0, y)]))
 
