@@ -1,0 +1,777 @@
+// One Fluorite-DSP core. The control word is decoded at D into fields that travel
+// with the word to W, and every unit acts on them in its own stage. A halt or a
+// push into a full output queue closes the root clock gate, so all root-clocked
+// stages hold in place. A word at A that needs a half that is not full holds F1 to
+// A through register enables, while a bubble goes into M and older words complete.
+module dsp_core
+  import fluorite_pkg::*;
+#(
+  parameter int CORE_INDEX = 0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // items from the packet router
+  input  logic        item_valid,
+  output logic        item_ready,
+  input  logic [2:0]  item_kind,
+  input  logic [8:0]  item_addr,
+  input  logic [63:0] item_data,
+  input  logic        item_last,
+
+  // sideband
+  input  logic        halt_req,
+  output logic        halted,
+  output logic        error,
+
+  // result and status packets
+  output logic        packet_valid,
+  output logic [1:0]  packet_kind,
+  output logic [4:0]  packet_length,
+  output logic [31:0] word_data,
+  output logic        word_last,
+  input  logic        word_pop
+);
+
+  // fields used at E1
+  typedef struct packed {
+    logic [1:0] mac0_op;
+    logic       mac0_acc;
+    logic [1:0] mac1_op;
+    logic       mac1_acc;
+    logic [3:0] pattern;
+    logic [3:0] alu_op;
+    logic [1:0] alu_d;
+    logic [1:0] alu_b;
+    logic [1:0] alu_lanes;
+    logic       alu_sat;
+  } execute_t;
+
+  // fields used at W
+  typedef struct packed {
+    logic [1:0] pack_op;
+    logic [1:0] pack_src;
+    logic [4:0] pack_shift;
+    logic       push;
+    logic       push_last;
+    logic       halt;
+    logic       loop_error;
+  } write_t;
+
+  // clocks
+  logic root_clk;
+  logic pmem_clk;
+  logic operand_clk;
+  logic mac0_clk;
+  logic mac1_clk;
+  logic alu_clk;
+  logic pack_clk;
+  logic xagu_clk;
+  logic yagu_clk;
+
+  // control registers, run and halt
+  logic            stopped;
+  logic            halt_active;
+  logic            restart;
+  logic            flush;
+  logic            status_request;
+  logic [31:0]     status_word;
+  logic [8:0]      start_pc;
+  logic [4:0]      mode;
+  logic [3:0][8:0] xagu_start;
+  logic [3:0][8:0] xagu_step;
+  logic [3:0][8:0] xagu_jump;
+  logic [3:0][8:0] xagu_length;
+  logic [3:0][1:0] xagu_mode;
+  logic [3:0][8:0] yagu_start;
+  logic [3:0][8:0] yagu_step;
+  logic [3:0][8:0] yagu_jump;
+  logic [3:0][8:0] yagu_length;
+  logic [3:0][1:0] yagu_mode;
+  logic [4:0]      error_set;
+  logic [4:0]      loader_errors;
+
+  // loader
+  logic        reg_write;
+  logic [8:0]  reg_index;
+  logic [31:0] reg_data;
+  logic [3:0]  half_full;
+  logic [3:0]  full_next;
+  logic [3:0]  loading_next;
+  logic [3:0]  half_claim;
+  logic [3:0]  half_release;
+  logic        x_write;
+  logic        y_write;
+  logic [8:0]  data_addr;
+  logic [31:0] data_value;
+  logic        program_write;
+  logic        program_write_next;
+  logic [8:0]  program_addr;
+  logic [63:0] program_word;
+
+  // sequencer
+  logic [8:0]  fetch_addr;
+  logic [63:0] pmem_rdata;
+  logic        word_valid;
+  logic [63:0] word;
+  logic        loop_overflow;
+
+  // address generators
+  logic        x_selected_high;
+  logic        y_selected_high;
+  logic [8:0]  x_address;
+  logic [8:0]  y_address;
+
+  // output queue
+  logic        queue_full;
+  logic        push;
+
+  // datapath
+  logic [31:0] xmem_rdata;
+  logic [31:0] ymem_rdata;
+  logic [31:0] x0;
+  logic [31:0] x1;
+  logic [31:0] y0;
+  logic [31:0] y1;
+  logic [31:0] delay;
+  logic [15:0] mac0_a;
+  logic [15:0] mac0_b;
+  logic [15:0] mac1_a;
+  logic [15:0] mac1_b;
+  logic [39:0] acc0;
+  logic [39:0] acc1;
+  logic [39:0] acc2;
+  logic [39:0] acc3;
+  logic        alu_write;
+  logic [1:0]  alu_dest;
+  logic [39:0] alu_value;
+  logic [31:0] result;
+
+  // stall state
+  logic hold;
+  logic hold_next;
+
+  // The root gate closes for a halt, a program memory write or a push into a
+  // full queue. A restart opens it for the flush edge.
+  logic w_complete;
+  logic queue_stall;
+  logic root_enable;
+  logic advance;
+
+  write_t w_write;
+
+  assign queue_stall = w_write.push && queue_full;
+  assign root_enable = flush || !(halt_active || queue_stall || program_write);
+  assign advance     = root_enable && !hold && !flush;
+  assign w_complete  = root_enable && !flush;
+
+  clock_gate u_root_gate (
+    .clk     (clk),
+    .enable  (root_enable),
+    .scan_en (scan_en),
+    .gclk    (root_clk)
+  );
+
+  clock_gate u_pmem_gate (
+    .clk     (clk),
+    .enable  (advance || program_write),
+    .scan_en (scan_en),
+    .gclk    (pmem_clk)
+  );
+
+  // D stage fields
+  logic [1:0] d_x_op;
+  logic [1:0] d_y_op;
+  logic [1:0] d_half_op;
+  logic [1:0] d_half;
+
+  assign d_x_op    = word_valid ? word[CW_XAGU_OP +: 2] : AGU_NONE;
+  assign d_y_op    = word_valid ? word[CW_YAGU_OP +: 2] : AGU_NONE;
+  assign d_half_op = word_valid ? word[CW_HALF_OP +: 2] : HALF_NONE;
+  assign d_half    = word[CW_HALF_SEL +: 2];
+
+  execute_t d_execute;
+  write_t   d_write;
+
+  always_comb begin
+    d_execute.mac0_op   = word[CW_MAC0_OP +: 2];
+    d_execute.mac0_acc  = word[CW_MAC0_ACC];
+    d_execute.mac1_op   = word[CW_MAC1_OP +: 2];
+    d_execute.mac1_acc  = word[CW_MAC1_ACC];
+    d_execute.pattern   = word[CW_SWITCH +: 4];
+    d_execute.alu_op    = word[CW_ALU_OP +: 4];
+    d_execute.alu_d     = word[CW_ALU_D +: 2];
+    d_execute.alu_b     = word[CW_ALU_B +: 2];
+    d_execute.alu_lanes = word[CW_ALU_LANES +: 2];
+    d_execute.alu_sat   = word[CW_ALU_SAT];
+    d_write.pack_op     = word[CW_PACK_OP +: 2];
+    d_write.pack_src    = word[CW_PACK_SRC +: 2];
+    d_write.pack_shift  = word[CW_PACK_SHIFT +: 5];
+    d_write.push        = word[CW_PUSH];
+    d_write.push_last   = word[CW_PUSH_LAST];
+    d_write.halt        = word[CW_SEQ_OP +: 2] == SEQ_HALT || loop_overflow;
+    d_write.loop_error  = loop_overflow;
+    if (!word_valid) begin
+      d_execute = '0;
+      d_write   = '0;
+    end
+  end
+
+  // A stage
+  logic [1:0] a_x_op;
+  logic [1:0] a_y_op;
+  logic       a_claim;
+  logic       a_release;
+  logic [1:0] a_half;
+  execute_t   a_execute;
+  write_t     a_write;
+
+  always_ff @(posedge root_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_x_op    <= AGU_NONE;
+      a_y_op    <= AGU_NONE;
+      a_claim   <= 1'b0;
+      a_release <= 1'b0;
+      a_half    <= '0;
+      a_execute <= '0;
+      a_write   <= '0;
+    end else if (flush) begin
+      a_x_op    <= AGU_NONE;
+      a_y_op    <= AGU_NONE;
+      a_claim   <= 1'b0;
+      a_release <= 1'b0;
+      a_execute <= '0;
+      a_write   <= '0;
+    end else if (!hold) begin
+      a_x_op    <= d_x_op;
+      a_y_op    <= d_y_op;
+      a_claim   <= d_half_op == HALF_CLAIM;
+      a_release <= d_half_op == HALF_RELEASE;
+      a_half    <= d_half;
+      a_execute <= d_execute;
+      a_write   <= d_write;
+    end
+  end
+
+  // M stage, a bubble while A holds
+  logic       m_x0_load;
+  logic       m_x1_load;
+  logic       m_y0_load;
+  logic       m_y1_load;
+  logic       m_operand_enable;
+  execute_t   m_execute;
+  write_t     m_write;
+
+  always_ff @(posedge root_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_x0_load        <= 1'b0;
+      m_x1_load        <= 1'b0;
+      m_y0_load        <= 1'b0;
+      m_y1_load        <= 1'b0;
+      m_operand_enable <= 1'b0;
+      m_execute        <= '0;
+      m_write          <= '0;
+    end else if (flush || hold) begin
+      m_x0_load        <= 1'b0;
+      m_x1_load        <= 1'b0;
+      m_y0_load        <= 1'b0;
+      m_y1_load        <= 1'b0;
+      m_operand_enable <= 1'b0;
+      m_execute        <= '0;
+      m_write          <= '0;
+    end else begin
+      m_x0_load        <= a_x_op == AGU_READ0;
+      m_x1_load        <= a_x_op == AGU_READ1;
+      m_y0_load        <= a_y_op == AGU_READ0;
+      m_y1_load        <= a_y_op == AGU_READ1;
+      m_operand_enable <= a_x_op == AGU_READ0 || a_x_op == AGU_READ1 || a_y_op == AGU_READ0 || a_y_op == AGU_READ1;
+      m_execute        <= a_execute;
+      m_write          <= a_write;
+    end
+  end
+
+  // E1, E2 and W stages, with the unit clock enables one cycle ahead. A word
+  // takes the packing modes into W with it, so that a MODE write during a halt
+  // leaves a word already at W unchanged.
+  execute_t e1_execute;
+  write_t   e1_write;
+  write_t   e2_write;
+  logic     w_unsigned;
+  logic     w_pack_unsigned;
+  logic     mac0_enable;
+  logic     mac1_enable;
+  logic     alu_enable;
+  logic     pack_enable;
+
+  always_ff @(posedge root_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      e1_execute      <= '0;
+      e1_write        <= '0;
+      e2_write        <= '0;
+      w_write         <= '0;
+      w_unsigned      <= 1'b0;
+      w_pack_unsigned <= 1'b0;
+      mac0_enable     <= 1'b0;
+      mac1_enable     <= 1'b0;
+      alu_enable      <= 1'b0;
+      pack_enable     <= 1'b0;
+    end else if (flush) begin
+      e1_execute      <= '0;
+      e1_write        <= '0;
+      e2_write        <= '0;
+      w_write         <= '0;
+      mac0_enable     <= 1'b0;
+      mac1_enable     <= 1'b0;
+      alu_enable      <= 1'b0;
+      pack_enable     <= 1'b0;
+    end else begin
+      e1_execute      <= m_execute;
+      e1_write        <= m_write;
+      e2_write        <= e1_write;
+      w_write         <= e2_write;
+      w_unsigned      <= mode[MODE_UNSIGNED];
+      w_pack_unsigned <= mode[MODE_PACK_U];
+      mac0_enable     <= m_execute.mac0_op != MAC_NONE || e1_execute.mac0_op != MAC_NONE
+                         || (e1_execute.alu_op != ALU_NONE && !e1_execute.alu_d[1]);
+      mac1_enable     <= m_execute.mac1_op != MAC_NONE || e1_execute.mac1_op != MAC_NONE
+                         || (e1_execute.alu_op != ALU_NONE && e1_execute.alu_d[1]);
+      alu_enable      <= m_execute.alu_op != ALU_NONE || e1_execute.alu_op != ALU_NONE;
+      pack_enable     <= e2_write.pack_op != PACK_NONE;
+    end
+  end
+
+  // W stage completes on every root edge that is not a flush
+  logic halt_done;
+
+  assign push      = w_complete && w_write.push;
+  assign halt_done = w_complete && w_write.halt;
+
+  always_comb begin
+    error_set           = loader_errors;
+    error_set[ERR_LOOP] = loader_errors[ERR_LOOP] || (w_complete && w_write.loop_error);
+  end
+
+  // Half wait, decided one cycle ahead so that the memory enables come from
+  // flops. The word at A next cycle is the D word when the front moves, and
+  // otherwise the word at A now.
+  logic [1:0] next_x_op;
+  logic [1:0] next_y_op;
+  logic       next_claim;
+  logic [1:0] next_half;
+  logic [1:0] next_x_half;
+  logic [1:0] next_y_half;
+  logic       next_x_access;
+  logic       next_y_access;
+  logic       x_ready;
+  logic       y_ready;
+  logic       claim_wait;
+  logic       x_enable;
+  logic       x_write_enable;
+  logic       x_read_enable;
+  logic       y_enable;
+  logic       y_write_enable;
+  logic       y_read_enable;
+  logic       pmem_read;
+  logic       pmem_enable;
+
+  always_comb begin
+    if (flush) begin
+      next_x_op   = AGU_NONE;
+      next_y_op   = AGU_NONE;
+      next_claim  = 1'b0;
+      next_half   = '0;
+      next_x_half = {1'b0, x_address[8]};
+      next_y_half = {1'b1, y_address[8]};
+    end else if (advance) begin
+      next_x_op   = d_x_op;
+      next_y_op   = d_y_op;
+      next_claim  = d_half_op == HALF_CLAIM;
+      next_half   = d_half;
+      next_x_half = {1'b0, x_selected_high};
+      next_y_half = {1'b1, y_selected_high};
+    end else begin
+      next_x_op   = a_x_op;
+      next_y_op   = a_y_op;
+      next_claim  = a_claim;
+      next_half   = a_half;
+      next_x_half = {1'b0, x_address[8]};
+      next_y_half = {1'b1, y_address[8]};
+    end
+  end
+
+  // claim before access, so a claimed empty half counts as full for the same word
+  assign next_x_access = next_x_op != AGU_NONE;
+  assign next_y_access = next_y_op != AGU_NONE;
+  assign claim_wait    = next_claim && loading_next[next_half];
+  assign x_ready       = full_next[next_x_half] || (next_claim && next_half == next_x_half && !loading_next[next_x_half]);
+  assign y_ready       = full_next[next_y_half] || (next_claim && next_half == next_y_half && !loading_next[next_y_half]);
+  assign hold_next     = claim_wait || (next_x_access && !x_ready) || (next_y_access && !y_ready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold           <= 1'b0;
+      x_enable       <= 1'b0;
+      x_write_enable <= 1'b0;
+      x_read_enable  <= 1'b0;
+      y_enable       <= 1'b0;
+      y_write_enable <= 1'b0;
+      y_read_enable  <= 1'b0;
+      pmem_read      <= 1'b0;
+      pmem_enable    <= 1'b0;
+    end else begin
+      hold           <= hold_next;
+      x_enable       <= next_x_access && !hold_next && !restart;
+      x_write_enable <= next_x_op == AGU_WRITE && !hold_next && !restart;
+      x_read_enable  <= (next_x_op == AGU_READ0 || next_x_op == AGU_READ1) && !hold_next && !restart;
+      y_enable       <= next_y_access && !hold_next && !restart;
+      y_write_enable <= next_y_op == AGU_WRITE && !hold_next && !restart;
+      y_read_enable  <= (next_y_op == AGU_READ0 || next_y_op == AGU_READ1) && !hold_next && !restart;
+      pmem_read      <= !hold_next && !restart && !program_write_next;
+      pmem_enable    <= (!hold_next && !restart) || program_write_next;
+    end
+  end
+
+  // claims and releases act as the word leaves A
+  always_comb begin
+    for (int h = 0; h < 4; h++) begin
+      half_claim[h]   = advance && a_claim && a_half == 2'(h);
+      half_release[h] = advance && a_release && a_half == 2'(h);
+    end
+  end
+
+  // control registers
+  core_regs u_core_regs (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .reg_write      (reg_write),
+    .reg_index      (reg_index),
+    .reg_data       (reg_data),
+    .error_set      (error_set),
+    .halt_req       (halt_req),
+    .halt_done      (halt_done),
+    .half_full      (half_full),
+    .start_pc       (start_pc),
+    .mode           (mode),
+    .xagu_start     (xagu_start),
+    .xagu_step      (xagu_step),
+    .xagu_jump      (xagu_jump),
+    .xagu_length    (xagu_length),
+    .xagu_mode      (xagu_mode),
+    .yagu_start     (yagu_start),
+    .yagu_step      (yagu_step),
+    .yagu_jump      (yagu_jump),
+    .yagu_length    (yagu_length),
+    .yagu_mode      (yagu_mode),
+    .stopped        (stopped),
+    .halt_active    (halt_active),
+    .halted         (halted),
+    .restart        (restart),
+    .flush          (flush),
+    .error          (error),
+    .status_request (status_request),
+    .status_word    (status_word)
+  );
+
+  // loader, which writes configuration only while the core is halted and stays so
+  loader u_loader (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .item_valid         (item_valid),
+    .item_ready         (item_ready),
+    .item_kind          (item_kind),
+    .item_addr          (item_addr),
+    .item_data          (item_data),
+    .item_last          (item_last),
+    .config_open        (halted && halt_active),
+    .halt_pending       (halt_active && !halted),
+    .stopped            (stopped),
+    .half_claim         (half_claim),
+    .half_release       (half_release),
+    .half_full          (half_full),
+    .full_next          (full_next),
+    .loading_next       (loading_next),
+    .x_write            (x_write),
+    .y_write            (y_write),
+    .data_addr          (data_addr),
+    .data_value         (data_value),
+    .program_write      (program_write),
+    .program_write_next (program_write_next),
+    .program_addr       (program_addr),
+    .program_word       (program_word),
+    .reg_write          (reg_write),
+    .reg_index          (reg_index),
+    .reg_data           (reg_data),
+    .error_set          (loader_errors)
+  );
+
+  // fetch
+  sequencer u_sequencer (
+    .clk           (root_clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .advance       (!hold),
+    .flush         (flush),
+    .start_pc      (start_pc),
+    .pmem_rdata    (pmem_rdata),
+    .fetch_addr    (fetch_addr),
+    .word_valid    (word_valid),
+    .word          (word),
+    .loop_overflow (loop_overflow)
+  );
+
+  sram_512x64 u_pmem (
+    .clk    (pmem_clk),
+    .enable (pmem_enable),
+    .write  (program_write),
+    .read   (pmem_read),
+    .addr   (program_write ? program_addr : fetch_addr),
+    .wdata  (program_word),
+    .rdata  (pmem_rdata)
+  );
+
+  // address generators, clocked for a valid D word that uses them
+  logic xagu_enable;
+  logic yagu_enable;
+
+  assign xagu_enable = flush || (word_valid && !hold
+                                 && (word[CW_XAGU_OP +: 2] != AGU_NONE || word[CW_XAGU_UPD +: 2] != UPD_NONE));
+  assign yagu_enable = flush || (word_valid && !hold
+                                 && (word[CW_YAGU_OP +: 2] != AGU_NONE || word[CW_YAGU_UPD +: 2] != UPD_NONE));
+
+  clock_gate u_xagu_gate (
+    .clk     (root_clk),
+    .enable  (xagu_enable),
+    .scan_en (scan_en),
+    .gclk    (xagu_clk)
+  );
+
+  agu u_xagu (
+    .clk           (xagu_clk),
+    .rst_n         (rst_n),
+    .reload        (flush),
+    .advance       (word_valid && !hold),
+    .select        (word[CW_XAGU_AR +: 2]),
+    .access        (word[CW_XAGU_OP +: 2] != AGU_NONE),
+    .update        (word[CW_XAGU_UPD +: 2]),
+    .start         (xagu_start),
+    .step          (xagu_step),
+    .jump          (xagu_jump),
+    .length        (xagu_length),
+    .mode          (xagu_mode),
+    .selected_high (x_selected_high),
+    .address       (x_address)
+  );
+
+  clock_gate u_yagu_gate (
+    .clk     (root_clk),
+    .enable  (yagu_enable),
+    .scan_en (scan_en),
+    .gclk    (yagu_clk)
+  );
+
+  agu u_yagu (
+    .clk           (yagu_clk),
+    .rst_n         (rst_n),
+    .reload        (flush),
+    .advance       (word_valid && !hold),
+    .select        (word[CW_YAGU_AR +: 2]),
+    .access        (word[CW_YAGU_OP +: 2] != AGU_NONE),
+    .update        (word[CW_YAGU_UPD +: 2]),
+    .start         (yagu_start),
+    .step          (yagu_step),
+    .jump          (yagu_jump),
+    .length        (yagu_length),
+    .mode          (yagu_mode),
+    .selected_high (y_selected_high),
+    .address       (y_address)
+  );
+
+  // data memories, port A for the core at stage A and port B for the loader
+  sram_512x32_2p u_xmem (
+    .a_clk    (root_clk),
+    .a_enable (x_enable),
+    .a_write  (x_write_enable),
+    .a_read   (x_read_enable),
+    .a_addr   (x_address),
+    .a_wdata  (result),
+    .a_rdata  (xmem_rdata),
+    .b_clk    (clk),
+    .b_enable (x_write),
+    .b_addr   (data_addr),
+    .b_wdata  (data_value)
+  );
+
+  sram_512x32_2p u_ymem (
+    .a_clk    (root_clk),
+    .a_enable (y_enable),
+    .a_write  (y_write_enable),
+    .a_read   (y_read_enable),
+    .a_addr   (y_address),
+    .a_wdata  (result),
+    .a_rdata  (ymem_rdata),
+    .b_clk    (clk),
+    .b_enable (y_write),
+    .b_addr   (data_addr),
+    .b_wdata  (data_value)
+  );
+
+  // operand registers, loaded at the end of M
+  clock_gate u_operand_gate (
+    .clk     (root_clk),
+    .enable  (m_operand_enable),
+    .scan_en (scan_en),
+    .gclk    (operand_clk)
+  );
+
+  operand_regs u_operand_regs (
+    .clk        (operand_clk),
+    .rst_n      (rst_n),
+    .x0_load    (m_x0_load),
+    .x1_load    (m_x1_load),
+    .y0_load    (m_y0_load),
+    .y1_load    (m_y1_load),
+    .xmem_rdata (xmem_rdata),
+    .ymem_rdata (ymem_rdata),
+    .x0         (x0),
+    .x1         (x1),
+    .y0         (y0),
+    .y1         (y1),
+    .delay      (delay)
+  );
+
+  switch_net u_switch_net (
+    .pattern (e1_execute.pattern),
+    .x0      (x0),
+    .x1      (x1),
+    .y0      (y0),
+    .y1      (y1),
+    .delay   (delay),
+    .mac0_a  (mac0_a),
+    .mac0_b  (mac0_b),
+    .mac1_a  (mac1_a),
+    .mac1_b  (mac1_b)
+  );
+
+  // MACs and ALU. The flush edge feeds bubbles in, so that no operation is
+  // left inside a unit whose clock then stops.
+  clock_gate u_mac0_gate (
+    .clk     (root_clk),
+    .enable  (mac0_enable || flush),
+    .scan_en (scan_en),
+    .gclk    (mac0_clk)
+  );
+
+  vmac u_mac0 (
+    .clk           (mac0_clk),
+    .rst_n         (rst_n),
+    .e1_op         (flush ? MAC_NONE : e1_execute.mac0_op),
+    .e1_acc        (e1_execute.mac0_acc),
+    .mode_mul8     (mode[MODE_MUL8]),
+    .mode_unsigned (mode[MODE_UNSIGNED]),
+    .mode_q15      (mode[MODE_Q15]),
+    .mode_lanes16  (mode[MODE_LANES16]),
+    .a             (mac0_a),
+    .b             (mac0_b),
+    .alu_write     (alu_write && !alu_dest[1]),
+    .alu_acc       (alu_dest[0]),
+    .alu_value     (alu_value),
+    .acc0          (acc0),
+    .acc1          (acc1)
+  );
+
+  clock_gate u_mac1_gate (
+    .clk     (root_clk),
+    .enable  (mac1_enable || flush),
+    .scan_en (scan_en),
+    .gclk    (mac1_clk)
+  );
+
+  vmac u_mac1 (
+    .clk           (mac1_clk),
+    .rst_n         (rst_n),
+    .e1_op         (flush ? MAC_NONE : e1_execute.mac1_op),
+    .e1_acc        (e1_execute.mac1_acc),
+    .mode_mul8     (mode[MODE_MUL8]),
+    .mode_unsigned (mode[MODE_UNSIGNED]),
+    .mode_q15      (mode[MODE_Q15]),
+    .mode_lanes16  (mode[MODE_LANES16]),
+    .a             (mac1_a),
+    .b             (mac1_b),
+    .alu_write     (alu_write && alu_dest[1]),
+    .alu_acc       (alu_dest[0]),
+    .alu_value     (alu_value),
+    .acc0          (acc2),
+    .acc1          (acc3)
+  );
+
+  clock_gate u_alu_gate (
+    .clk     (root_clk),
+    .enable  (alu_enable || flush),
+    .scan_en (scan_en),
+    .gclk    (alu_clk)
+  );
+
+  valu u_valu (
+    .clk      (alu_clk),
+    .rst_n    (rst_n),
+    .e1_op    (flush ? ALU_NONE : e1_execute.alu_op),
+    .e1_d     (e1_execute.alu_d),
+    .e1_b     (e1_execute.alu_b),
+    .e1_lanes (e1_execute.alu_lanes),
+    .e1_sat   (e1_execute.alu_sat),
+    .acc0     (acc0),
+    .acc1     (acc1),
+    .acc2     (acc2),
+    .acc3     (acc3),
+    .x0       (x0),
+    .y0       (y0),
+    .e2_write (alu_write),
+    .e2_dest  (alu_dest),
+    .e2_value (alu_value)
+  );
+
+  // packing network and R
+  clock_gate u_pack_gate (
+    .clk     (root_clk),
+    .enable  (pack_enable),
+    .scan_en (scan_en),
+    .gclk    (pack_clk)
+  );
+
+  pack_net u_pack_net (
+    .clk                (pack_clk),
+    .rst_n              (rst_n),
+    .w_op               (flush ? PACK_NONE : w_write.pack_op),
+    .w_src              (w_write.pack_src),
+    .w_shift            (w_write.pack_shift),
+    .mode_unsigned      (w_unsigned),
+    .mode_pack_unsigned (w_pack_unsigned),
+    .acc0               (acc0),
+    .acc1               (acc1),
+    .acc2               (acc2),
+    .acc3               (acc3),
+    .result             (result),
+    .result_next        ()
+  );
+
+  // output queue
+  emit_queue u_emit_queue (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .push           (push),
+    .push_last      (w_write.push_last),
+    .result         (result),
+    .full           (queue_full),
+    .truncate       (halted),
+    .status_request (status_request),
+    .status_word    (status_word),
+    .packet_valid   (packet_valid),
+    .packet_kind    (packet_kind),
+    .packet_length  (packet_length),
+    .word_data      (word_data),
+    .word_last      (word_last),
+    .word_pop       (word_pop)
+  );
+
+endmodule
