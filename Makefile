@@ -1,0 +1,96 @@
+# Fluorite-DSP: synthesis and layout stages
+THREADS := 4
+BUILD := build/flow
+include tools/tools.mk
+include flow/kit.mk
+
+# Cluster size; empty takes the RTL's default of NUM_CORES
+CORES ?=
+
+RESULTS := $(BUILD)/results/ihp-sg13g2/fluorite/base
+REPORTS := $(BUILD)/reports/ihp-sg13g2/fluorite/base
+LOGS := $(BUILD)/logs/ihp-sg13g2/fluorite/base
+STAMPS := $(BUILD)/stamps
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+LEFS := $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(MEMORY_LEFS)
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: synth floorplan place early check check-bad picture ci
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.def
+
+# A stage runs again when the content of its inputs changes, whatever the files' dates, since the
+# checkout is laid anew in every session. Each stamp holds the previous stage's stamp too.
+$(STAMPS)/synth.hash: FORCE
+	@STAMP_SETTINGS="cores=$(CORES) $(TOOL_VERSIONS)" flow/stamp.sh $@ design.json \
+	    $(RTL) constraints/fluorite_func.sdc tools/synth.tcl tools/tools.mk flow/kit.mk flow/cell_counts.py
+
+$(STAMPS)/floorplan.hash: $(RESULTS)/1_synth.odb FORCE
+	@flow/stamp.sh $@ $(STAMPS)/synth.hash flow/config.mk flow/outline.tcl flow/tracks.tcl \
+	    flow/routing.tcl flow/scan_swap.tcl flow/pins.tcl flow/memories.tcl flow/macros.tcl flow/rows.tcl \
+	    flow/pdn.tcl
+
+$(STAMPS)/place.hash: $(RESULTS)/2_floorplan.odb FORCE
+	@flow/stamp.sh $@ $(STAMPS)/floorplan.hash flow/scan_stitch.tcl flow/place_timing.tcl \
+	    flow/write_def.tcl
+
+FORCE:
+
+# Synthesis, then the flow's first database
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.hash
+	mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
+	SYNTH_THREADS=$(THREADS) SYNTH_TOP=fluorite SYNTH_CORES="$(CORES)" SYNTH_RTL="$(RTL)" \
+	SYNTH_SDC=constraints/fluorite_func.sdc SYNTH_LIBS="$(CELL_SLOW_LIB) $(MEMORY_SLOW_LIBS)" \
+	SYNTH_LEFS="$(TECH_LEF_FILE) $(CELL_LEF_FILE)" SYNTH_NETLIST=$(RESULTS)/1_2_yosys.v \
+	SYNTH_REPORTS=$(REPORTS) $(SYNTH) > $(LOGS)/1_2_synth.log 2>&1 || { tail -20 $(LOGS)/1_2_synth.log; exit 1; }
+	cp constraints/fluorite_func.sdc $(RESULTS)/1_2_yosys.sdc
+	python3 flow/cell_counts.py $(RESULTS)/1_2_yosys.v $(CELL_SLOW_LIB) $(MEMORY_SLOW_LIBS) \
+	    | tee $(REPORTS)/synth_cell_counts.txt
+	$(ORFS) do-1_synth
+
+# Floorplan: outline, scan flops, pins, memories, rows and power grid
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash
+	$(ORFS) do-floorplan
+
+# Placement, with the scan chains stitched after global placement; the DEF is what sign-off reads
+$(RESULTS)/3_place.odb: $(STAMPS)/place.hash
+	$(ORFS) do-place
+
+$(RESULTS)/3_place.def: $(RESULTS)/3_place.odb
+	STAGE_ODB=$< STAGE_DEF=$@ $(PNR) flow/write_def.tcl
+
+# Sign-off's constraint and tap checks on the placed layout
+early: $(RESULTS)/3_place.def
+	signoff run signoff/fluorite.toml --early $<
+
+# Floorplan and scan targets on the placed layout
+check: $(RESULTS)/3_place.def
+	CHECK_DEF=$< CHECK_CONFIG=flow/config.mk CHECK_LEFS="$(LEFS)" $(OPENROAD) flow/check_placement.tcl
+
+# The same check on a copy with a memory moved into the north pin window, which must fail there
+check-bad: $(RESULTS)/3_place.def
+	mkdir -p $(BUILD)/check
+	CASE_DEF=$< CASE_OUT=$(BUILD)/check/memory_in_window.def CASE_LEFS="$(LEFS)" \
+	    $(OPENROAD) tests/cases/memory_in_window.tcl
+	CHECK_DEF=$(BUILD)/check/memory_in_window.def CHECK_CONFIG=flow/config.mk CHECK_LEFS="$(LEFS)" \
+	    $(OPENROAD) flow/check_placement.tcl > $(BUILD)/check/memory_in_window.log 2>&1; \
+	    status=$$?; grep -E '^FAIL|CHECK' $(BUILD)/check/memory_in_window.log; \
+	    test $$status -ne 0 && grep -q '^FAIL .*clear of the pin windows' $(BUILD)/check/memory_in_window.log
+
+# Layout picture, made small enough for the run records
+picture: $(BUILD)/pictures/place.png
+$(BUILD)/pictures/place.png: $(RESULTS)/3_place.def flow/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(@D)/place_full.png PICTURE_LEFS="$(LEFS)" \
+	    $(OPENROAD) flow/picture.tcl
+	convert $(@D)/place_full.png -resize 900x -colors 16 -strip PNG8:$@
+
+# What CI runs on every landing: the model's self-test, sign-off's source checks with the mutants, then
+# the flow as far as it goes, with the placement check, its failing case and sign-off's early run
+ci:
+	$(MAKE) -C model test
+	signoff run signoff/fluorite.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j $(THREADS)
+	$(MAKE) check
+	$(MAKE) check-bad
+	$(MAKE) early

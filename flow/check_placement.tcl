@@ -1,0 +1,398 @@
+# Placement check: the placed DEF and the flow's settings against the floorplan and scan targets
+set failures 0
+proc fail {text} {
+    global failures
+    puts "FAIL $text"
+    incr failures
+}
+proc pass {text} {
+    puts "ok   $text"
+}
+proc expect {condition text} {
+    if {[uplevel 1 [list expr $condition]]} { pass $text } else { fail $text }
+}
+
+foreach name {CHECK_DEF CHECK_CONFIG CHECK_LEFS} {
+    if {![info exists ::env($name)]} {
+        puts "FAIL $name is not set"
+        exit 1
+    }
+}
+foreach file [concat $::env(CHECK_DEF) $::env(CHECK_CONFIG) $::env(CHECK_LEFS)] {
+    if {![file readable $file]} {
+        puts "FAIL missing file $file"
+        exit 1
+    }
+}
+
+# Flow settings, as plain assignments; any other line is an error
+set settings {}
+set config [open $::env(CHECK_CONFIG)]
+set text [read $config]
+close $config
+regsub -all {\\\n\s*} $text " " text
+foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[regexp {^include\s+\S+$} $line]} continue
+    if {[regexp {^(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*(?::=|\?=|=)\s*(.*)$} $line -> name value]} {
+        dict set settings $name [string trim $value]
+        continue
+    }
+    puts "FAIL unparsed line in $::env(CHECK_CONFIG): $line"
+    exit 1
+}
+proc setting {name} {
+    global settings
+    if {![dict exists $settings $name]} {
+        puts "FAIL setting $name is missing"
+        exit 1
+    }
+    return [dict get $settings $name]
+}
+proc number {name} {
+    set value [setting $name]
+    if {![string is double -strict $value]} {
+        puts "FAIL setting $name is not a number: $value"
+        exit 1
+    }
+    return $value
+}
+
+set window [number PIN_WINDOW]
+set channel [number MACRO_CHANNEL]
+set notch [number MACRO_NOTCH]
+
+# Settings held to the floorplan targets
+expect {[number OUTLINE_UTILIZATION] == 62} "outline sized at 62% utilization"
+expect {[number OUTLINE_ASPECT] == 4} "outline aspect 4:1"
+expect {$window >= 100} "pin windows at least 100 um ($window)"
+expect {$channel >= 40} "macro channels at least 40 um ($channel)"
+expect {$notch > $channel} "soft blockages up to $notch um"
+set layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+expect {[setting MIN_ROUTING_LAYER] in $layers} "lowest signal layer [setting MIN_ROUTING_LAYER]"
+expect {[setting MAX_ROUTING_LAYER] eq "Metal5"} "highest signal layer [setting MAX_ROUTING_LAYER]"
+set chain_plan [setting SCAN_CHAINS]
+expect {$chain_plan eq "core_clk 14 stream_clk 2"} "scan plan: $chain_plan"
+
+# Layout
+foreach lef $::env(CHECK_LEFS) {
+    read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+    puts "FAIL no design in $::env(CHECK_DEF)"
+    exit 1
+}
+proc microns {value} {
+    ord::dbu_to_microns $value
+}
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_lx [microns [$die xMin]]
+set die_ly [microns [$die yMin]]
+set die_ux [microns [$die xMax]]
+set die_uy [microns [$die yMax]]
+set core_lx [microns [$core xMin]]
+set core_ly [microns [$core yMin]]
+set core_ux [microns [$core xMax]]
+set core_uy [microns [$core yMax]]
+set middle [expr {($core_lx + $core_ux) / 2}]
+set window_lx [expr {$middle - $window / 2}]
+set window_ux [expr {$middle + $window / 2}]
+
+# Outline and utilization; repair adds some points to the 62% of the floorplan
+set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
+set aspect [expr {($core_ux - $core_lx) / ($core_uy - $core_ly)}]
+expect {abs($aspect - 4) < 0.02} [format "core %.1f x %.1f um, aspect %.3f" \
+    [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] $aspect]
+set used 0.0
+set unplaced 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
+    if {![$inst isPlaced]} {
+        incr unplaced
+    }
+    set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set utilization [expr {100 * $used / $core_area}]
+expect {$unplaced == 0} "every instance placed ($unplaced unplaced)"
+expect {$utilization >= 61 && $utilization <= 72} [format "utilization %.1f%% (61 to 72)" $utilization]
+
+# Memories: flush with a long edge, pins facing the middle, clear of the windows, with channels
+set rows {north {} south {}}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set box [$inst getBBox]
+    set lx [microns [$box xMin]]
+    set ly [microns [$box yMin]]
+    set ux [microns [$box xMax]]
+    set uy [microns [$box yMax]]
+    set name [$inst getName]
+    set orient [$inst getOrient]
+    set pin_ys {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        set pin [$iterm getBBox]
+        lappend pin_ys [expr {([microns [$pin yMin]] + [microns [$pin yMax]]) / 2}]
+    }
+    set pin_y [expr {[tcl::mathop::+ {*}$pin_ys] / [llength $pin_ys]}]
+    set facing [expr {$pin_y < ($ly + $uy) / 2 ? "south" : "north"}]
+    if {abs($uy - $core_uy) < 0.01} {
+        expect {$orient eq "R0" && $facing eq "south"} "$name flush north in $orient, pins facing $facing"
+        dict lappend rows north [list $lx $ux $name $ly $uy]
+    } elseif {abs($ly - $core_ly) < 0.01} {
+        expect {$orient eq "MX" && $facing eq "north"} "$name flush south in $orient, pins facing $facing"
+        dict lappend rows south [list $lx $ux $name $ly $uy]
+    } else {
+        fail "$name lies on neither long edge"
+    }
+    expect {$ux <= $window_lx || $lx >= $window_ux} "$name clear of the pin windows"
+}
+set blockages {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend blockages [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+dict for {side spans} $rows {
+    set spans [lsort -real -index 0 $spans]
+    foreach left [lrange $spans 0 end-1] right [lrange $spans 1 end] {
+        lassign $left -> left_ux left_name left_ly left_uy
+        lassign $right right_lx -> right_name right_ly right_uy
+        set gap [expr {$right_lx - $left_ux}]
+        expect {$gap >= $channel - 0.01} [format "%s to %s: %.1f um" $left_name $right_name $gap]
+        if {$gap < $notch && !($left_ux < $middle && $right_lx > $middle)} {
+            set covered 0
+            foreach box $blockages {
+                lassign $box lx ly ux uy
+                if {$lx <= $left_ux + 0.01 && $ux >= $right_lx - 0.01
+                    && $ly <= max($left_ly, $right_ly) + 0.01 && $uy >= min($left_uy, $right_uy) - 0.01} {
+                    set covered 1
+                }
+            }
+            expect {$covered} "soft blockage between $left_name and $right_name"
+        }
+    }
+}
+
+# Pins: stream input in the north window, stream output and sideband in the south window, scan west
+set sides {north {0 {}} south {0 {}} west {0 {}}}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[regexp {^(s_axis_|stream_)} $name]} {
+        set side north
+    } elseif {[regexp {^(m_axis_|sb_|core_)} $name]} {
+        set side south
+    } elseif {[regexp {^scan_} $name]} {
+        set side west
+    } else {
+        fail "pin $name has no side in the plan"
+        continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
+    set y [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2}]
+    set in_window [expr {$x >= $window_lx && $x <= $window_ux}]
+    set layer_ok 1
+    foreach bpin [$bterm getBPins] {
+        foreach shape [$bpin getBoxes] {
+            if {[[$shape getTechLayer] getName] ni $layers} {
+                set layer_ok 0
+            }
+        }
+    }
+    set placed [expr {[$bterm getFirstPinPlacementStatus] ne "NONE" && [llength [$bterm getBPins]] > 0}]
+    switch $side {
+        north { set right [expr {abs($y - $die_uy) < 1 && $in_window}] }
+        south { set right [expr {abs($y - $die_ly) < 1 && $in_window}] }
+        west { set right [expr {abs($x - $die_lx) < 1}] }
+    }
+    lassign [dict get $sides $side] count wrong
+    if {!($placed && $right && $layer_ok)} {
+        lappend wrong $name
+    }
+    dict set sides $side [list [incr count] $wrong]
+}
+dict for {side tally} $sides {
+    lassign $tally count wrong
+    set where [expr {$side eq "west" ? "on the west edge" : "in the $side window"}]
+    expect {$count > 0 && [llength $wrong] == 0} "$count pins $where, on Metal1 to Metal5[expr {[llength $wrong] ? ", not: $wrong" : ""}]"
+}
+
+# Nothing on TopMetal2, and signal wires no higher than the highest signal layer
+set top_level [[[$block getTech] findLayer [setting MAX_ROUTING_LAYER]] getRoutingLevel]
+set high 0
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                set layer [$via getTopLayer]
+            } else {
+                set layer [$box getTechLayer]
+            }
+            if {[$layer getName] eq "TopMetal2"} {
+                incr high
+            }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        foreach shape [$wire getShapes] {
+            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+                incr high
+            }
+        }
+    }
+}
+expect {$high == 0} "no wire on TopMetal2 or above [setting MAX_ROUTING_LAYER] ($high)"
+
+# Scan chains, traced from each scan input through buffers to its scan output
+set scan_masters [dict values [setting SCAN_FLOP_MAP]]
+set plain_masters [dict keys [setting SCAN_FLOP_MAP]]
+set first_stage [setting SCAN_SYNC_FIRST_STAGE]
+proc transparent {inst} {
+    regexp {^sg13g2_(buf_|inv_|dlygate)} [[$inst getMaster] getName]
+}
+proc clock_port {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} break
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set net [$input getNet]
+    }
+    return ""
+}
+# The next scan flop or scan output that a net reaches through buffers
+proc successors {net} {
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[string match {scan_out*} [$bterm getName]]} {
+            lappend found [list port [$bterm getName]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            lappend found [list flop $inst]
+        } elseif {[transparent $inst]} {
+            set output [$inst getFirstOutput]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend found {*}[successors [$output getNet]]
+            }
+        }
+    }
+    return $found
+}
+
+set scan_flops 0
+set plain_flops 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $scan_masters} { incr scan_flops }
+    if {$master in $plain_masters} { incr plain_flops }
+}
+expect {$plain_flops == 0} "every flop a scan flop ($plain_flops plain)"
+
+set chain 0
+set chained 0
+foreach {clock count} $chain_plan {
+    for {set n 0} {$n < $count} {incr n} {
+        set scan_in [$block findBTerm "scan_in\[$chain\]"]
+        if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+            fail "chain $chain: no scan_in\[$chain\]"
+            incr chain
+            continue
+        }
+        set next [successors [$scan_in getNet]]
+        set length 0
+        set clocks {}
+        set last ""
+        while {[llength $next] == 1 && [lindex $next 0 0] eq "flop"} {
+            set flop [lindex $next 0 1]
+            incr length
+            dict incr clocks [clock_port [[$flop findITerm CLK] getNet]]
+            set last [$flop getName]
+            set output [$flop findITerm Q]
+            if {[$output getNet] eq "NULL" || $length > $scan_flops} {
+                set next {}
+                break
+            }
+            set next [successors [$output getNet]]
+        }
+        set ends_right [expr {[llength $next] == 1 && [lindex $next 0 1] eq "scan_out\[$chain\]"}]
+        expect {$ends_right && $length > 0} "chain $chain: $length flops from scan_in\[$chain\] to scan_out\[$chain\]"
+        expect {[dict keys $clocks] eq [list $clock]} "chain $chain: clocked by [dict keys $clocks], planned $clock"
+        expect {$last ne "" && ![regexp $first_stage $last]} "chain $chain: ends on $last"
+        incr chained $length
+        incr chain
+    }
+}
+expect {$chained == $scan_flops} "every scan flop on a chain ($chained of $scan_flops)"
+
+# Every clock gate opened by scan_en in shift
+set gates 0
+set opened 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    incr gates
+    set net [[$inst findITerm SCE] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} break
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![transparent $driver]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    if {$net ne "NULL" && [lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] scan_en] >= 0} {
+        incr opened
+    }
+}
+expect {$gates > 0 && $opened == $gates} "clock gates on scan_en ($opened of $gates)"
+
+# scan_en reaches every flop and gate through a buffer tree, no net of which has more than 8 loads
+set widest 0
+set reached 0
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        set inst [$iterm getInst]
+        if {[transparent $inst]} {
+            lappend nets [[$inst getFirstOutput] getNet]
+        } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
+            incr reached
+        }
+    }
+    set widest [expr {max($widest, $loads)}]
+}
+expect {$widest <= 8 && $reached == $scan_flops + $gates} "scan_en tree: $reached scan enables, at most $widest loads a net"
+
+puts [expr {$failures ? "PLACEMENT CHECK FAILED: $failures" : "PLACEMENT CHECK PASSED"}]
+exit [expr {$failures ? 1 : 0}]

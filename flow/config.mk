@@ -1,0 +1,55 @@
+# Fluorite-DSP layout settings for OpenROAD-flow-scripts, by stage
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+include $(FLOW_DIR)/kit.mk
+
+export DESIGN_NAME = fluorite
+export PLATFORM = ihp-sg13g2
+export SDC_FILE = $(PROJECT_DIR)/constraints/fluorite_func.sdc
+export DESIGN_SDC = $(SDC_FILE)
+
+# Memories, with slow and fast views
+export ADDITIONAL_LEFS = $(MEMORY_LEFS)
+export ADDITIONAL_GDS = $(MEMORY_GDS)
+export ADDITIONAL_SLOW_LIBS = $(MEMORY_SLOW_LIBS)
+export ADDITIONAL_FAST_LIBS = $(MEMORY_FAST_LIBS)
+export ADDITIONAL_TYP_LIBS = $(MEMORY_TYP_LIBS)
+export CORNERS = slow fast
+
+# Floorplan: a 4:1 outline at 62% with scan flops counted in, unless the memory rows need more length
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export OUTLINE_UTILIZATION = 62
+export OUTLINE_ASPECT = 4
+export OUTLINE_MARGIN = 4
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/routing.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Scan flops in place of the plain ones, once the outline is set
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export SCAN_FLOP_MAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
+                       sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+
+# Pins in the middle of the long edges, scan on the west edge
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export PIN_WINDOW = 120
+
+# Memories along the long edges, channels between them, rows cut round them
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_CHANNEL = 40
+export MACRO_NOTCH = 200
+export MACRO_PLACE_HALO = 2 4
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+
+# Power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement: chains stitched after global placement, then the port buffers, which the stitching hook
+# puts in so that the scan ports get theirs too
+export PLACE_DENSITY = 0.65
+export DONT_BUFFER_PORTS = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = core_clk 14 stream_clk 2
+export SCAN_SYNC_FIRST_STAGE = \.stage1\W
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_timing.tcl
