@@ -92,10 +92,14 @@ against the sign-off capacity.
        can't stay under its own column, and widening the columns drops
        utilization to 52%.
      - medium
-     - At four cores the memories are placed by data flow, and the read path
-       from a memory's capture register to E1 gets its own register stage. The
-       macro script never divides the width by ``NUM_CORES``.
-     - placement check at the chosen ``NUM_CORES``, sign-off timing
+     - At four cores the memories are placed by data flow, and the macro
+       script never divides the width by ``NUM_CORES``. The extra register
+       stage from a straddling memory's capture register to E1 is not built:
+       after placement at four cores that path has 0.3 ns to spare, and a stage
+       would change every latency. It is added to all cores if routed timing
+       fails there.
+     - placement run place-4-cores (four cores chosen), placement check,
+       sign-off timing after routing
    * - R8
      - Partial over full load is never below a / N, with a the search core's
        power relative to a FIR core. At two cores and a likely a of 0.6 to 0.8

@@ -60,12 +60,17 @@ Event                          Outcome
 =============================  =================================================================
 ``stream_rst_n`` low           ``s_axis_tready`` low. The FIFO is flushed on both sides. The packet
                                router drops the packet it was passing, so a half that was loading
-                               returns to empty. The cores keep running.
+                               returns to empty. Packets whose words were in the FIFO can be
+                               lost. The cores keep running.
 ``core_rst_n`` low             Every core is halted and cleared (below). The output stream is
-                               empty with ``m_axis_tvalid`` low. The FIFO is flushed on both
+                               empty with ``m_axis_tvalid`` low. An output packet in progress is
+                               cut without its tlast word, and the next word after the reset is
+                               a header. The FIFO is flushed on both
                                sides, ``s_axis_tready`` is low during the flush, and after it the
                                write side discards the rest of the input packet in flight, up to
                                and including its tlast word, so the next word taken is a header.
+                               ``s_axis_tready`` falls within four ``stream_clk`` edges of the
+                               reset, and words taken in that window are lost with the FIFO.
 Both reset                     Both sides stay flushed until both resets have been released.
 First cycle after a release    No port accepts a transfer in the first cycle of its own clock
                                after its domain leaves reset or flush. ``s_axis_tready`` and
@@ -117,7 +122,8 @@ mask names no present core                        the packet is dropped up to it
                                                   reported
 ================================================  ==========================================================
 
-Errors that the router finds are reported by every core that the mask names.
+Errors that the router finds are reported by every core that the mask names,
+once for each packet, with all of the packet's flags together.
 
 Data memory halves
 ~~~~~~~~~~~~~~~~~~
@@ -173,17 +179,20 @@ running with no halt pending                            this item and the rest o
 ======================================================  ==================================================
 
 A control packet can therefore halt a core, load its registers and start it
-again, in that order, in one packet.
+again, in that order, in one packet. A core that has not yet reached a halt
+word in flight counts as running with no halt pending. A CMD item that follows
+a dropped item in the same packet is dropped with it.
 
 Control registers
 -----------------
 
-Each core has its own registers. Unlisted indices up to 31 are reserved.
+Each core has its own registers. A write to an index that is not listed
+(3 to 7, or 24 and up) is ignored and sets error RANGE.
 
 =======  ============  ================================================================================
 Index    Name          Fields
 =======  ============  ================================================================================
-0        CMD           write only. 0 run, 1 restart (with run), 2 halt, 3 clear errors, 4 send status
+0        CMD           write only. 0 run, 1 restart (implies run), 2 halt, 3 clear errors, 4 send status
 1        START_PC      8:0 address of the first control word after a restart
 2        MODE          0 mul8 (two 8x8 products), 1 unsigned, 2 q15, 3 lanes16, 4 pack unsigned
 8-11     XAGU_A0-3     8:0 start, 17:9 step (signed), 26:18 jump (signed), for address registers 0 to 3
@@ -217,8 +226,10 @@ A halt never discards work. It stops every stage of the pipeline with the words
 in it, and a later run continues as if nothing had happened. A halt word stops
 the core once it has completed its last stage, so every word before it has
 completed too, and every word after it is held. ``sb_halted`` rises the cycle
-after the pipeline stops, and falls when it moves again. Only a restart
-discards the words in flight.
+after the pipeline stops, and falls when it moves again. For a halt that acts
+at once, ``sb_halted`` is high at most four ``core_clk`` cycles after
+``sb_halt_req`` rises. Only a restart discards the words in flight, the word in
+E2 included.
 
 When ``sb_halt_req`` falls, a core that it alone was holding runs on. A core
 that is halted for another reason stays halted.
@@ -328,7 +339,8 @@ pack to memory write of R                   5           the write takes R in sta
 halt word to held words                     0           every word after a halt word is held
 ==========================================  ==========  ==================================================
 
-Within one word the order is claim, access, release. A word that both packs and
+Within one word the order is claim, access, release, and all three act when
+the word leaves stage A, so a word that waits has no effect until it goes on. A word that both packs and
 pushes pushes the new R. If the ALU and a MAC write one accumulator in the same
 word, the ALU's result is kept.
 
@@ -343,7 +355,8 @@ start without a lost cycle until the body has run ``loop_count + 1`` times, and
 then falls through. A loop whose end word is also the end word of the loop
 around it is popped in the same cycle, and the outer loop then branches or
 falls through. The loop stack holds four loops. A fifth loop word sets error
-LOOP and acts as a halt word. A body must end no later than the body around it,
+LOOP and acts as a halt word. It is not pushed, so after a run the words of
+its body run once, as plain words. A body must end no later than the body around it,
 and the delay word p + 1 must not be the end word of a body.
 
 Address generators
@@ -374,8 +387,10 @@ Switching network
 ~~~~~~~~~~~~~~~~~
 
 Each MAC takes a 16-bit a and a 16-bit b operand. L and H are bits 15:0 and
-31:16 of an operand register, and bN is byte N. D is the delay register, which
-takes the old value of X0 each time X0 is loaded.
+31:16 of an operand register, and bN is byte N. In a pair of bytes such as
+``{Y0b0, Y0b1}`` the first byte named is the high byte. D is the delay register,
+which takes the old value of X0 each time X0 is loaded, and is cleared by reset
+like the operand registers.
 
 =======  ======================  ======================  ==================================
 Pattern  MAC0 (a, b)             MAC1 (a, b)             Use
@@ -414,10 +429,19 @@ mul8 = 1, lanes16=1  two 16-bit lanes, acc[15:0] with a.b0 * b.b0 and acc[31:16]
                      acc[39:32] is cleared
 ===================  ==============================================================================
 
-Operands are signed unless MODE bit 1 (unsigned) is set. With q15 each product
-is shifted left by one before it is added. Load sets the accumulator to the
-product (saturated as above in lane mode), add and subtract accumulate it.
-``sat40`` clamps to the range of a 40-bit signed number.
+Operands are signed unless MODE bit 1 (unsigned) is set. The accumulator stays
+a signed 40-bit value in every mode, and ``sat40`` clamps to the range of a
+40-bit signed number. In lane mode each lane is read and clamped as signed, or
+as unsigned when MODE bit 1 is set, so an unsigned subtraction stops at 0. With
+mul8 = 0, lanes16 has no effect. With q15 each product, or each byte product in
+the byte modes, is doubled before it is added, so -32768 * -32768 gives 2^31,
+and a doubled byte product in lane mode is clamped like the lane. Load sets the
+accumulator to the product (clamped as above in lane mode), add and subtract
+accumulate it. Every MAC write in lane mode clears bits 39:32.
+
+MODE can be written only while the core is halted. A MAC word held in flight by
+that halt uses the MODE that was in force when it passed E1, and a pack uses the
+MODE in force when it reaches W.
 
 Vector ALU
 ~~~~~~~~~~
@@ -450,13 +474,21 @@ Code   Name     Result
 15     addy     Ad + Y0
 =====  =======  ================================================================================
 
+clear, loadx, loady, sad and move ignore the lanes and sat fields. min, max and
+shr ignore sat. addx, subx and addy split X0 or Y0 into lanes as they split Ab.
+With sat, absd clamps to the lane's largest positive value and neg turns the
+lane's most negative value into its largest. Without sat, absd gives abs(Ad - Ab)
+modulo 2^w for lane width w. In the 8, 16 and 32-bit lane modes bits 39:32 of
+the sources are ignored. sad reads Ad as a signed 40-bit value.
+
 Packing network
 ~~~~~~~~~~~~~~~
 
 Each value v is shifted right by ``pack_shift`` with rounding half up,
-``(v + 2^(s-1)) >> s`` (no rounding for s = 0, arithmetic shift, exact), and is
-then saturated to the target width, signed, or unsigned when MODE bit 4 is set.
-The result goes into the 32-bit result register R.
+``(v + 2^(s-1)) >> s`` (no rounding for s = 0, arithmetic shift, exact, so
+``2^39 - 1`` shifted by one gives ``2^38``), and is then saturated to the target
+width, signed, or unsigned when MODE bit 4 is set (a negative value then gives
+0). The result goes into the 32-bit result register R.
 
 =======  ==========  =======================================================================
 Op       pack_src    R

@@ -307,12 +307,12 @@ Before the first run the host loads Y0, the last 32 words of X1 with the history
 (zeros at the start of a stream) and the first 256 words into X0. The next X1
 packet may follow at once. It waits at the router until block B of X0 releases
 X1, 2048 cycles into the half, and then takes 257 stream cycles, about 620 core
-cycles. At three cores the three packets take about 1,900 core cycles, well
+cycles. At four cores the four packets take about 2,500 core cycles, well
 inside the 14,336 cycles between the release and the first read of X1. A waiting
 packet holds ``s_axis_tready`` low once the FIFO is full, which delays no core
-because each half still arrives in time. The three cores use 3 x 257 words per
-126 us, about 11% of the input's 54 Mwords/s, and 3 x 16 x 17 words per 16,384
-cycles, about 5% of the output.
+because each half still arrives in time. The four cores use 4 x 257 words per
+126 us, about 15% of the input's 54 Mwords/s, and 4 x 16 x 17 words per 16,384
+cycles, about 7% of the output.
 
 Around the cores
 ----------------
@@ -363,7 +363,7 @@ runs east and west along the middle band to the core columns. The bus has one
 register slice for each column, and each loader takes words through a skid
 buffer. Valid and ready are registered at both ends of each hop, and no
 combinational path runs from one column to another. A hop spans one column,
-about 1500 um at three cores, and is estimated at about 2 ns with repeaters. A
+about 1150 um at four cores, and is estimated at about 1.5 ns with repeaters. A
 broadcast moves an item when the skid buffers of all named cores have room.
 
 Output merge
@@ -462,60 +462,56 @@ Floorplan
 The core area is the standard-cell area after scan insertion plus the macro
 area, divided by the starting utilization of 0.62. The program memory is 784.48
 x 191.34 um (0.150 mm2) and a data memory 685.49 x 219.77 um (0.151 mm2). The
-nine memories of three cores take 3 x 0.150 + 6 x 0.151 = 1.354 mm2. With
-100,000 cells of about 18 um2 (1.80 mm2) the core area is (1.80 + 1.354) / 0.62
-= 5.09 mm2. A 4:1 rectangle of that area is 4510 x 1128 um. These figures are
-the estimate that the floorplan starts from. The scripts compute the positions
-from the synthesized cell area and the real outline.
+plan's estimate for three cores was 100,000 cells of about 18 um2 (1.80 mm2) and
+nine memories (3 x 0.150 + 6 x 0.151 = 1.354 mm2), so (1.80 + 1.354) / 0.62 =
+5.09 mm2, a 4:1 core of 4510 x 1128 um. The scripts compute the outline from the
+synthesized cell area and the macros, never from this estimate.
+
+Trial synthesis gave about 22,200 cells a core and 6,700 outside the cores, so
+four cores (95,391 cells) come nearest the planned 100,000 and are built (run
+records synth-3-cores and place-4-cores). At four cores the cells with their
+scan flops take 1.474 mm2 and the twelve memories 1.806 mm2, so the core is
+(1.474 + 1.806) / 0.62 = 5.29 mm2, or 4611.8 x 1152.9 um at 4:1.
 
 The memories lie in two rows of strips along the long edges, flush with the core
 boundary. Each macro has its signal pins on one long edge (on Metal2), on its
 south edge in R0. With the north row placed in R0 and the south row in MX, all
-pin edges face the middle band, where each core's logic sits between its
-memories. The rows are 219.77 um deep, which leaves a middle band of 1128 - 2 x
-219.77 = 688 um. Channels between macros are at least 40 um wide and carry soft
+pin edges face the middle band, where the cores' logic sits between the rows.
+The rows are 219.77 um deep, which leaves a middle band of 1152.9 - 2 x 219.77 =
+713 um. Channels between macros are at least 40 um wide and carry soft
 placement blockages.
 
-A window of at least 100 um is kept free of macros at the middle of both long
-edges, from x = 2205 to 2305 um at 4510 um. The north window takes the 37 stream
-pins with the stream FIFO just below them. The south window takes ``core_clk``,
-``core_rst_n``, the output and the sideband pins, 44 at three cores, with the
-output merge. At a 2 um pin pitch these need 74 and 88 um. The scan pins are on
-the west edge.
+A window of 120 um is kept free of macros at the middle of both long edges. The
+north window takes the 37 stream pins with the stream FIFO just below them. The
+south window takes ``core_clk``, ``core_rst_n``, the output and the sideband
+pins, 48 at four cores, with the output merge. At a 2 um pin pitch these need 74
+and 96 um. The scan pins are on the west edge.
 
-For three cores the macros are placed as follows, from the west edge.
+Each half row, beside the window, holds one program memory and two data
+memories: 784.48 + 2 x 685.49 + 2 x 40 = 2235.5 um in the 2245.9 um between the
+core edge and the window. Positions are packed from the core edges and from the
+window:
 
-====  =====  ====  ====================  ===========
-Row   Macro  Core  x (um)                Orientation
-====  =====  ====  ====================  ===========
-N     P0     0     0 to 784              R0
-N     P1     1     1421 to 2205          R0
-N     Y1     1     2305 to 2990          R0
-N     P2     2     3726 to 4510          R0
-S     X0     0     0 to 685              MX
-S     Y0     0     725 to 1411           MX
-S     X1     1     1520 to 2205          MX
-S     X2     2     3099 to 3785          MX
-S     Y2     2     3825 to 4510          MX
-====  =====  ====  ====================  ===========
+=====  ==================================  ======  ==================================
+Row    West of the window                  Window  East of the window
+=====  ==================================  ======  ==================================
+North  P0 (flush west), X1, Y1             120 um  Y2, X2, P3 (flush east)
+South  X0 (flush west), Y0, P1             120 um  P2, Y3, X3 (flush east)
+=====  ==================================  ======  ==================================
 
-P0 and X0 are flush west, P2 and Y2 flush east, P1 and X1 end at the window's
-west side and Y1 starts at its east side, and X0 to Y0 and X2 to Y2 are 40 um
-apart. The north row covers 67% of the width and the south row 76%. The macro
-script computes these positions from the macros' lengths, the window and the
-channels, and not from the width divided by ``NUM_CORES``.
-
-At four cores, about 131,000 cells and twelve memories (1.806 mm2) give 6.72 mm2
-and a core of 5183 x 1296 um. A column is then 1296 um wide, while X and Y side
-by side need 2 x 685.49 + 40 = 1411 um and a program and a data memory 1510 um,
-so a core's memories no longer fit under its own column. The twelve macros, 8622
-um long in all, still fit in the two rows, which offer 2 x 5183 - 2 x 100 =
-10,166 um outside the windows with room for the channels. The memories are then
-placed by data flow, and each read path from a memory's capture register to E1
-gets one more register stage. All cores get it, so that programs stay the same
-for all of them (design review, case R7). The distance from a pack to a memory
-write of R then grows from 5 to 6. The floorplan check holds the windows,
-channels, orientations and pin edges at any ``NUM_CORES``.
+The columns are 1153 um wide, and a core's three memories (2155 um of length) no
+longer fit under its own column, so they are placed by data flow (design review,
+case R7). Ten of the twelve lie over their own core's column. X1 reaches about
+330 um over core 0's column and X2 as far over core 3's. The review asked for an
+extra register stage from such a memory's capture register to E1. It is not
+built: the capture registers are the operand registers, placed at the macro, and
+the path from them through the switching network to the MAC's E1 register has
+0.3 ns to spare after placement at four cores, with the straddling memories in
+place (run record place-4-cores). An extra stage would change every latency of
+the exposed pipeline. The routed timing is the check that decides it, and the
+stage is added to all cores if that path fails there. The macro script computes
+positions from the macros' lengths, the window and the channels, and not from
+the width divided by ``NUM_CORES``.
 
 Clocks, gating and test
 -----------------------
@@ -583,9 +579,9 @@ search core's power relative to a FIR core, and its ratio to full load is never
 below a / N. A search core still fetches, reads X and Y in most cycles and
 clocks its tree, and a is likely 0.6 to 0.8. At two cores the bound alone is 0.3
 to 0.4 and leaves almost nothing for S, so two cores are chosen only if the
-partial run measures under 40% at two (design review, case R8). At three cores
-the idle target is the tighter one. S must stay below 0.15 (S + 3 C), that is
-below about 0.53 C, while the partial target allows S up to 0.67 C at a = 0.8.
+partial run measures under 40% at two (design review, case R8). At four cores
+the idle target is the tighter one. S must stay below 0.15 (S + 4 C), that is
+below about 0.71 C, while the partial target allows S up to 1.33 C at a = 0.8.
 
 Verification
 ------------
