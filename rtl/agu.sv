@@ -1,12 +1,15 @@
 // One address generator with four 9-bit address registers and linear, modulo
 // and bit-reversed updates. The word at D copies its register into the A-stage
 // address and applies its update as it leaves D. D and A always hold together,
-// so this gives the same order as an access at A followed by the update.
+// so this gives the same order as an access at A followed by the update. Each
+// register has its own clock gate, opened only by a restart or a word that
+// updates it.
 module agu
   import fluorite_pkg::*;
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            reload,
   input  logic            advance,
   input  logic [1:0]      select,
@@ -85,17 +88,49 @@ module agu
       next_value = current + increment;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // address registers
+  for (genvar k = 0; k < 4; k++) begin : g_register
+    logic       register_clk;
+    logic       register_enable;
+    logic [8:0] value;
+
+    assign register_enable = reload || (advance && update != UPD_NONE && select == 2'(k));
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (register_enable),
+      .scan_en (scan_en),
+      .gclk    (register_clk)
+    );
+
+    always_ff @(posedge register_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else if (reload) begin
+        value <= start[k];
+      end else begin
+        value <= next_value;
+      end
+    end
+
+    assign register_value[k] = value;
+  end
+
+  // A-stage address
+  logic address_clk;
+
+  clock_gate u_address_gate (
+    .clk     (clk),
+    .enable  (advance && access && !reload),
+    .scan_en (scan_en),
+    .gclk    (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
     if (!rst_n) begin
-      register_value <= '0;
-      address        <= '0;
-    end else if (reload) begin
-      register_value <= start;
-    end else if (advance) begin
-      if (update != UPD_NONE)
-        register_value[select] <= next_value;
-      if (access)
-        address <= current;
+      address <= '0;
+    end else begin
+      address <= current;
     end
   end
 

@@ -1,18 +1,23 @@
 // Control registers, run and halt state, error flags and the status word of one core.
 // Register writes come from the loader, which only passes configuration while the
-// core is halted. A halt word, a halt command or reset stops the core until a run
-// command, and the sideband request holds it while high. A restart sets a one-cycle
-// flush that empties the pipeline.
+// core is halted. CMD acts on the edge that the loader takes it, and configuration
+// a cycle later, from the loader's registered index and data, so that each
+// register's clock gate has an enable from flops. A halt word, a halt command or
+// reset stops the core until a run command, and the sideband request holds it
+// while high. A restart sets a one-cycle flush that empties the pipeline.
 module core_regs
   import fluorite_pkg::*;
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   // register writes from the loader
-  input  logic            reg_write,
-  input  logic [8:0]      reg_index,
-  input  logic [31:0]     reg_data,
+  input  logic            command_write,
+  input  logic [4:0]      command_bits,
+  input  logic            config_write,
+  input  logic [8:0]      config_index,
+  input  logic [26:0]     config_data,
 
   input  logic [4:0]      error_set,
   input  logic            halt_req,
@@ -46,7 +51,6 @@ module core_regs
   output logic [31:0]     status_word
 );
 
-  logic       command;
   logic       do_clear;
   logic       do_status;
   logic       do_halt;
@@ -56,12 +60,11 @@ module core_regs
   logic [4:0] flags_next;
 
   // CMD, in the order clear errors, send status, halt, run
-  assign command   = reg_write && reg_index == 9'(REG_CMD);
-  assign do_clear  = command && reg_data[CMD_CLEAR_ERR];
-  assign do_status = command && reg_data[CMD_STATUS];
-  assign do_halt   = command && reg_data[CMD_HALT];
-  assign do_run    = command && !reg_data[CMD_HALT] && (reg_data[CMD_RUN] || reg_data[CMD_RESTART]);
-  assign restart   = do_run && reg_data[CMD_RESTART];
+  assign do_clear  = command_write && command_bits[CMD_CLEAR_ERR];
+  assign do_status = command_write && command_bits[CMD_STATUS];
+  assign do_halt   = command_write && command_bits[CMD_HALT];
+  assign do_run    = command_write && !command_bits[CMD_HALT] && (command_bits[CMD_RUN] || command_bits[CMD_RESTART]);
+  assign restart   = do_run && command_bits[CMD_RESTART];
 
   assign flags_kept     = do_clear ? 5'd0 : error_flags;
   assign flags_next     = flags_kept | error_set;
@@ -101,53 +104,139 @@ module core_regs
 
   assign halt_active = stopped || halt_req;
 
-  // configuration registers
-  logic [4:0] index;
-  logic       low_index;
+  // configuration registers, each on its own clock gate
+  logic start_pc_clk;
+  logic mode_clk;
 
-  assign index     = reg_index[4:0];
-  assign low_index = reg_index[8:5] == 4'd0;
+  clock_gate u_start_pc_gate (
+    .clk     (clk),
+    .enable  (config_write && config_index == 9'(REG_START_PC)),
+    .scan_en (scan_en),
+    .gclk    (start_pc_clk)
+  );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge start_pc_clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_pc    <= '0;
-      mode        <= '0;
-      xagu_start  <= '0;
-      xagu_step   <= '0;
-      xagu_jump   <= '0;
-      xagu_length <= '0;
-      xagu_mode   <= '0;
-      yagu_start  <= '0;
-      yagu_step   <= '0;
-      yagu_jump   <= '0;
-      yagu_length <= '0;
-      yagu_mode   <= '0;
-    end else if (reg_write && low_index) begin
-      if (index == 5'(REG_START_PC))
-        start_pc <= reg_data[8:0];
-      if (index == 5'(REG_MODE))
-        mode <= reg_data[4:0];
-      for (int k = 0; k < 4; k++) begin
-        if (index == 5'(REG_XAGU_A + k)) begin
-          xagu_start[k] <= reg_data[8:0];
-          xagu_step[k]  <= reg_data[17:9];
-          xagu_jump[k]  <= reg_data[26:18];
-        end
-        if (index == 5'(REG_XAGU_B + k)) begin
-          xagu_length[k] <= reg_data[8:0];
-          xagu_mode[k]   <= reg_data[10:9];
-        end
-        if (index == 5'(REG_YAGU_A + k)) begin
-          yagu_start[k] <= reg_data[8:0];
-          yagu_step[k]  <= reg_data[17:9];
-          yagu_jump[k]  <= reg_data[26:18];
-        end
-        if (index == 5'(REG_YAGU_B + k)) begin
-          yagu_length[k] <= reg_data[8:0];
-          yagu_mode[k]   <= reg_data[10:9];
-        end
+      start_pc <= '0;
+    end else begin
+      start_pc <= config_data[8:0];
+    end
+  end
+
+  clock_gate u_mode_gate (
+    .clk     (clk),
+    .enable  (config_write && config_index == 9'(REG_MODE)),
+    .scan_en (scan_en),
+    .gclk    (mode_clk)
+  );
+
+  always_ff @(posedge mode_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode <= '0;
+    end else begin
+      mode <= config_data[4:0];
+    end
+  end
+
+  // AGU registers A (start, step, jump) and B (length, mode) for each address register
+  for (genvar k = 0; k < 4; k++) begin : g_agu
+    logic       xa_clk;
+    logic       xb_clk;
+    logic       ya_clk;
+    logic       yb_clk;
+    logic [8:0] xa_start;
+    logic [8:0] xa_step;
+    logic [8:0] xa_jump;
+    logic [8:0] xb_length;
+    logic [1:0] xb_mode;
+    logic [8:0] ya_start;
+    logic [8:0] ya_step;
+    logic [8:0] ya_jump;
+    logic [8:0] yb_length;
+    logic [1:0] yb_mode;
+
+    clock_gate u_xa_gate (
+      .clk     (clk),
+      .enable  (config_write && config_index == 9'(REG_XAGU_A + k)),
+      .scan_en (scan_en),
+      .gclk    (xa_clk)
+    );
+
+    clock_gate u_xb_gate (
+      .clk     (clk),
+      .enable  (config_write && config_index == 9'(REG_XAGU_B + k)),
+      .scan_en (scan_en),
+      .gclk    (xb_clk)
+    );
+
+    clock_gate u_ya_gate (
+      .clk     (clk),
+      .enable  (config_write && config_index == 9'(REG_YAGU_A + k)),
+      .scan_en (scan_en),
+      .gclk    (ya_clk)
+    );
+
+    clock_gate u_yb_gate (
+      .clk     (clk),
+      .enable  (config_write && config_index == 9'(REG_YAGU_B + k)),
+      .scan_en (scan_en),
+      .gclk    (yb_clk)
+    );
+
+    always_ff @(posedge xa_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        xa_start <= '0;
+        xa_step  <= '0;
+        xa_jump  <= '0;
+      end else begin
+        xa_start <= config_data[8:0];
+        xa_step  <= config_data[17:9];
+        xa_jump  <= config_data[26:18];
       end
     end
+
+    always_ff @(posedge xb_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        xb_length <= '0;
+        xb_mode   <= '0;
+      end else begin
+        xb_length <= config_data[8:0];
+        xb_mode   <= config_data[10:9];
+      end
+    end
+
+    always_ff @(posedge ya_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ya_start <= '0;
+        ya_step  <= '0;
+        ya_jump  <= '0;
+      end else begin
+        ya_start <= config_data[8:0];
+        ya_step  <= config_data[17:9];
+        ya_jump  <= config_data[26:18];
+      end
+    end
+
+    always_ff @(posedge yb_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        yb_length <= '0;
+        yb_mode   <= '0;
+      end else begin
+        yb_length <= config_data[8:0];
+        yb_mode   <= config_data[10:9];
+      end
+    end
+
+    assign xagu_start[k]  = xa_start;
+    assign xagu_step[k]   = xa_step;
+    assign xagu_jump[k]   = xa_jump;
+    assign xagu_length[k] = xb_length;
+    assign xagu_mode[k]   = xb_mode;
+    assign yagu_start[k]  = ya_start;
+    assign yagu_step[k]   = ya_step;
+    assign yagu_jump[k]   = ya_jump;
+    assign yagu_length[k] = yb_length;
+    assign yagu_mode[k]   = yb_mode;
   end
 
   // status word

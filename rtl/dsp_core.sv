@@ -2,7 +2,9 @@
 // with the word to W, and every unit acts on them in its own stage. A halt or a
 // push into a full output queue closes the root clock gate, so all root-clocked
 // stages hold in place. A word at A that needs a half that is not full holds F1 to
-// A through register enables, while a bubble goes into M and older words complete.
+// A through clock gates, while a bubble goes into M and older words complete. A
+// halt word holds F1 and F2 from the cycle it is decoded, and bubbles follow it
+// to W, where it stops the core.
 module dsp_core
   import fluorite_pkg::*;
 #(
@@ -62,15 +64,12 @@ module dsp_core
   // clocks
   logic root_clk;
   logic pmem_clk;
-  logic operand_clk;
-  logic mac0_clk;
-  logic mac1_clk;
-  logic alu_clk;
-  logic pack_clk;
-  logic xagu_clk;
-  logic yagu_clk;
+  logic stage_a_clk;
 
   // control registers, run and halt
+  logic            command_write;
+  logic [4:0]      command_bits;
+  logic            config_write;
   logic            stopped;
   logic            halt_active;
   logic            restart;
@@ -93,9 +92,6 @@ module dsp_core
   logic [4:0]      loader_errors;
 
   // loader
-  logic        reg_write;
-  logic [8:0]  reg_index;
-  logic [31:0] reg_data;
   logic [3:0]  half_full;
   logic [3:0]  full_next;
   logic [3:0]  loading_next;
@@ -147,10 +143,12 @@ module dsp_core
   logic [1:0]  alu_dest;
   logic [39:0] alu_value;
   logic [31:0] result;
+  logic [31:0] result_next_unused;
 
   // stall state
   logic hold;
   logic hold_next;
+  logic word_load;
 
   // The root gate closes for a halt, a program memory write or a push into a
   // full queue. A restart opens it for the flush edge.
@@ -158,12 +156,15 @@ module dsp_core
   logic queue_stall;
   logic root_enable;
   logic advance;
+  logic front_hold;
+  logic fetch;
 
   write_t w_write;
 
   assign queue_stall = w_write.push && queue_full;
   assign root_enable = flush || !(halt_active || queue_stall || program_write);
   assign advance     = root_enable && !hold && !flush;
+  assign fetch       = advance && !front_hold;
   assign w_complete  = root_enable && !flush;
 
   clock_gate u_root_gate (
@@ -173,9 +174,12 @@ module dsp_core
     .gclk    (root_clk)
   );
 
+  // The program memory's clock stops whenever fetch holds, so that its output
+  // keeps the F2 word. A halt word at D is known only from the control word
+  // register, too late for the memory enables, and reaches this gate alone.
   clock_gate u_pmem_gate (
     .clk     (clk),
-    .enable  (advance || program_write),
+    .enable  (fetch || program_write),
     .scan_en (scan_en),
     .gclk    (pmem_clk)
   );
@@ -218,7 +222,24 @@ module dsp_core
     end
   end
 
-  // A stage
+  // Halt word drain. From the edge on which a halt word leaves D until it has
+  // completed W, F1 and F2 hold and D passes bubbles, so that no younger word
+  // acts before the core stops.
+  logic halt_draining;
+
+  assign front_hold = d_write.halt || halt_draining;
+
+  always_ff @(posedge root_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      halt_draining <= 1'b0;
+    end else if (flush || w_write.halt) begin
+      halt_draining <= 1'b0;
+    end else if (!hold && d_write.halt) begin
+      halt_draining <= 1'b1;
+    end
+  end
+
+  // A stage, held by a half wait
   logic [1:0] a_x_op;
   logic [1:0] a_y_op;
   logic       a_claim;
@@ -227,7 +248,14 @@ module dsp_core
   execute_t   a_execute;
   write_t     a_write;
 
-  always_ff @(posedge root_clk or negedge rst_n) begin
+  clock_gate u_stage_a_gate (
+    .clk     (root_clk),
+    .enable  (!hold || flush),
+    .scan_en (scan_en),
+    .gclk    (stage_a_clk)
+  );
+
+  always_ff @(posedge stage_a_clk or negedge rst_n) begin
     if (!rst_n) begin
       a_x_op    <= AGU_NONE;
       a_y_op    <= AGU_NONE;
@@ -243,7 +271,7 @@ module dsp_core
       a_release <= 1'b0;
       a_execute <= '0;
       a_write   <= '0;
-    end else if (!hold) begin
+    end else begin
       a_x_op    <= d_x_op;
       a_y_op    <= d_y_op;
       a_claim   <= d_half_op == HALF_CLAIM;
@@ -259,50 +287,41 @@ module dsp_core
   logic       m_x1_load;
   logic       m_y0_load;
   logic       m_y1_load;
-  logic       m_operand_enable;
   execute_t   m_execute;
   write_t     m_write;
 
   always_ff @(posedge root_clk or negedge rst_n) begin
     if (!rst_n) begin
-      m_x0_load        <= 1'b0;
-      m_x1_load        <= 1'b0;
-      m_y0_load        <= 1'b0;
-      m_y1_load        <= 1'b0;
-      m_operand_enable <= 1'b0;
-      m_execute        <= '0;
-      m_write          <= '0;
+      m_x0_load <= 1'b0;
+      m_x1_load <= 1'b0;
+      m_y0_load <= 1'b0;
+      m_y1_load <= 1'b0;
+      m_execute <= '0;
+      m_write   <= '0;
     end else if (flush || hold) begin
-      m_x0_load        <= 1'b0;
-      m_x1_load        <= 1'b0;
-      m_y0_load        <= 1'b0;
-      m_y1_load        <= 1'b0;
-      m_operand_enable <= 1'b0;
-      m_execute        <= '0;
-      m_write          <= '0;
+      m_x0_load <= 1'b0;
+      m_x1_load <= 1'b0;
+      m_y0_load <= 1'b0;
+      m_y1_load <= 1'b0;
+      m_execute <= '0;
+      m_write   <= '0;
     end else begin
-      m_x0_load        <= a_x_op == AGU_READ0;
-      m_x1_load        <= a_x_op == AGU_READ1;
-      m_y0_load        <= a_y_op == AGU_READ0;
-      m_y1_load        <= a_y_op == AGU_READ1;
-      m_operand_enable <= a_x_op == AGU_READ0 || a_x_op == AGU_READ1 || a_y_op == AGU_READ0 || a_y_op == AGU_READ1;
-      m_execute        <= a_execute;
-      m_write          <= a_write;
+      m_x0_load <= a_x_op == AGU_READ0;
+      m_x1_load <= a_x_op == AGU_READ1;
+      m_y0_load <= a_y_op == AGU_READ0;
+      m_y1_load <= a_y_op == AGU_READ1;
+      m_execute <= a_execute;
+      m_write   <= a_write;
     end
   end
 
-  // E1, E2 and W stages, with the unit clock enables one cycle ahead. A word
-  // takes the packing modes into W with it, so that a MODE write during a halt
-  // leaves a word already at W unchanged.
+  // E1, E2 and W stages. A word takes the packing modes into W with it, so that
+  // a MODE write during a halt leaves a word already at W unchanged.
   execute_t e1_execute;
   write_t   e1_write;
   write_t   e2_write;
   logic     w_unsigned;
   logic     w_pack_unsigned;
-  logic     mac0_enable;
-  logic     mac1_enable;
-  logic     alu_enable;
-  logic     pack_enable;
 
   always_ff @(posedge root_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -312,19 +331,11 @@ module dsp_core
       w_write         <= '0;
       w_unsigned      <= 1'b0;
       w_pack_unsigned <= 1'b0;
-      mac0_enable     <= 1'b0;
-      mac1_enable     <= 1'b0;
-      alu_enable      <= 1'b0;
-      pack_enable     <= 1'b0;
     end else if (flush) begin
       e1_execute      <= '0;
       e1_write        <= '0;
       e2_write        <= '0;
       w_write         <= '0;
-      mac0_enable     <= 1'b0;
-      mac1_enable     <= 1'b0;
-      alu_enable      <= 1'b0;
-      pack_enable     <= 1'b0;
     end else begin
       e1_execute      <= m_execute;
       e1_write        <= m_write;
@@ -332,12 +343,6 @@ module dsp_core
       w_write         <= e2_write;
       w_unsigned      <= mode[MODE_UNSIGNED];
       w_pack_unsigned <= mode[MODE_PACK_U];
-      mac0_enable     <= m_execute.mac0_op != MAC_NONE || e1_execute.mac0_op != MAC_NONE
-                         || (e1_execute.alu_op != ALU_NONE && !e1_execute.alu_d[1]);
-      mac1_enable     <= m_execute.mac1_op != MAC_NONE || e1_execute.mac1_op != MAC_NONE
-                         || (e1_execute.alu_op != ALU_NONE && e1_execute.alu_d[1]);
-      alu_enable      <= m_execute.alu_op != ALU_NONE || e1_execute.alu_op != ALU_NONE;
-      pack_enable     <= e2_write.pack_op != PACK_NONE;
     end
   end
 
@@ -381,22 +386,22 @@ module dsp_core
       next_y_op   = AGU_NONE;
       next_claim  = 1'b0;
       next_half   = '0;
-      next_x_half = {1'b0, x_address[8]};
-      next_y_half = {1'b1, y_address[8]};
+      next_x_half = x_address[8] ? HALF_X1 : HALF_X0;
+      next_y_half = y_address[8] ? HALF_Y1 : HALF_Y0;
     end else if (advance) begin
       next_x_op   = d_x_op;
       next_y_op   = d_y_op;
       next_claim  = d_half_op == HALF_CLAIM;
       next_half   = d_half;
-      next_x_half = {1'b0, x_selected_high};
-      next_y_half = {1'b1, y_selected_high};
+      next_x_half = x_selected_high ? HALF_X1 : HALF_X0;
+      next_y_half = y_selected_high ? HALF_Y1 : HALF_Y0;
     end else begin
       next_x_op   = a_x_op;
       next_y_op   = a_y_op;
       next_claim  = a_claim;
       next_half   = a_half;
-      next_x_half = {1'b0, x_address[8]};
-      next_y_half = {1'b1, y_address[8]};
+      next_x_half = x_address[8] ? HALF_X1 : HALF_X0;
+      next_y_half = y_address[8] ? HALF_Y1 : HALF_Y0;
     end
   end
 
@@ -419,6 +424,7 @@ module dsp_core
       y_read_enable  <= 1'b0;
       pmem_read      <= 1'b0;
       pmem_enable    <= 1'b0;
+      word_load      <= 1'b0;
     end else begin
       hold           <= hold_next;
       x_enable       <= next_x_access && !hold_next && !restart;
@@ -429,6 +435,7 @@ module dsp_core
       y_read_enable  <= (next_y_op == AGU_READ0 || next_y_op == AGU_READ1) && !hold_next && !restart;
       pmem_read      <= !hold_next && !restart && !program_write_next;
       pmem_enable    <= (!hold_next && !restart) || program_write_next;
+      word_load      <= !hold_next && !restart;
     end
   end
 
@@ -444,9 +451,12 @@ module dsp_core
   core_regs u_core_regs (
     .clk            (clk),
     .rst_n          (rst_n),
-    .reg_write      (reg_write),
-    .reg_index      (reg_index),
-    .reg_data       (reg_data),
+    .scan_en        (scan_en),
+    .command_write  (command_write),
+    .command_bits   (command_bits),
+    .config_write   (config_write),
+    .config_index   (data_addr),
+    .config_data    (data_value[26:0]),
     .error_set      (error_set),
     .halt_req       (halt_req),
     .halt_done      (halt_done),
@@ -477,6 +487,7 @@ module dsp_core
   loader u_loader (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .item_valid         (item_valid),
     .item_ready         (item_ready),
     .item_kind          (item_kind),
@@ -499,9 +510,9 @@ module dsp_core
     .program_write_next (program_write_next),
     .program_addr       (program_addr),
     .program_word       (program_word),
-    .reg_write          (reg_write),
-    .reg_index          (reg_index),
-    .reg_data           (reg_data),
+    .command_write      (command_write),
+    .command_bits       (command_bits),
+    .config_write       (config_write),
     .error_set          (loader_errors)
   );
 
@@ -511,6 +522,8 @@ module dsp_core
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .advance       (!hold),
+    .fetch         (!hold && !front_hold),
+    .word_load     (word_load),
     .flush         (flush),
     .start_pc      (start_pc),
     .pmem_rdata    (pmem_rdata),
@@ -530,25 +543,11 @@ module dsp_core
     .rdata  (pmem_rdata)
   );
 
-  // address generators, clocked for a valid D word that uses them
-  logic xagu_enable;
-  logic yagu_enable;
-
-  assign xagu_enable = flush || (word_valid && !hold
-                                 && (word[CW_XAGU_OP +: 2] != AGU_NONE || word[CW_XAGU_UPD +: 2] != UPD_NONE));
-  assign yagu_enable = flush || (word_valid && !hold
-                                 && (word[CW_YAGU_OP +: 2] != AGU_NONE || word[CW_YAGU_UPD +: 2] != UPD_NONE));
-
-  clock_gate u_xagu_gate (
-    .clk     (root_clk),
-    .enable  (xagu_enable),
-    .scan_en (scan_en),
-    .gclk    (xagu_clk)
-  );
-
+  // address generators
   agu u_xagu (
-    .clk           (xagu_clk),
+    .clk           (root_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .reload        (flush),
     .advance       (word_valid && !hold),
     .select        (word[CW_XAGU_AR +: 2]),
@@ -563,16 +562,10 @@ module dsp_core
     .address       (x_address)
   );
 
-  clock_gate u_yagu_gate (
-    .clk     (root_clk),
-    .enable  (yagu_enable),
-    .scan_en (scan_en),
-    .gclk    (yagu_clk)
-  );
-
   agu u_yagu (
-    .clk           (yagu_clk),
+    .clk           (root_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .reload        (flush),
     .advance       (word_valid && !hold),
     .select        (word[CW_YAGU_AR +: 2]),
@@ -616,21 +609,16 @@ module dsp_core
     .b_wdata  (data_value)
   );
 
-  // operand registers, loaded at the end of M
-  clock_gate u_operand_gate (
-    .clk     (root_clk),
-    .enable  (m_operand_enable),
-    .scan_en (scan_en),
-    .gclk    (operand_clk)
-  );
-
+  // Operand registers, loaded at the end of M. A restart drops the load of the
+  // word at M with the rest of the pipeline.
   operand_regs u_operand_regs (
-    .clk        (operand_clk),
+    .clk        (root_clk),
     .rst_n      (rst_n),
-    .x0_load    (m_x0_load),
-    .x1_load    (m_x1_load),
-    .y0_load    (m_y0_load),
-    .y1_load    (m_y1_load),
+    .scan_en    (scan_en),
+    .x0_load    (m_x0_load && !flush),
+    .x1_load    (m_x1_load && !flush),
+    .y0_load    (m_y0_load && !flush),
+    .y1_load    (m_y1_load && !flush),
     .xmem_rdata (xmem_rdata),
     .ymem_rdata (ymem_rdata),
     .x0         (x0),
@@ -653,19 +641,13 @@ module dsp_core
     .mac1_b  (mac1_b)
   );
 
-  // MACs and ALU. The flush edge feeds bubbles in, so that no operation is
-  // left inside a unit whose clock then stops.
-  clock_gate u_mac0_gate (
-    .clk     (root_clk),
-    .enable  (mac0_enable || flush),
-    .scan_en (scan_en),
-    .gclk    (mac0_clk)
-  );
-
+  // MACs and ALU, which the flush cancels in E1 and E2
   vmac u_mac0 (
-    .clk           (mac0_clk),
+    .clk           (root_clk),
     .rst_n         (rst_n),
-    .e1_op         (flush ? MAC_NONE : e1_execute.mac0_op),
+    .scan_en       (scan_en),
+    .cancel        (flush),
+    .e1_op         (e1_execute.mac0_op),
     .e1_acc        (e1_execute.mac0_acc),
     .mode_mul8     (mode[MODE_MUL8]),
     .mode_unsigned (mode[MODE_UNSIGNED]),
@@ -680,17 +662,12 @@ module dsp_core
     .acc1          (acc1)
   );
 
-  clock_gate u_mac1_gate (
-    .clk     (root_clk),
-    .enable  (mac1_enable || flush),
-    .scan_en (scan_en),
-    .gclk    (mac1_clk)
-  );
-
   vmac u_mac1 (
-    .clk           (mac1_clk),
+    .clk           (root_clk),
     .rst_n         (rst_n),
-    .e1_op         (flush ? MAC_NONE : e1_execute.mac1_op),
+    .scan_en       (scan_en),
+    .cancel        (flush),
+    .e1_op         (e1_execute.mac1_op),
     .e1_acc        (e1_execute.mac1_acc),
     .mode_mul8     (mode[MODE_MUL8]),
     .mode_unsigned (mode[MODE_UNSIGNED]),
@@ -705,17 +682,12 @@ module dsp_core
     .acc1          (acc3)
   );
 
-  clock_gate u_alu_gate (
-    .clk     (root_clk),
-    .enable  (alu_enable || flush),
-    .scan_en (scan_en),
-    .gclk    (alu_clk)
-  );
-
   valu u_valu (
-    .clk      (alu_clk),
+    .clk      (root_clk),
     .rst_n    (rst_n),
-    .e1_op    (flush ? ALU_NONE : e1_execute.alu_op),
+    .scan_en  (scan_en),
+    .cancel   (flush),
+    .e1_op    (e1_execute.alu_op),
     .e1_d     (e1_execute.alu_d),
     .e1_b     (e1_execute.alu_b),
     .e1_lanes (e1_execute.alu_lanes),
@@ -731,17 +703,12 @@ module dsp_core
     .e2_value (alu_value)
   );
 
-  // packing network and R
-  clock_gate u_pack_gate (
-    .clk     (root_clk),
-    .enable  (pack_enable),
-    .scan_en (scan_en),
-    .gclk    (pack_clk)
-  );
-
+  // Packing network and R. The queue takes R a cycle after the push, so the
+  // value that R will hold is not used.
   pack_net u_pack_net (
-    .clk                (pack_clk),
+    .clk                (root_clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .w_op               (flush ? PACK_NONE : w_write.pack_op),
     .w_src              (w_write.pack_src),
     .w_shift            (w_write.pack_shift),
@@ -752,13 +719,14 @@ module dsp_core
     .acc2               (acc2),
     .acc3               (acc3),
     .result             (result),
-    .result_next        ()
+    .result_next        (result_next_unused)
   );
 
   // output queue
   emit_queue u_emit_queue (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .push           (push),
     .push_last      (w_write.push_last),
     .result         (result),

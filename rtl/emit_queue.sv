@@ -3,11 +3,14 @@
 // the last queued word as the end and the packet as truncated. Length and kind are
 // kept at the first word of each packet. A packet is offered to the output merge
 // only once it is closed, and stays offered until its last word has been popped.
+// The entries and pointers sit behind clock gates that a push, a pop or a cut
+// opens, so that an idle queue clocks only its offer flops.
 module emit_queue
   import fluorite_pkg::*;
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // pushes from stage W, with R a cycle later
   input  logic        push,
@@ -70,50 +73,33 @@ module emit_queue
   // the queue's input paths. A packet is offered no earlier than that write.
   logic       write_pending;
   logic [3:0] write_index;
+  logic       pointer_clk;
+  logic       mark_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_pointer_gate (
+    .clk     (clk),
+    .enable  (push || cut || write_pending || word_pop),
+    .scan_en (scan_en),
+    .gclk    (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
       write_index   <= '0;
+      head          <= '0;
+      tail          <= '0;
+      count         <= '0;
+      closed        <= '0;
+      open_length   <= '0;
+      open_start    <= '0;
     end else begin
       write_pending <= push;
-      if (push)
-        write_index <= tail;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry_data      <= '0;
-      entry_end       <= '0;
-      entry_length    <= '0;
-      entry_truncated <= '0;
-      head            <= '0;
-      tail            <= '0;
-      count           <= '0;
-      closed          <= '0;
-      open_length     <= '0;
-      open_start      <= '0;
-    end else begin
-      // a halt ends the open packet on its last queued word
-      if (cut) begin
-        entry_end[tail - 4'd1]      <= 1'b1;
-        entry_length[open_start]    <= {1'b0, open_length};
-        entry_truncated[open_start] <= 1'b1;
-      end
-
-      if (write_pending)
-        entry_data[write_index] <= result;
-
       if (push) begin
-        entry_end[tail]  <= push_end;
-        tail             <= tail + 4'd1;
+        write_index <= tail;
+        tail        <= tail + 4'd1;
         if (push_start)
           open_start <= tail;
-        if (push_end) begin
-          entry_length[push_start ? tail : open_start]    <= push_length;
-          entry_truncated[push_start ? tail : open_start] <= 1'b0;
-        end
       end
 
       if (push)
@@ -126,6 +112,60 @@ module emit_queue
 
       count  <= count + 5'(push) - 5'(pop);
       closed <= closed + 5'(closes) - 5'(pop_end);
+    end
+  end
+
+  // result words, one gate per entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        data_clk;
+    logic [31:0] data;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (write_pending && write_index == 4'(i)),
+      .scan_en (scan_en),
+      .gclk    (data_clk)
+    );
+
+    always_ff @(posedge data_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        data <= '0;
+      end else begin
+        data <= result;
+      end
+    end
+
+    assign entry_data[i] = data;
+  end
+
+  // end marks, lengths and kinds
+  clock_gate u_mark_gate (
+    .clk     (clk),
+    .enable  (push || cut),
+    .scan_en (scan_en),
+    .gclk    (mark_clk)
+  );
+
+  always_ff @(posedge mark_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_end       <= '0;
+      entry_length    <= '0;
+      entry_truncated <= '0;
+    end else begin
+      // a halt ends the open packet on its last queued word
+      if (cut) begin
+        entry_end[tail - 4'd1]      <= 1'b1;
+        entry_length[open_start]    <= {1'b0, open_length};
+        entry_truncated[open_start] <= 1'b1;
+      end
+
+      if (push) begin
+        entry_end[tail] <= push_end;
+        if (push_end) begin
+          entry_length[push_start ? tail : open_start]    <= push_length;
+          entry_truncated[push_start ? tail : open_start] <= 1'b0;
+        end
+      end
     end
   end
 

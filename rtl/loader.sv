@@ -3,12 +3,15 @@
 // memory and register writes into the control registers. It keeps the state of
 // the four halves and decides for the head item whether to write it, let it wait
 // or drop it. A half becomes full on the clock edge that writes its last word, so
-// the core never reads a word that port B is still writing.
+// the core never reads a word that port B is still writing. The skid entries and
+// the write registers are on clock gates that only an item opens, so an idle
+// loader clocks a few control flops.
 module loader
   import fluorite_pkg::*;
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   // items from the packet router
   input  logic            item_valid,
@@ -42,17 +45,17 @@ module loader
   output logic [8:0]      program_addr,
   output logic [63:0]     program_word,
 
-  // control registers
-  output logic            reg_write,
-  output logic [8:0]      reg_index,
-  output logic [31:0]     reg_data,
+  // control registers: CMD at this edge, configuration from data_addr and data_value
+  output logic            command_write,
+  output logic [4:0]      command_bits,
+  output logic            config_write,
   output logic [4:0]      error_set
 );
 
-  localparam logic [2:0] ITEM_X       = 3'd0;
-  localparam logic [2:0] ITEM_Y       = 3'd1;
-  localparam logic [2:0] ITEM_PROGRAM = 3'd2;
-  localparam logic [2:0] ITEM_REG     = 3'd3;
+  localparam logic [2:0] ITEM_X       = {1'b0, KIND_XDATA};
+  localparam logic [2:0] ITEM_Y       = {1'b0, KIND_YDATA};
+  localparam logic [2:0] ITEM_PROGRAM = {1'b0, KIND_PROGRAM};
+  localparam logic [2:0] ITEM_REG     = {1'b0, KIND_CONTROL};
   localparam logic [2:0] ITEM_ERROR   = 3'd4;
   localparam logic [2:0] ITEM_ABORT   = 3'd5;
 
@@ -83,21 +86,40 @@ module loader
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot       <= '0;
       read_slot  <= 1'b0;
       write_slot <= 1'b0;
       count      <= '0;
       item_ready <= 1'b0;
     end else begin
-      if (take) begin
-        slot[write_slot] <= {item_kind, item_addr, item_data, item_last};
-        write_slot       <= !write_slot;
-      end
+      if (take)
+        write_slot <= !write_slot;
       if (consume)
         read_slot <= !read_slot;
       count      <= count_next;
       item_ready <= count_next != 2'd2;
     end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_slot
+    logic                 slot_clk;
+    logic [ITEM_BITS-1:0] content;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (take && write_slot == 1'(k)),
+      .scan_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        content <= '0;
+      end else begin
+        content <= {item_kind, item_addr, item_data, item_last};
+      end
+    end
+
+    assign slot[k] = content;
   end
 
   // head item
@@ -204,35 +226,63 @@ module loader
     end
   end
 
-  // port B and program memory writes, one cycle after the decision
+  // Port B, program memory and configuration writes, one cycle after the decision.
+  // The address and data registers follow every head item of their kind, so that
+  // their gates open on a flop decode, and matter only with the write flags.
   logic       data_last;
   logic [1:0] data_half;
+  logic       data_clk;
+  logic       program_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       x_write       <= 1'b0;
       y_write       <= 1'b0;
-      data_addr     <= '0;
-      data_value    <= '0;
-      data_last     <= 1'b0;
-      data_half     <= '0;
       program_write <= 1'b0;
-      program_addr  <= '0;
-      program_word  <= '0;
+      config_write  <= 1'b0;
     end else begin
       x_write       <= write_data && kind == ITEM_X;
       y_write       <= write_data && kind == ITEM_Y;
       program_write <= write_program;
-      if (write_data) begin
-        data_addr  <= addr;
-        data_value <= data[31:0];
-        data_last  <= last;
-        data_half  <= half;
-      end
-      if (write_program) begin
-        program_addr <= addr;
-        program_word <= data;
-      end
+      config_write  <= write_register && !is_command;
+    end
+  end
+
+  clock_gate u_data_gate (
+    .clk     (clk),
+    .enable  (head_valid && (is_data || kind == ITEM_REG)),
+    .scan_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_addr  <= '0;
+      data_value <= '0;
+      data_last  <= 1'b0;
+      data_half  <= '0;
+    end else begin
+      data_addr  <= addr;
+      data_value <= data[31:0];
+      data_last  <= last;
+      data_half  <= half;
+    end
+  end
+
+  clock_gate u_program_gate (
+    .clk     (clk),
+    .enable  (head_valid && kind == ITEM_PROGRAM),
+    .scan_en (scan_en),
+    .gclk    (program_clk)
+  );
+
+  always_ff @(posedge program_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      program_addr <= '0;
+      program_word <= '0;
+    end else begin
+      program_addr <= addr;
+      program_word <= data;
     end
   end
 
@@ -275,10 +325,9 @@ module loader
 
   assign program_write_next = write_program;
 
-  // register writes act at this edge, in the control registers
-  assign reg_write = write_register;
-  assign reg_index = addr;
-  assign reg_data  = data[31:0];
+  // CMD acts at this edge, in the control registers
+  assign command_write = write_register && is_command;
+  assign command_bits  = data[4:0];
 
   always_comb begin
     error_set              = '0;

@@ -6,6 +6,7 @@
 module pack_net (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [1:0]  w_op,
   input  logic [1:0]  w_src,
   input  logic [4:0]  w_shift,
@@ -131,22 +132,35 @@ module pack_net (
     end
   end
 
+  // The packed word. R loads it only through its gate, so the no-pack case needs no hold path.
+  logic [31:0] packed_word;
+
   always_comb begin
     case (w_op)
-      PACK_16: result_next = {packed_slot[1][15:0], packed_slot[0][15:0]};
-      PACK_8:  result_next = {packed_slot[3][7:0], packed_slot[2][7:0], packed_slot[1][7:0],
+      PACK_16: packed_word = {packed_slot[1][15:0], packed_slot[0][15:0]};
+      PACK_8:  packed_word = {packed_slot[3][7:0], packed_slot[2][7:0], packed_slot[1][7:0],
                               packed_slot[0][7:0]};
-      PACK_32: result_next = packed_slot[0];
-      default: result_next = result;
+      default: packed_word = packed_slot[0];
     endcase
   end
 
-  // Result register R
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign result_next = w_op == PACK_NONE ? result : packed_word;
+
+  // Result register R, clocked only for a pack
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk     (clk),
+    .enable  (w_op != PACK_NONE),
+    .scan_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       result <= '0;
-    end else if (w_op != PACK_NONE) begin
-      result <= result_next;
+    end else begin
+      result <= packed_word;
     end
   end
 

@@ -2,8 +2,9 @@
 // The fetch address is compared with the innermost loop end at F1, and a hit
 // branches back or pops without a lost cycle. A loop word at D is pushed as it
 // leaves D, and is forwarded to the F1 compare so that a one-word loop branches
-// on its first fetch. The front stages only move when advance is high, and the
-// program memory holds its output meanwhile, so no word is lost or repeated.
+// on its first fetch. D moves on advance, and F1 and F2 only on fetch, which a
+// halt word at D or beyond also holds back. The program memory keeps its output
+// meanwhile, and D takes bubbles, so no word is lost or repeated.
 module sequencer
   import fluorite_pkg::*;
 (
@@ -11,6 +12,8 @@ module sequencer
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        advance,
+  input  logic        fetch,
+  input  logic        word_load,
   input  logic        flush,
   input  logic [8:0]  start_pc,
   input  logic [63:0] pmem_rdata,
@@ -169,41 +172,64 @@ module sequencer
   assign branch_any = push ? |branch_pushed : |branch_kept;
   assign target     = push ? target_pushed : target_kept;
 
-  // fetch address and control word register
-  always_ff @(posedge clk or negedge rst_n) begin
+  // fetch address
+  logic fetch_clk;
+
+  clock_gate u_fetch_gate (
+    .clk     (clk),
+    .enable  (fetch || flush),
+    .scan_en (scan_en),
+    .gclk    (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       pc          <= '0;
       fetch_valid <= 1'b0;
-      word_valid  <= 1'b0;
-      word        <= '0;
     end else if (flush) begin
       pc          <= start_pc;
       fetch_valid <= 1'b0;
-      word_valid  <= 1'b0;
-    end else if (advance) begin
+    end else begin
       pc          <= branch_any ? target : pc + 9'd1;
       fetch_valid <= 1'b1;
-      word_valid  <= fetch_valid;
-      if (fetch_valid)
-        word <= pmem_rdata;
     end
   end
 
   assign fetch_addr = pc;
 
-  // loop stack, on its own clock gate
-  logic stack_clk;
-  logic stack_enable;
+  // D takes a bubble when it moves while fetch holds
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+    end else if (flush) begin
+      word_valid <= 1'b0;
+    end else if (advance) begin
+      word_valid <= fetch && fetch_valid;
+    end
+  end
 
-  assign stack_enable = flush || entry_valid[0] || is_loop;
+  // The control word register takes the program memory output with nothing in
+  // between. Its gate enable is a flop set a cycle ahead, and closes only for a
+  // half wait or a flush. A word taken while fetch holds is the held F2 word,
+  // which word_valid marks as a bubble and the next fetch takes again.
+  logic word_clk;
 
-  clock_gate u_stack_gate (
+  clock_gate u_word_gate (
     .clk     (clk),
-    .enable  (stack_enable),
+    .enable  (word_load),
     .scan_en (scan_en),
-    .gclk    (stack_clk)
+    .gclk    (word_clk)
   );
 
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word <= '0;
+    end else begin
+      word <= pmem_rdata;
+    end
+  end
+
+  // next state of the loop stack
   logic [DEPTH-1:0]      next_valid;
   logic [DEPTH-1:0]      next_last;
   logic [DEPTH-1:0]      next_same;
@@ -266,24 +292,55 @@ module sequencer
     end
   end
 
-  always_ff @(posedge stack_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry_valid     <= '0;
-      entry_last      <= '0;
-      entry_same      <= '0;
-      entry_start     <= '0;
-      entry_end       <= '0;
-      entry_remaining <= '0;
-    end else if (flush) begin
-      entry_valid <= '0;
-    end else if (advance) begin
-      entry_valid     <= next_valid;
-      entry_last      <= next_last;
-      entry_same      <= next_same;
-      entry_start     <= next_start;
-      entry_end       <= next_end;
-      entry_remaining <= next_remaining;
+  // Each entry has its own gate, open on a push into or below it, and on a loop
+  // end hit while it is valid. Invalid entries keep whatever they hold.
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic       entry_clk;
+    logic       entry_enable;
+    logic       valid_bit;
+    logic       last_bit;
+    logic       same_bit;
+    logic [8:0] start_value;
+    logic [8:0] end_value;
+    logic [7:0] remaining_value;
+
+    if (k == 0) begin : g_top
+      assign entry_enable = flush || (fetch && (is_loop || (entry_valid[0] && top_hit)));
+    end else begin : g_lower
+      assign entry_enable = flush || (fetch && ((is_loop && entry_valid[k-1]) || (entry_valid[k] && top_hit)));
     end
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (entry_enable),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_bit       <= 1'b0;
+        last_bit        <= 1'b0;
+        same_bit        <= 1'b0;
+        start_value     <= '0;
+        end_value       <= '0;
+        remaining_value <= '0;
+      end else begin
+        valid_bit       <= next_valid[k] && !flush;
+        last_bit        <= next_last[k];
+        same_bit        <= next_same[k];
+        start_value     <= next_start[k];
+        end_value       <= next_end[k];
+        remaining_value <= next_remaining[k];
+      end
+    end
+
+    assign entry_valid[k]     = valid_bit;
+    assign entry_last[k]      = last_bit;
+    assign entry_same[k]      = same_bit;
+    assign entry_start[k]     = start_value;
+    assign entry_end[k]       = end_value;
+    assign entry_remaining[k] = remaining_value;
   end
 
 endmodule

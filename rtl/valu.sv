@@ -7,6 +7,8 @@
 module valu (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        cancel,
   input  logic [3:0]  e1_op,
   input  logic [1:0]  e1_d,
   input  logic [1:0]  e1_b,
@@ -118,7 +120,7 @@ module valu (
       LANES_8:  top = 5'b11111;
       LANES_16: top = 5'b11010;
       LANES_32: top = 5'b11000;
-      default:  top = 5'b10000;
+      LANES_40: top = 5'b10000;
     endcase
   end
 
@@ -131,6 +133,7 @@ module valu (
   logic [39:0] second_diff;
   logic [44:0] forward;
   logic [44:0] backward;
+  logic [4:0]  backward_spacer_unused;
 
   assign spacer_first  = top[3:0] & {4{subtract}} | ~top[3:0];
   assign spacer_second = top[3:0] & {4{subtract}};
@@ -147,6 +150,9 @@ module valu (
   assign backward = {1'b0, spread(second_diff, {4{difference}})}
                   + {1'b0, spread(~first_diff & {40{difference}}, top[3:0] & {4{difference}})}
                   + 45'(difference);
+
+  // Only the forward adder's spacer carries give lane signs
+  assign backward_spacer_unused = {backward[44], backward[35], backward[26], backward[17], backward[8]};
 
   // Exact lane signs
   // negative[k] is the sign of the exact first - second (or sum) of the lane whose top byte is k
@@ -266,34 +272,54 @@ module valu (
   end
 
   // E1/E2 register
+  // The result and the SAD bytes have their own clock gates, and a restart cancels the word in E1
   logic        e2_sad;
   logic [39:0] e2_first;
   logic [31:0] e2_bytes;
+  logic        active;
+  logic        stage_clk;
+  logic        bytes_clk;
+
+  assign active = e1_op != ALU_NONE && !cancel;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       e2_write <= 1'b0;
     end else begin
-      e2_write <= e1_op != ALU_NONE;
+      e2_write <= active;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_stage_gate (
+    .clk     (clk),
+    .enable  (active),
+    .scan_en (scan_en),
+    .gclk    (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       e2_dest  <= '0;
       e2_sad   <= 1'b0;
       e2_first <= '0;
-    end else if (e1_op != ALU_NONE) begin
+    end else begin
       e2_dest  <= e1_d;
       e2_sad   <= sad;
       e2_first <= value;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_bytes_gate (
+    .clk     (clk),
+    .enable  (sad && !cancel),
+    .scan_en (scan_en),
+    .gclk    (bytes_clk)
+  );
+
+  always_ff @(posedge bytes_clk or negedge rst_n) begin
     if (!rst_n) begin
       e2_bytes <= '0;
-    end else if (sad) begin
+    end else begin
       e2_bytes <= magnitude[31:0];
     end
   end

@@ -6,6 +6,8 @@
 module vmac (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        cancel,
   input  logic [1:0]  e1_op,
   input  logic        e1_acc,
   input  logic        mode_mul8,
@@ -182,31 +184,42 @@ module vmac (
   end
 
   // E1/E2 register
-  // Loaded only for a MAC word, so an idle unit holds it and its clock can be gated. The word
+  // Loaded only for a MAC word, through its own clock gate, so an idle unit holds it. The word
   // carries its own lane and sign mode, because MODE may be written while a halt holds it here.
+  // A restart cancels the words in E1 and E2.
   logic [1:0]  e2_op;
   logic        e2_acc;
   logic        e2_lanes;
   logic        e2_signed;
   logic [40:0] e2_sum;
   logic [40:0] e2_carry;
+  logic        stage_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      e2_op <= MAC_NONE;
+    end else if (cancel) begin
       e2_op <= MAC_NONE;
     end else begin
       e2_op <= e1_op;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_stage_gate (
+    .clk     (clk),
+    .enable  (active && !cancel),
+    .scan_en (scan_en),
+    .gclk    (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       e2_acc    <= 1'b0;
       e2_lanes  <= 1'b0;
       e2_signed <= 1'b0;
       e2_sum    <= '0;
       e2_carry  <= '0;
-    end else if (active) begin
+    end else begin
       e2_acc    <= e1_acc;
       e2_lanes  <= lanes_mode;
       e2_signed <= signed_mode;
@@ -247,29 +260,45 @@ module vmac (
     end
   end
 
-  // Accumulators
+  // Accumulators, each on its own clock gate
   // The ALU's write in E2 wins over the MAC's own write to the same accumulator
   logic mac_write;
+  logic alu_write0;
+  logic alu_write1;
+  logic acc0_clk;
+  logic acc1_clk;
 
-  assign mac_write = e2_op != MAC_NONE;
+  assign mac_write  = e2_op != MAC_NONE;
+  assign alu_write0 = alu_write && !alu_acc;
+  assign alu_write1 = alu_write && alu_acc;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_acc0_gate (
+    .clk     (clk),
+    .enable  (!cancel && (alu_write0 || (mac_write && !e2_acc))),
+    .scan_en (scan_en),
+    .gclk    (acc0_clk)
+  );
+
+  clock_gate u_acc1_gate (
+    .clk     (clk),
+    .enable  (!cancel && (alu_write1 || (mac_write && e2_acc))),
+    .scan_en (scan_en),
+    .gclk    (acc1_clk)
+  );
+
+  always_ff @(posedge acc0_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc0 <= '0;
-    end else if (alu_write && !alu_acc) begin
-      acc0 <= alu_value;
-    end else if (mac_write && !e2_acc) begin
-      acc0 <= mac_value;
+    end else begin
+      acc0 <= alu_write0 ? alu_value : mac_value;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge acc1_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc1 <= '0;
-    end else if (alu_write && alu_acc) begin
-      acc1 <= alu_value;
-    end else if (mac_write && e2_acc) begin
-      acc1 <= mac_value;
+    end else begin
+      acc1 <= alu_write1 ? alu_value : mac_value;
     end
   end
 
