@@ -539,11 +539,18 @@ Cluster            none                             FIFO read side, router, bus 
                                                     merge, port flops
 =================  ===============================  ==============================================
 
-Below the root gate, the registered decode enables drive the unit clock gates,
-several hundred in all. Each is a ``clock_gate`` wrapper around
-``sg13g2_slgcp_1`` with ``scan_en`` on its scan enable. A unit gate's enable is
-a flop output with a whole cycle less the gate's clock lead over its leaf flops.
-Synthesis infers more gates on register enables. Operand isolation holds the
+Below the root gate, the registered decode enables drive the unit clock gates.
+Each is a ``clock_gate`` wrapper around ``sg13g2_slgcp_1`` with ``scan_en`` on
+its scan enable, and its enable comes from flops. Each core has 72: the memory
+capture registers (X0 with the delay register, X1, Y0, Y1 and the control word
+register, which therefore take the memory outputs with no logic in front), each
+MAC's pipeline register and accumulators, the ALU's stage registers, R, the
+address registers, the loop stack entries and the fields that hold during a
+half wait, and on the ungated branch the configuration registers, the output
+queue entries and the skid buffer. That makes 288 in the cluster. The kit's
+flops have no enable pin, so synthesis is not asked to infer more gates: with
+every register kept it would keep the enable multiplexer behind each one
+(tools notes, section Synthesis). Operand isolation holds the
 multiplier inputs still whenever a MAC is idle. An idle core or an ALU-only
 program thus burns no multiplier power. The memories are deselected whenever
 they are not read or written.
