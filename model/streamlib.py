@@ -145,7 +145,8 @@ CORNER_WORDS = [
 
 
 class Phase:
-    """One program run on one core: set-up, data halves, and a stop at its finish words.
+    """One program run on a core or a group of cores: set-up, data halves, and a stop at
+    its finish words.
 
     A phase starts with Y1 full and every other half empty, and its program ends with
     the finish macro, which releases every half. The stream follows each phase with a
@@ -163,19 +164,24 @@ class Phase:
         self.events = events
 
 
-def run_phases(stream, phases):
-    """phases[c] is the list of phases for core c; cores run their n-th phases together."""
-    for core, own in enumerate(phases):
+def run_phases(stream, phases, masks=None, running=False):
+    """phases[n] is the list of phases for the cores in masks[n] (default: core n alone);
+    the groups run their n-th phases together, and a group of several cores gets broadcasts.
+    With running, the cores may still be finishing an earlier program that ends with the
+    finish macro, so the first phase is also preceded by a halt."""
+    if masks is None:
+        masks = [1 << core for core in range(len(phases))]
+    for group, own in enumerate(phases):
         if own:
-            stream.data(1 << core, "y", 256, [SYNC_WORD])
+            stream.data(masks[group], "y", 256, [SYNC_WORD])
     for round_number in range(max(len(own) for own in phases)):
         started = []
-        for core, own in enumerate(phases):
+        for group, own in enumerate(phases):
             if round_number >= len(own):
                 continue
             phase = own[round_number]
-            mask = 1 << core
-            if round_number:
+            mask = masks[group]
+            if round_number or running:
                 stream.cmd(mask, HALT)
             # program memory keeps its contents, so an unchanged program is not sent again
             if not round_number or own[round_number - 1].program != phase.program:
@@ -188,6 +194,6 @@ def run_phases(stream, phases):
                 stream.data(mask, memory, address, words)
             if phase.events:
                 phase.events(stream, mask)
-            started.append(core)
-        for core in started:
-            stream.data(1 << core, "y", 256, [SYNC_WORD])
+            started.append(group)
+        for group in started:
+            stream.data(masks[group], "y", 256, [SYNC_WORD])

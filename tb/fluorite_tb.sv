@@ -47,12 +47,13 @@ module fluorite_tb;
   logic                 m_axis_tready = 1'b0;
   logic [NUM_CORES-1:0] random_halt   = '0;
   logic [NUM_CORES-1:0] scenario_halt = '0;
+  logic [NUM_CORES-1:0] sideband_halt = '0;
   logic [NUM_CORES-1:0] sb_halt_req;
   logic [NUM_CORES-1:0] sb_halted;
   logic                 sb_error;
   logic [15:0]          scan_out;
 
-  assign sb_halt_req = random_halt | scenario_halt;
+  assign sb_halt_req = random_halt | scenario_halt | sideband_halt;
 
   fluorite dut (
     .stream_clk    (stream_clk),
@@ -465,8 +466,56 @@ module fluorite_tb;
     if (word.tag != 0) begin
       slot_word_taken(word.tag, !source_mid_packet, word.last);
     end
+    if (sideband_watch) begin
+      sideband_word(word.data, !source_mid_packet, word.last);
+    end
     source_mid_packet = !word.last;
   endfunction
+
+  // The errors run halts the cores that a program packet to SIDEBAND_ADDRESS names through the
+  // sideband, in the middle of that packet. The packet met running cores, so it must still be
+  // dropped whole.
+  localparam int SIDEBAND_ADDRESS = 448;
+  localparam int SIDEBAND_WORDS   = 16;
+  localparam int SIDEBAND_HOLD    = 200;
+
+  bit                   sideband_watch       = 1'b0;
+  int                   sideband_body_words  = -1;
+  int                   sideband_packets     = 0;
+  logic [NUM_CORES-1:0] sideband_cores       = '0;
+  logic [NUM_CORES-1:0] sideband_request     = '0;
+  int                   sideband_hold_edges  = 0;
+
+  function automatic void sideband_word(logic [31:0] data, bit first, bit last);
+    if (first) begin
+      sideband_body_words = -1;
+      if (data[31:30] == KIND_PROGRAM && int'(data[25:17]) == SIDEBAND_ADDRESS) begin
+        sideband_body_words = 0;
+        sideband_cores      = data[26 +: NUM_CORES];
+      end
+    end else if (sideband_body_words >= 0) begin
+      sideband_body_words++;
+      if (sideband_body_words == SIDEBAND_WORDS) begin
+        sideband_request = sideband_cores;
+        sideband_packets++;
+      end
+      if (last) begin
+        sideband_body_words = -1;
+        sideband_hold_edges = SIDEBAND_HOLD;
+      end
+    end
+  endfunction
+
+  // the request falls a while after the packet's last word
+  always @(posedge core_clk) begin
+    if (sideband_hold_edges > 0) begin
+      sideband_hold_edges--;
+      if (sideband_hold_edges == 0) begin
+        sideband_request = '0;
+      end
+    end
+    sideband_halt <= sideband_request;
+  end
 
   // output stream sink and monitor
 
@@ -967,6 +1016,7 @@ module fluorite_tb;
     int           header_length;
     bit           header_dont_care;
     int           packets;
+    int           status_packets;
     logic [35:0]  line;
     expect_word_t word;
     path = {"tb/vectors/", case_name, "/expect.hex"};
@@ -979,6 +1029,7 @@ module fluorite_tb;
     header_length = 0;
     header_dont_care = 1'b0;
     packets = 0;
+    status_packets = 0;
     for (int index = 0; index < length; index++) begin
       line = vector_memory[index];
       word.last = line[FLAG_LAST];
@@ -1002,6 +1053,7 @@ module fluorite_tb;
         if (kind == OUT_STATUS) begin
           expected_status++;
           expected_core_status[core]++;
+          status_packets++;
         end
       end else begin
         body_words++;
@@ -1031,7 +1083,7 @@ module fluorite_tb;
       fail($sformatf("%s: the last packet has no tlast", path));
       finish_run();
     end
-    note($sformatf("%s: %0d packets, %0d of them status", path, packets, expected_status));
+    note($sformatf("%s: %0d packets, %0d of them status", path, packets, status_packets));
   endfunction
 
   // echo traffic, every block of input words back as one result packet
@@ -1058,17 +1110,23 @@ module fluorite_tb;
     slot_state[tag[13:12]][tag[11:0]] = SLOT_LOST;
   endfunction
 
+  // blocks go to X0, X1, Y0 and Y1 in turn
+  function automatic int echo_half(int core, int slot);
+    return (slot - slot_base[core]) % 4;
+  endfunction
+
   function automatic void queue_echo_block(int core, int slot, bit again);
     logic [31:0] body [$];
     int          half;
-    half = (slot - slot_base[core]) % 2;
+    half = echo_half(core, slot);
     for (int index = 0; index < ECHO_WORDS; index++) begin
       slot_data[core][slot][index] = {again, 7'(slot), 4'(core), 4'(index), 16'(draw(traffic_random, 65536))};
       body.push_back(slot_data[core][slot][index]);
     end
     slot_state[core][slot] = SLOT_QUEUED;
     slot_risk[core][slot]  = 1'b0;
-    queue_packet(input_header(KIND_XDATA, 4'(1 << core), half * 256, ECHO_WORDS), body, slot_tag(core, slot));
+    queue_packet(input_header(half < 2 ? KIND_XDATA : KIND_YDATA, 4'(1 << core), (half % 2) * 256, ECHO_WORDS),
+                 body, slot_tag(core, slot));
   endfunction
 
   function automatic void compare_slot(int core);
@@ -1098,21 +1156,19 @@ module fluorite_tb;
     slot_wait_since[core] = $realtime;
   endfunction
 
-  // echo program: X0 and X1 in turn, ECHO_WORDS words each, one result packet per block
+  // echo program: X0, X1, Y0 and Y1 in turn, ECHO_WORDS words each, one result packet per block
   function automatic void queue_echo_setup(logic [3:0] mask);
     logic [63:0] program_words [$];
     logic [31:0] body [$];
 
-    program_words.push_back(cw_loop(8, ECHO_BLOCKS / 2));
+    program_words.push_back(cw_loop(16, ECHO_BLOCKS / 4));
     program_words.push_back(64'd0);
-    program_words.push_back(cw_loop(1, ECHO_WORDS - 1));
-    program_words.push_back(64'd0);
-    program_words.push_back(cw_echo(0, UPD_STEP, 1'b0, 1'b0, HALF_X0));
-    program_words.push_back(cw_echo(0, UPD_RELOAD, 1'b1, 1'b1, HALF_X0));
-    program_words.push_back(cw_loop(1, ECHO_WORDS - 1));
-    program_words.push_back(64'd0);
-    program_words.push_back(cw_echo(1, UPD_STEP, 1'b0, 1'b0, HALF_X1));
-    program_words.push_back(cw_echo(1, UPD_RELOAD, 1'b1, 1'b1, HALF_X1));
+    for (int half = 0; half < 4; half++) begin
+      program_words.push_back(cw_loop(1, ECHO_WORDS - 1));
+      program_words.push_back(64'd0);
+      program_words.push_back(cw_echo(half % 2, UPD_STEP, 1'b0, 1'b0, 2'(half)));
+      program_words.push_back(cw_echo(half % 2, UPD_RELOAD, 1'b1, 1'b1, 2'(half)));
+    end
     program_words.push_back(cw_halt());
 
     foreach (program_words[index]) begin
@@ -1121,13 +1177,14 @@ module fluorite_tb;
     end
     queue_packet(input_header(KIND_PROGRAM, mask, 0, program_words.size()), body, 16'd0);
 
+    // XAGU_A, XAGU_B, YAGU_A and YAGU_B: registers 0 and 1 start at each half, linear
     body.delete();
-    body.push_back(agu_start_step(0, 1));
-    body.push_back(agu_start_step(256, 1));
-    body.push_back(32'd0);
-    body.push_back(32'd0);
-    for (int index = 0; index < 4; index++) begin
-      body.push_back(32'd0);
+    for (int generator = 0; generator < 2; generator++) begin
+      body.push_back(agu_start_step(0, 1));
+      body.push_back(agu_start_step(256, 1));
+      for (int index = 0; index < 6; index++) begin
+        body.push_back(32'd0);
+      end
     end
     queue_packet(input_header(KIND_CONTROL, mask, REG_XAGU_A, body.size()), body, 16'd0);
 
@@ -1207,8 +1264,9 @@ module fluorite_tb;
               note($sformatf("core %0d block %0d, taken at %0.3f ns, was flushed by the stream reset, sending it again",
                              core, slot, slot_taken_time[core][slot]));
             end else begin
-              fail($sformatf("core %0d block %0d (half X%0d) taken whole at %0.3f ns, no stream reset near it, never came back",
-                             core, slot, (slot - slot_base[core]) % 2, slot_taken_time[core][slot]));
+              fail($sformatf("core %0d block %0d (half %s%0d) taken whole at %0.3f ns, no stream reset near it, never came back",
+                             core, slot, echo_half(core, slot) < 2 ? "X" : "Y", echo_half(core, slot) % 2,
+                             slot_taken_time[core][slot]));
             end
             queue_echo_block(core, slot, 1'b1);
             slot_resends++;
@@ -1295,6 +1353,7 @@ module fluorite_tb;
   // runs driven by vector files
 
   task automatic run_vector_case(string case_name);
+    source_pause = 1'b1;
     load_stream(case_name);
     load_expect(case_name);
     set_errors_forbidden();
@@ -1543,12 +1602,22 @@ module fluorite_tb;
     quiet_period(400);
   endtask
 
-  // errors, then clear every flag and check that status and sb_error agree
+  // errors, each stream from reset, then clear every flag and check that status and sb_error agree
   task automatic run_errors();
     logic [31:0] body [$];
+    string       streams [5];
+    streams = '{"errors", "errors_rotated1", "errors_rotated2", "errors_rotated3", "errors_sideband"};
     source_gap_pct = 20;
     sink_ready_pct = 80;
-    run_vector_case("errors");
+    sideband_watch = 1'b1;
+    foreach (streams[n]) begin
+      run_vector_case(streams[n]);
+    end
+    sideband_watch = 1'b0;
+    note($sformatf("%0d program packets halted in the middle by the sideband", sideband_packets));
+    if (sideband_packets == 0) begin
+      fail($sformatf("no program packet to address %0d, so no sideband halt in the middle of one", SIDEBAND_ADDRESS));
+    end
 
     compare_mode = MODE_WORDS;
     for (int core = 0; core < NUM_CORES; core++) begin

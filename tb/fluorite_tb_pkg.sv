@@ -78,15 +78,23 @@ package fluorite_tb_pkg;
     return word;
   endfunction
 
-  // read X through an address register, copy it through A0 and push it as one 32-bit result
+  // read the half's memory through an address register, copy the word through A0 and push it
+  // as one 32-bit result
   function automatic logic [63:0] cw_echo(int address_register, logic [1:0] update, logic end_packet,
                                           logic release_half, logic [1:0] half);
     logic [63:0] word;
     word = '0;
-    word[CW_XAGU_AR +: 2]  = 2'(address_register);
-    word[CW_XAGU_OP +: 2]  = AGU_READ0;
-    word[CW_XAGU_UPD +: 2] = update;
-    word[CW_ALU_OP +: 4]   = ALU_LOADX;
+    if (half[1]) begin
+      word[CW_YAGU_AR +: 2]  = 2'(address_register);
+      word[CW_YAGU_OP +: 2]  = AGU_READ0;
+      word[CW_YAGU_UPD +: 2] = update;
+      word[CW_ALU_OP +: 4]   = ALU_LOADY;
+    end else begin
+      word[CW_XAGU_AR +: 2]  = 2'(address_register);
+      word[CW_XAGU_OP +: 2]  = AGU_READ0;
+      word[CW_XAGU_UPD +: 2] = update;
+      word[CW_ALU_OP +: 4]   = ALU_LOADX;
+    end
     word[CW_ALU_D +: 2]    = 2'd0;
     word[CW_ALU_LANES +: 2] = LANES_40;
     word[CW_PACK_OP +: 2]  = PACK_32;

@@ -1,10 +1,12 @@
-"""Directed programs for every unit, spread over the cores in phases."""
+"""Directed programs for every unit, run by every core in phases, each phase sent to all
+cores as broadcasts."""
 
 import os
 import random
 
-from streamlib import (BITREV, CORNER_WORDS, LANES16, LINEAR, MODULO, MUL8, PACK_UNSIGNED, Q15,
-                       UNSIGNED, Phase, Stream, agu_a, agu_b, load_program, run_phases)
+from streamlib import (BITREV, CORNER_WORDS, HALT, LANES16, LINEAR, MODULO, MUL8, PACK_UNSIGNED,
+                       Q15, REG_START_PC, RESTART, RUN, SYNC_WORD, UNSIGNED, Phase, Stream, agu_a,
+                       agu_b, load_program, random_words, run_phases)
 
 MAC_MODES = [
     0, UNSIGNED | PACK_UNSIGNED, Q15, UNSIGNED | Q15, MUL8, MUL8 | UNSIGNED,
@@ -64,6 +66,25 @@ def build(cores, folder):
                         data=[("x", 0, xmem[:256]), ("x", 256, xmem[256:]),
                               ("y", 0, ymem[:256]), ("y", 256, ymem[256:])]))
 
+    # the same words, now with the halves claimed, under other modes for every register
+    phases.append(Phase(program("units_agu2.fasm"),
+                        xa=(agu_a(0x0c4, 0x008, 0x040), agu_a(300, -7, 100), agu_a(200, 5, -11),
+                            agu_a(0x105, 0x080, 0x004)),
+                        xb=(agu_b(0x1fb, BITREV), agu_b(0, LINEAR), agu_b(36, MODULO),
+                            agu_b(0x0fc, BITREV)),
+                        ya=(agu_a(10, 3, -20), agu_a(256, 13, -37), agu_a(400, 1, 50),
+                            agu_a(0x0aa, 0x100, 0x001)),
+                        yb=(agu_b(0, LINEAR), agu_b(99, MODULO), agu_b(0, 3), agu_b(0x155, BITREV))))
+    phases.append(Phase(program("units_agu2.fasm"),
+                        xa=(agu_a(50, 3, -14), agu_a(0x180, 0x040, 0x001), agu_a(511, 1, -256),
+                            agu_a(300, 37, -100)),
+                        xb=(agu_b(13, MODULO), agu_b(0x07f, BITREV), agu_b(0, LINEAR),
+                            agu_b(204, MODULO)),
+                        ya=(agu_a(0x00f, 0x100, 0x010), agu_a(5, -1, 7), agu_a(128, 9, -40),
+                            agu_a(0, 2, 3)),
+                        yb=(agu_b(0x1f0, BITREV), agu_b(0, LINEAR), agu_b(63, MODULO),
+                            agu_b(0, LINEAR))))
+
     # 269 X words for the ticks, then the 1 * 1 operands
     x = operands(50, 288)
     x[280] = 0x00010001
@@ -75,8 +96,26 @@ def build(cores, folder):
     phases.append(Phase(program("units_queue.fasm"), xa=(agu_a(0, 1), 0, 0, 0),
                         data=[("x", 0, operands(60, 112))]))
 
-    # consecutive phases on one core share a program where they can
-    share = -(-len(phases) // cores)
-    per_core = [phases[c * share:(c + 1) * share] for c in range(cores)]
-    run_phases(stream, per_core)
+    # The set-up for the first restart comes after a long packet, so that the core has long
+    # stopped on its halt word when it arrives. The halt command for the second follows the
+    # sync word that the core lets in just before its word that waits for X1.
+    restart_program, labels = load_program(os.path.join(folder, "units_restart.fasm"))
+
+    def restart_events(stream, mask):
+        stream.data(mask, "y", 256, [SYNC_WORD])
+        stream.data(mask, "x", 0, random_words(81, 64))
+        stream.regs(mask, REG_START_PC, [labels["resume"]])
+        stream.cmd(mask, RUN | RESTART)
+        stream.data(mask, "y", 0, random_words(82, 8))
+        stream.data(mask, "y", 256, [SYNC_WORD])
+        stream.cmd(mask, HALT)
+        stream.data(mask, "x", 256, random_words(83, 1))
+        stream.regs(mask, REG_START_PC, [labels["again"]])
+        stream.cmd(mask, RUN | RESTART)
+        stream.data(mask, "y", 0, random_words(84, 8))
+
+    phases.append(Phase(restart_program, xa=(0, agu_a(256), 0, 0), ya=(agu_a(0), 0, 0, 0),
+                        data=[("y", 0, random_words(80, 8))], events=restart_events))
+
+    run_phases(stream, [phases], [stream.all])
     return stream, []
