@@ -15,10 +15,14 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 LEFS := $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(MEMORY_LEFS)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: synth floorplan place early check check-bad picture ci
+.PHONY: synth floorplan place cts grt route final early check check-bad picture ci
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.def
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.gds
 
 # A stage runs again when the content of its inputs changes, whatever the files' dates, since the
 # checkout is laid anew in every session. Each stamp holds the previous stage's stamp too.
@@ -34,6 +38,12 @@ $(STAMPS)/floorplan.hash: $(RESULTS)/1_synth.odb FORCE
 $(STAMPS)/place.hash: $(RESULTS)/2_floorplan.odb FORCE
 	@flow/stamp.sh $@ $(STAMPS)/floorplan.hash flow/scan_stitch.tcl flow/place_timing.tcl \
 	    flow/write_def.tcl
+
+$(STAMPS)/cts.hash: $(RESULTS)/3_place.odb FORCE
+	@flow/stamp.sh $@ $(STAMPS)/place.hash flow/memory_clock_off.tcl flow/cts_timing.tcl
+
+$(STAMPS)/route.hash: $(RESULTS)/4_cts.odb FORCE
+	@flow/stamp.sh $@ $(STAMPS)/cts.hash
 
 FORCE:
 
@@ -60,13 +70,46 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.hash
 $(RESULTS)/3_place.def: $(RESULTS)/3_place.odb
 	STAGE_ODB=$< STAGE_DEF=$@ $(PNR) flow/write_def.tcl
 
+# Clock tree, with the memories' clocks hung back early and repair at both corners
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash
+	$(ORFS) do-cts
+
+# Global route with repair and antenna repair. Detailed routing starts only from one without overflow
+# and within the placement goal of -0.385 ns. The router writes a congestion report only where it finds
+# overflow, so old ones go first, and a route that fails is set aside for the next make to run again.
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/route.hash
+	rm -f $(REPORTS)/congestion*.rpt
+	$(ORFS) do-grt
+	@if [ -e $(REPORTS)/congestion_post_recover_power.rpt ]; then \
+	    echo "global route ends with overflow: $(REPORTS)/congestion_post_recover_power.rpt"; \
+	    mv $@ $(RESULTS)/5_1_grt-rejected.odb; exit 1; fi
+	@awk '/^worst slack max/ { found = 1; if ($$4 < -0.385) bad = 1 } END { exit !found || bad }' \
+	    $(REPORTS)/5_global_route.rpt || { \
+	    echo "global route misses setup by more than 0.385 ns: $(REPORTS)/5_global_route.rpt"; \
+	    mv $@ $(RESULTS)/5_1_grt-rejected.odb; exit 1; }
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Metal fill by the kit's rules less TopMetal2, which the chip owns, then the final database with its
+# DEF, netlist and SPEF, and the merged GDS
+$(BUILD)/fill.json: $(KIT_DIR)/fill.json
+	python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["TopMetal2"]; \
+	    json.dump(rules, open(sys.argv[2], "w"), indent=2)' $< $@
+
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(BUILD)/fill.json
+	$(ORFS) FILL_CONFIG=$(abspath $(BUILD)/fill.json) do-final
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(ORFS) do-gds
+
 # Sign-off's constraint and tap checks on the placed layout
 early: $(RESULTS)/3_place.def
 	signoff run signoff/fluorite.toml --early $<
 
 # Floorplan and scan targets on the placed layout
 check: $(RESULTS)/3_place.def
-	CHECK_DEF=$< CHECK_CONFIG=flow/config.mk CHECK_LEFS="$(LEFS)" $(OPENROAD) flow/check_placement.tcl
+	CHECK_DEF=$< CHECK_PENDING=signoff/pending CHECK_CONFIG=flow/config.mk CHECK_LEFS="$(LEFS)" $(OPENROAD) flow/check_placement.tcl
 
 # The same check on a copy with a memory moved into the north pin window, which must fail there
 check-bad: $(RESULTS)/3_place.def

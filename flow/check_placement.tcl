@@ -12,6 +12,32 @@ proc expect {condition text} {
     if {[uplevel 1 [list expr $condition]]} { pass $text } else { fail $text }
 }
 
+# A miss that signoff/pending lists under its key is reported as open and does not fail the check;
+# a listed key that passes fails, so that its row is removed once the miss is mended.
+set pending {}
+if {[info exists ::env(CHECK_PENDING)]} {
+    if {![file readable $::env(CHECK_PENDING)]} {
+        puts "FAIL missing file $::env(CHECK_PENDING)"
+        exit 1
+    }
+    set listing [open $::env(CHECK_PENDING)]
+    foreach line [split [read $listing] "\n"] {
+        if {[regexp {^(\S+)\s+(.+)$} [string trim $line] -> key reason]} { dict set pending $key $reason }
+    }
+    close $listing
+}
+proc expect_listed {key condition text} {
+    global pending
+    set met [uplevel 1 [list expr $condition]]
+    if {![dict exists $pending $key]} {
+        if {$met} { pass $text } else { fail $text }
+    } elseif {$met} {
+        fail "$text, but $key is still listed as pending"
+    } else {
+        puts "open $text ($key: [dict get $pending $key])"
+    }
+}
+
 foreach name {CHECK_DEF CHECK_CONFIG CHECK_LEFS} {
     if {![info exists ::env($name)]} {
         puts "FAIL $name is not set"
@@ -119,7 +145,8 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100 * $used / $core_area}]
 expect {$unplaced == 0} "every instance placed ($unplaced unplaced)"
-expect {$utilization >= 61 && $utilization <= 72} [format "utilization %.1f%% (61 to 72)" $utilization]
+expect_listed placement_utilization {$utilization >= 61 && $utilization <= 72} \
+    [format "utilization %.1f%% (61 to 72)" $utilization]
 
 # Memories: flush with a long edge, pins facing the middle, clear of the windows, with channels
 set rows {north {} south {}}

@@ -46,10 +46,30 @@ export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Placement: chains stitched after global placement, then the port buffers, which the stitching hook
-# puts in so that the scan ports get theirs too
-export PLACE_DENSITY = 0.65
+# puts in so that the scan ports get theirs too. The cells fill about 40% of the rows beside the
+# memories, and at a density of 0.65 their clusters left single gcells of the global route overfull.
+export PLACE_DENSITY = 0.55
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = core_clk 14 stream_clk 2
 export SCAN_SYNC_FIRST_STAGE = \.stage1\W
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_timing.tcl
+
+# Clock tree: leaf clusters within the kit's fanout limit of 8, memory clock pins off the tree until
+# it stands, then hung back ahead of their registers before setup and hold repair
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+export PRE_CTS_TCL = $(FLOW_DIR)/memory_clock_off.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_timing.tcl
+export MEMORY_CLOCK_LEAD = 0.5
+
+# Hold margin kept for the memories' data and mask inputs, whose hold times are long
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing: global route with repair on its wires and antenna repair, then detailed route. Decap cells
+# break the kit's Metal1 spacing, so only fill cells go into the gaps.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Metal fill, with rules that the Makefile derives from the kit's
+export USE_FILL = 1

@@ -35,7 +35,8 @@ set least [memory_rows::least_width [memory_rows::find $block] $::env(PIN_WINDOW
 if {$width < $least} {
     puts [format "Outline: %.2f um of core at %s%% utilization, but the memory rows need %.2f um" \
         $width $::env(OUTLINE_UTILIZATION) $least]
-    set width [expr {ceil(($least + 2 * $site_width) / $site_width) * $site_width}]
+    # Every memory snaps to the site grid, which can take up to a site from each channel
+    set width [expr {ceil(($least + 12 * $site_width) / $site_width) * $site_width}]
     set height [expr {ceil($width / $::env(OUTLINE_ASPECT) / $row_height) * $row_height}]
 }
 

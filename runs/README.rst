@@ -2,21 +2,28 @@ Runs
 ====
 
 Each run below decided something, and its record gives the cause, the figures
-and what was left unchecked. Figures are at the slow corner with 5% OCV and
-the specification's uncertainty. No run has reached the clock tree yet, so
-hold, routing overflow and DRC have no figure. The area is the die's, and in
-brackets that of the standard cells after placement.
+and what was left unchecked. Setup figures are at the slow corner and hold
+figures at the fast corner, with 5% OCV and the specification's uncertainty.
+The routed run's figures are sign-off's, the others the flow's. The area is the
+die's, and in brackets that of the standard cells at the end of the run's last
+stage.
 
-=============  ===========  =========  =========  ========  ====  ========  ===  =====================
-Run            Commit       Reached    WNS (ns)   TNS (ns)  Hold  Overflow  DRC  Area (mm2)
-=============  ===========  =========  =========  ========  ====  ========  ===  =====================
-synth-3-cores  26cbab9 +    synthesis  +0.08 est  --        --    --        --   (1.011)
-place-3-cores  26cbab9 +    placement  +0.013     0         --    --        --   4.909 (1.185)
-place-4-cores  26cbab9 +    placement  -0.100     -9.54     --    --        --   5.397 (1.550)
-=============  ===========  =========  =========  ========  ====  ========  ===  =====================
+=============  ===========  ==========  =========  ========  ======  ========  ===  =====================
+Run            Commit       Reached     WNS (ns)   TNS (ns)  Hold    Overflow  DRC  Area (mm2)
+=============  ===========  ==========  =========  ========  ======  ========  ===  =====================
+synth-3-cores  26cbab9 +    synthesis   +0.08 est  --        --      --        --   (1.011)
+place-3-cores  26cbab9 +    placement   +0.013     0         --      --        --   4.909 (1.185)
+place-4-cores  26cbab9 +    placement   -0.100     -9.54     --      --        --   5.397 (1.550)
+grid-metal5    9ccc6e8 +    placement   +0.010     0         --      --        --   5.361 (1.524)
+place-gated    9ccc6e8 +    placement   -0.128     -0.229    --      --        --   5.379 (1.400)
+cts-4-cores    9ccc6e8 +    clock tree  +0.228     0         +0.100  --        --   5.379 (1.434)
+route-4-cores  9ccc6e8 +    GDS         +0.277     0         +0.034  0         0    5.379 (1.450)
+=============  ===========  ==========  =========  ========  ======  ========  ===  =====================
 
-"26cbab9 +" is that commit with the work tree's uncommitted RTL and flow, and
-"est" is synthesis's estimate of the layout.
+"26cbab9 +" and "9ccc6e8 +" are those commits with the work tree's
+uncommitted RTL and flow, and "est" is synthesis's estimate of the layout.
+From grid-metal5 on, the runs are at four cores; place-gated and later use
+the RTL with explicit clock gates.
 
 Records
 -------
@@ -27,3 +34,10 @@ Records
   than 62% gives, so the outline drops to 51.5%.
 - ``place-4-cores.rst``: four cores at 62%, with the chains, the placement
   check, its failing case and the worst paths by unit.
+- ``grid-metal5.rst``: why the grid generator stopped on the Metal5 straps
+  over the logic, and the grid as planned.
+- ``place-gated.rst``: the gated RTL at four cores, whose smaller netlist
+  leaves the outline at 59% and fails the placement check's utilization.
+- ``cts-4-cores.rst``: the clock tree and the memories' early clock.
+- ``route-4-cores.rst``: global route overflow and placement density, the
+  detailed route, fill, and sign-off's slack and electrical checks.
