@@ -69,4 +69,5 @@ Not checked
 The leads are measured at the slow corner with placement parasitics, and not
 again after routing. Core 0's program memory, at 0.39 ns, lies furthest from
 the aim. The skew between gated and ungated branches was read by unit on the
-earlier RTL only, and sign-off's clocks check was not run.
+earlier RTL only. Sign-off's clocks check passed on the routed layout
+(``route-4-cores.rst``).

@@ -91,10 +91,22 @@ mode (the shift mode is not searched)::
 
     PASS  crossings    7 of 7 items passed, 131 s
 
+Its placement, macros, grid, routing, antenna and clocks checks on the same
+DEF passed as well, with no marker from the router's checker, no open or
+short, 61.4% utilization, 324 ps of clock skew by its measure and 52 ps of
+clock slew at the typical corner::
+
+    PASS  placement    3 of 3 items passed, 100 s
+    PASS  grid         7 of 7 items passed, 169 s
+    PASS  antenna      1 of 1 items passed, 201 s
+    PASS  macros       11 of 11 items passed, 620 s
+    PASS  routing      6 of 6 items passed, 969 s
+    PASS  clocks       16 of 16 items passed, 1241 s
+
 Not checked
 -----------
 
-The router's own checker ran on the routed database only, not on the GDS. The
-kit's DRC and LVS decks, antennas in the GDS with the kit's deck, IR drop with
-the plan's feed points and power were not run. The flow's parasitics for the
+The kit's DRC and LVS decks on the GDS, antennas in the GDS with the kit's
+deck, IR drop with the plan's feed points, power and the proof of the routed
+netlist against the RTL were not run. The flow's parasitics for the
 figures above come from one extraction corner.

@@ -37,7 +37,7 @@ record says.
 | Static IR drop | 3% per rail | not run | | |
 | Idle power | at most 15% of full load | not run | | |
 | Partial-load power | at most 40% of full load | not run | | |
-| Sign-off | SIGNOFF PASS | not run in full; slack and electrical pass | route-4-cores | |
+| Sign-off | SIGNOFF PASS | not run in full; slack, electrical, crossings, placement, macros, grid, routing, antenna and clocks pass | route-4-cores | work tree on 9ccc6e8 |
 
 ## Status
 
@@ -46,8 +46,8 @@ in sign-off, the core count is chosen from measured cell counts, and the
 design is placed on the planned floorplan with scan flops and clock gates,
 within 5% of the core clock period (WNS -0.128 ns, run place-gated).
 The clock tree, with the memories clocked early, and routing to a GDS have
-been run once, and sign-off's slack and electrical checks pass on that
-layout.
+been run once, and sign-off's slack, electrical, crossing, placement, grid,
+routing, antenna and clock checks pass on that layout.
 
 Open: utilization, which the memory rows hold below 62% now that the clock
 gates have removed the enable multiplexers (signoff/pending); a full sign-off
