@@ -4,6 +4,7 @@ BUILD := build/flow
 include tools/tools.mk
 include flow/kit.mk
 
+
 # Cluster size; empty takes the RTL's default of NUM_CORES
 CORES ?=
 
@@ -15,7 +16,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 LEFS := $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(MEMORY_LEFS)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: synth floorplan place cts grt route final early check check-bad picture ci
+.PHONY: synth floorplan place cts grt route final early check check-bad constraints constraints-bad check-route check-route-bad picture ci power-sources signoff
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.def
@@ -27,8 +28,8 @@ final: $(RESULTS)/6_final.gds
 # A stage runs again when the content of its inputs changes, whatever the files' dates, since the
 # checkout is laid anew in every session. Each stamp holds the previous stage's stamp too.
 $(STAMPS)/synth.hash: FORCE
-	@STAMP_SETTINGS="cores=$(CORES) $(TOOL_VERSIONS)" flow/stamp.sh $@ design.json \
-	    $(RTL) constraints/fluorite_func.sdc tools/synth.tcl tools/tools.mk flow/kit.mk flow/cell_counts.py
+	@STAMP_SETTINGS="cores=$(CORES) $(SYNTH) $(TOOL_VERSIONS)" flow/stamp.sh $@ design.json \
+	    $(RTL) constraints/fluorite_func.sdc tools/synth.tcl flow/kit.mk flow/cell_counts.py
 
 $(STAMPS)/floorplan.hash: $(RESULTS)/1_synth.odb FORCE
 	@flow/stamp.sh $@ $(STAMPS)/synth.hash flow/config.mk flow/outline.tcl flow/tracks.tcl \
@@ -121,6 +122,44 @@ check-bad: $(RESULTS)/3_place.def
 	    status=$$?; grep -E '^FAIL|CHECK' $(BUILD)/check/memory_in_window.log; \
 	    test $$status -ne 0 && grep -q '^FAIL .*clear of the pin windows' $(BUILD)/check/memory_in_window.log
 
+# Constraints of both modes on the placed layout. Reading them may give no warning, since a warning
+# there is mostly a name that matches nothing.
+CONSTRAINT_SDCS ?= constraints/fluorite_func.sdc constraints/fluorite_shift.sdc
+constraints: $(RESULTS)/3_place.def
+	mkdir -p $(BUILD)/check
+	@for sdc in $(CONSTRAINT_SDCS); do \
+	    log=$(BUILD)/check/constraints_$$(basename $$sdc .sdc).log; \
+	    CHECK_DEF=$< CHECK_LEFS="$(LEFS)" CHECK_LIBS="$(CELL_SLOW_LIB) $(MEMORY_SLOW_LIBS)" CHECK_SDC=$$sdc \
+	        $(OPENROAD) flow/check_constraints.tcl > $$log 2>&1 || { tail -25 $$log; exit 1; }; \
+	    grep '^ok' $$log; \
+	    if sed -n '/^BEGIN CONSTRAINTS/,/^END CONSTRAINTS/p' $$log | grep -E 'WARNING|ERROR'; then \
+	        echo "FAIL $$sdc gives warnings"; exit 1; fi; \
+	    grep -q '^END CONSTRAINTS' $$log || { echo "FAIL $$sdc was not read to its end"; exit 1; }; \
+	done
+
+# A copy of the functional constraints with an exception on a pin that does not exist, which must fail
+constraints-bad: $(RESULTS)/3_place.def
+	mkdir -p $(BUILD)/check
+	cp constraints/fluorite_func.sdc $(BUILD)/check/unmatched.sdc
+	echo 'set_false_path -to [get_pins g_core[0].u_core.no_such_register/D]' >> $(BUILD)/check/unmatched.sdc
+	! $(MAKE) --no-print-directory constraints CONSTRAINT_SDCS=$(BUILD)/check/unmatched.sdc
+
+# Routed layout: open nets, supplies, macros, router markers and the final report's slack
+check-route: $(RESULTS)/6_final.def
+	CHECK_DEF=$< CHECK_LEFS="$(LEFS)" CHECK_DRC=$(REPORTS)/5_route_drc.rpt \
+	    CHECK_ROUTE_METRICS=$(LOGS)/5_2_route.json CHECK_SLACK=$(LOGS)/6_report.json \
+	    CHECK_PENDING=signoff/pending $(OPENROAD) flow/check_route.tcl
+
+# The same check on a copy with one signal net's wires taken away, which must fail there
+check-route-bad: $(RESULTS)/6_final.def
+	mkdir -p $(BUILD)/check
+	CASE_DEF=$< CASE_OUT=$(BUILD)/check/open_net.def CASE_LEFS="$(LEFS)" $(OPENROAD) tests/cases/open_net.tcl
+	CHECK_DEF=$(BUILD)/check/open_net.def CHECK_LEFS="$(LEFS)" CHECK_DRC=$(REPORTS)/5_route_drc.rpt \
+	    CHECK_ROUTE_METRICS=$(LOGS)/5_2_route.json CHECK_SLACK=$(LOGS)/6_report.json \
+	    CHECK_PENDING=signoff/pending $(OPENROAD) flow/check_route.tcl > $(BUILD)/check/open_net.log 2>&1; \
+	    status=$$?; grep -E '^FAIL|CHECK' $(BUILD)/check/open_net.log; \
+	    test $$status -ne 0 && grep -q '^FAIL 1 of .* signal nets unrouted' $(BUILD)/check/open_net.log
+
 # Layout picture, made small enough for the run records
 picture: $(BUILD)/pictures/place.png
 $(BUILD)/pictures/place.png: $(RESULTS)/3_place.def flow/picture.tcl
@@ -130,10 +169,39 @@ $(BUILD)/pictures/place.png: $(RESULTS)/3_place.def flow/picture.tcl
 	convert $(@D)/place_full.png -resize 900x -colors 16 -strip PNG8:$@
 
 # What CI runs on every landing: the model's self-test, sign-off's source checks with the mutants, then
-# the flow as far as it goes, with the placement check, its failing case and sign-off's early run
+# the flow at full size through detailed routing, each check of the layout with its failing case, the
+# equivalence of the final netlist with the RTL, and sign-off's early run on the placed layout
 ci:
 	$(MAKE) -C model test
 	signoff run signoff/fluorite.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j $(THREADS)
+	$(MAKE) final
 	$(MAKE) check
 	$(MAKE) check-bad
+	$(MAKE) constraints
+	$(MAKE) constraints-bad
+	$(MAKE) check-route
+	$(MAKE) check-route-bad
+	$(MAKE) equivalence
+	$(MAKE) equivalence-bad
 	$(MAKE) early
+
+# Feed points for the IR drop, from the final layout's TopMetal1 straps; the committed copy must match
+$(BUILD)/power_sources.toml: $(RESULTS)/6_final.def flow/power_sources.py
+	python3 flow/power_sources.py $< $@
+
+power-sources: $(BUILD)/power_sources.toml
+	cmp $< signoff/power_sources.toml || { echo "signoff/power_sources.toml differs from the layout's: copy $<"; exit 1; }
+
+# Sign-off of the layout built from this checkout, then the project's own checks. Every step runs,
+# and the target fails if any did.
+signoff: final
+	@status=0; \
+	$(MAKE) --no-print-directory power-sources || status=1; \
+	signoff run signoff/fluorite.toml --out build/signoff/fluorite -j $(THREADS) || status=1; \
+	for check in scan-check xprop-check power-ratios; do \
+	    $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+# The project's own checks on the final layout: scan shift, four-state reset and power ratios
+include $(wildcard checks/*.mk)

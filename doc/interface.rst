@@ -192,7 +192,7 @@ Each core has its own registers. A write to an index that is not listed
 =======  ============  ================================================================================
 Index    Name          Fields
 =======  ============  ================================================================================
-0        CMD           write only. 0 run, 1 restart (implies run), 2 halt, 3 clear errors, 4 send status
+0        CMD           write only, one bit each: 0 run, 1 restart (implies run), 2 halt, 3 clear errors, 4 status
 1        START_PC      8:0 address of the first control word after a restart
 2        MODE          0 mul8 (two 8x8 products), 1 unsigned, 2 q15, 3 lanes16, 4 pack unsigned
 8-11     XAGU_A0-3     8:0 start, 17:9 step (signed), 26:18 jump (signed), for address registers 0 to 3

@@ -45,6 +45,20 @@ proc remove_dead_drivers {net} {
     }
 }
 
+# A flop whose reset pin is driven by logic, not by a tie cell
+proc has_reset {inst} {
+    set reset [$inst findITerm RESET_B]
+    if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+        return 0
+    }
+    foreach iterm [[$reset getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match *tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return [expr {[llength [[$reset getNet] getBTerms]] > 0 || [llength [[$reset getNet] getITerms]] > 1}]
+}
+
 # Scan flops by clock domain
 set domains {}
 set clock_of {}
@@ -76,12 +90,14 @@ foreach {clock count} $::env(SCAN_CHAINS) {
             [lsort -integer -decreasing -index 0 [lrange $members $half end]]]
         set order [lmap member $order { lindex $member 2 }]
 
-        # A synchronizer's first stage never ends a chain
+        # A chain ends on a flop with a reset that is no synchronizer's first stage, so that the scan
+        # output is known after reset and no crossing reaches it
         for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
-            if {![regexp $first_stage [[lindex $order $last] getName]]} break
+            set flop [lindex $order $last]
+            if {![regexp $first_stage [$flop getName]] && [has_reset $flop]} break
         }
         if {$last < 0} {
-            error "chain $chain holds only synchronizer first stages"
+            error "chain $chain has no flop with a reset that may end it"
         }
         set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
