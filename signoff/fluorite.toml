@@ -1,4 +1,4 @@
-include = "signoff/fluorite.limits.toml"
+include = ["signoff/fluorite.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -62,3 +62,14 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 
 [power]
 workload = "test=workload"
+
+# Over 10,000 cells a release leaves the kit's extra rules out as well
+[decks]
+extra_rules = false
+
+# Coverage exclusions
+
+[[coverage.exclude]]
+module = "reset_sync"
+text = ["scan_mode ? rst_n_in : stage2"]
+reason = "scan_mode is raised only in scan test, where it hands every flop's reset to the port past the synchronizer. In function it is held low, as the [[inserted]] entry states, so the bypass arm is a scan-only path that no functional run can take."

@@ -41,6 +41,10 @@ def build(cores, folder, variant=""):
     if cores < 4:
         stream.raw([header(KIND_X, 8, 0, 4)] + random_words(6, 4))
 
+    # a mask of no core drops the packet without a report, tlast on the header or later
+    stream.raw([header(KIND_PROGRAM, 0, 0, 2)] + random_words(9, 4))
+    stream.raw([header(KIND_CONTROL, 0, 0, 1)])
+
     # start every core
     for mask, words, xa, ya in (
             (core0, program("errors0.fasm"), (agu_a(0, 1), agu_a(250, 1), 0, 0), (0, 0, 0, 0)),

@@ -53,6 +53,15 @@ def build(cores, folder):
                             yb=(agu_b(255, MODULO), 0, 0, 0),
                             data=[("x", 0, x[:256]), ("x", 256, x[256:]), ("y", 0, y)]))
 
+    # words 0 to 2 feed the SAD and both MAC tests, word 8 the 40-bit constants
+    x = [0xffffffff, 0x7fff7fff, 0x80808000] + [0] * 5 + [0x7fffffff]
+    y = [0x00000000, 0x7fff7fff, 0x80808000] + [0] * 5 + [0x80000001]
+    for mode in (Q15, MUL8 | LANES16, MUL8 | LANES16 | Q15):
+        phases.append(Phase(program("units_saturate.fasm"), mode=mode,
+                            xa=(agu_a(0, 1), agu_a(8), 0, 0),
+                            ya=(agu_a(0, 1), agu_a(8), 0, 0),
+                            data=[("x", 0, x), ("y", 0, y)]))
+
     xmem = [0xa0000000 | a for a in range(512)]
     ymem = [0xb0000000 | a for a in range(512)]
     phases.append(Phase(program("units_agu.fasm"),
