@@ -14,3 +14,17 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 
 # One script of OpenROAD commands
 PNR = $(LAYPNR) -exit -no_init -threads $(THREADS)
+
+# Simulation: four-state event simulation, and a Verilator build for long gate-level runs
+SIM = poppy sim
+SIM_VERILATE = poppy verilate
+
+# Equivalence of a netlist with the RTL
+EQCHECK = eqcheck
+
+# A four-state run without timing checks, kit models read as libraries:
+# $(call SIM_FOUR_STATE,TOP,SOURCES,LIBRARIES,DEFINES,PLUSARGS)
+SIM_FOUR_STATE = $(SIM) --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps -nospecify --top $(1) \
+                 $(addprefix +define+,$(4)) $(2) $(addprefix -v ,$(3)) $(5)
+
+include tools/equivalence.mk
