@@ -27,4 +27,9 @@ EQCHECK = eqcheck
 SIM_FOUR_STATE = $(SIM) --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps -nospecify --top $(1) \
                  $(addprefix +define+,$(4)) $(2) $(addprefix -v ,$(3)) $(5)
 
+# A two-state build of a testbench with timing, the kit's functional models, and activity traced as
+# SAIF where asked: $(call SIM_BUILD,TOP,FOLDER) SOURCES
+SIM_BUILD = $(SIM_VERILATE) --binary --timing -j 1 -DFUNCTIONAL -Wno-fatal --top-module $(1) -Mdir $(2)
+SIM_BUILD_TRACED = $(SIM_BUILD) --trace-saif --trace-underscore
+
 include tools/equivalence.mk
