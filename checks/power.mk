@@ -1,0 +1,136 @@
+# Idle and partial-load power against full load, on the routed layout with extracted parasitics
+POWER := build/checks-power
+POWER_RUNS := workload partial idle
+POWER_OPENROAD := openroad -exit -no_init -threads 1
+POWER_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+# Typical corner, for the cells and the memories
+POWER_CELL_LIB := $(subst slow_1p08V_125C,typ_1p20V_25C,$(CELL_SLOW_LIB))
+POWER_LIBS := $(POWER_CELL_LIB) $(MEMORY_TYP_LIBS)
+
+# The testbench runs twice on the netlist: once untraced to the end, which must pass and give the
+# same window as the RTL, and once traced over that window. Tracing slows the simulator about
+# three times, so the full-load window is traced in segments side by side.
+POWER_SEGMENTS_workload := 1 2 3
+POWER_SEGMENTS_partial := 1
+POWER_SEGMENTS_idle := 1
+
+# Cell models from Liberty, the clock gate's own model and the kit's memory models
+POWER_MEMORY_MODELS := $(foreach memory,$(MEMORIES),$(SRAM_DIR)/verilog/$(memory).v) \
+    $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+.PHONY: power-ratios power-ratios-bad
+
+# Logs and activity files are kept for the reports and later runs
+.SECONDARY: $(foreach run,$(POWER_RUNS),$(POWER)/rtl/$(run).log $(POWER)/netlist/$(run).log \
+    $(POWER)/$(run)/activity.saif $(foreach segment,$(POWER_SEGMENTS_$(run)),$(POWER)/netlist/$(run)-$(segment).saif))
+
+power-ratios:
+	$(MAKE) --no-print-directory -j $(THREADS) $(foreach run,$(POWER_RUNS),$(POWER)/$(run)/instances.tsv)
+	python3 checks/power_ratios.py $(foreach run,$(POWER_RUNS),--run $(run) $(POWER)/$(run)) \
+	    --table $(POWER)/ratios.txt --breakdown $(POWER)/breakdown_RUN.txt
+
+# A copy of the final layout, taken again only when its content changes. A missing file stops here
+# and is never made from this file, since the flow builds it.
+$(POWER)/layout/layout.hash: FORCE
+	@flow/stamp.sh $@ $(RESULTS)/6_final.v $(RESULTS)/6_final.def $(wildcard $(RESULTS)/6_final.spef)
+
+$(POWER)/layout/copied: $(POWER)/layout/layout.hash
+	rm -f $(POWER)/layout/6_final.*
+	cp $(RESULTS)/6_final.v $(RESULTS)/6_final.def $(wildcard $(RESULTS)/6_final.spef) $(POWER)/layout/
+	touch $@
+
+# Without the flow's SPEF, parasitics are extracted here with the kit's rules at the typical corner
+ifeq ($(wildcard $(RESULTS)/6_final.spef),)
+$(POWER)/layout/6_final.spef: $(POWER)/layout/copied checks/power_extract.tcl
+	POWER_LEFS="$(LEFS)" POWER_DEF=$(POWER)/layout/6_final.def POWER_RULES=$(KIT_DIR)/IHP_rcx_patterns.rules \
+	POWER_SPEF=$@.tmp $(POWER_OPENROAD) checks/power_extract.tcl > $(POWER)/layout/extract.log 2>&1 \
+	    || { tail -20 $(POWER)/layout/extract.log; exit 1; }
+	mv $@.tmp $@
+else
+$(POWER)/layout/6_final.spef: $(POWER)/layout/copied ;
+endif
+
+$(POWER)/cells.v: $(POWER_CELL_LIB) checks/power_cells.py
+	mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $<; opt_clean -purge; write_verilog -noattr $(POWER)/cells_liberty.v" \
+	    > $(POWER)/cells.log 2>&1 || { tail -20 $(POWER)/cells.log; exit 1; }
+	python3 checks/power_cells.py $(POWER)/cells_liberty.v $@.tmp
+	mv $@.tmp $@
+
+# Testbench on the RTL, for the windows
+$(POWER)/rtl/obj/Vpower_window: $(RTL) $(POWER_BENCH) checks/power_window.sv checks/power_clock_gate.sv
+	mkdir -p $(@D)
+	$(call SIM_BUILD,power_window,$(@D)) checks/power_clock_gate.sv $(POWER_MEMORY_MODELS) $(RTL) $(POWER_BENCH) \
+	    checks/power_window.sv > $(POWER)/rtl/build.log 2>&1 || { tail -20 $(POWER)/rtl/build.log; exit 1; }
+
+$(POWER)/rtl/%.log: $(POWER)/rtl/obj/Vpower_window
+	$< +test=$* > $@.tmp 2>&1
+	mv $@.tmp $@
+
+# Testbench on the final netlist
+$(POWER)/netlist/obj/Vpower_window: $(POWER)/layout/copied $(POWER)/cells.v $(POWER_BENCH) checks/power_window.sv \
+                                    checks/power_clock_gate.sv
+	mkdir -p $(@D)
+	$(call SIM_BUILD_TRACED,power_window,$(@D)) $(POWER)/cells.v checks/power_clock_gate.sv \
+	    $(POWER_MEMORY_MODELS) rtl/fluorite_pkg.sv $(POWER)/layout/6_final.v $(POWER_BENCH) checks/power_window.sv \
+	    > $(POWER)/netlist/build.log 2>&1 || { tail -20 $(POWER)/netlist/build.log; exit 1; }
+
+$(POWER)/netlist/%.log: $(POWER)/netlist/obj/Vpower_window
+	$< +test=$* > $@.tmp 2>&1
+	mv $@.tmp $@
+
+# One traced segment of a window, named RUN-SEGMENT
+power_run = $(firstword $(subst -, ,$1))
+$(POWER)/netlist/%.saif: $(POWER)/netlist/obj/Vpower_window $(foreach run,$(POWER_RUNS),$(POWER)/rtl/$(run).log) \
+                         checks/power_activity.py
+	$< $$(python3 checks/power_activity.py segment $(call power_run,$*) $(POWER)/rtl/$(call power_run,$*).log \
+	    $(lastword $(subst -, ,$*)) $(words $(POWER_SEGMENTS_$(call power_run,$*)))) \
+	    +power_activity=$@.tmp > $(POWER)/netlist/$*.log 2>&1
+	mv $@.tmp $@
+
+# Activity of each window, checked against both runs' windows
+$(foreach run,$(POWER_RUNS),$(eval $(POWER)/$(run)/activity.saif: \
+    $(foreach segment,$(POWER_SEGMENTS_$(run)),$(POWER)/netlist/$(run)-$(segment).saif)))
+
+$(POWER)/%/activity.saif: $(POWER)/rtl/%.log $(POWER)/netlist/%.log checks/power_activity.py
+	mkdir -p $(@D)
+	python3 checks/power_activity.py merge $* $(POWER)/rtl/$*.log $(POWER)/netlist/$*.log power_window/bench/dut \
+	    $@.tmp $(filter %.saif,$^) > $(@D)/window.txt
+	mv $@.tmp $@
+
+# Power of each window
+$(POWER)/%/instances.tsv: $(POWER)/%/activity.saif $(POWER)/layout/6_final.spef checks/power_analysis.tcl
+	POWER_LEFS="$(LEFS)" POWER_LIBS="$(POWER_LIBS)" POWER_DEF=$(POWER)/layout/6_final.def \
+	POWER_SDC=constraints/fluorite_func.sdc POWER_SPEF=$(POWER)/layout/6_final.spef POWER_SCOPE=dut \
+	POWER_ACTIVITY=$< POWER_OUT=$(@D) $(POWER_OPENROAD) checks/power_analysis.tcl > $(@D)/analysis.log 2>&1 \
+	    || { tail -20 $(@D)/analysis.log; exit 1; }
+
+# Bad inputs, each of which must be refused with its own message: activity of the idle window offered
+# as the partial-load window (with its own log, then with the partial run's log), a reference run
+# that lost its window's end, and the idle run with a tenth of its pins unannotated
+power_refused = $(2) > $(POWER)/bad/$(1).log 2>&1; status=$$?; cat $(POWER)/bad/$(1).log; \
+    test $$status -ne 0 && grep -q '$(strip $(3))' $(POWER)/bad/$(1).log
+
+power-ratios-bad:
+	$(MAKE) --no-print-directory -j $(THREADS) $(foreach run,$(POWER_RUNS),$(POWER)/$(run)/instances.tsv)
+	rm -rf $(POWER)/bad
+	mkdir -p $(POWER)/bad/idle
+	$(call power_refused,wrong_window,python3 checks/power_activity.py merge partial $(POWER)/rtl/partial.log \
+	    $(POWER)/netlist/partial.log power_window/bench/dut $(POWER)/bad/activity.saif $(POWER)/netlist/idle-1.saif,\
+	    ^FAIL power activity: .*idle-1.log: tracing did not start at)
+	cp $(POWER)/netlist/idle-1.saif $(POWER)/bad/partial-1.saif
+	cp $(POWER)/netlist/partial-1.log $(POWER)/bad/partial-1.log
+	$(call power_refused,wrong_activity,python3 checks/power_activity.py merge partial $(POWER)/rtl/partial.log \
+	    $(POWER)/netlist/partial.log power_window/bench/dut $(POWER)/bad/activity.saif $(POWER)/bad/partial-1.saif,\
+	    ^FAIL power activity: .*partial-1.saif: activity ends at .* the segment at)
+	grep -v '^FIGURE idle_end_ns' $(POWER)/rtl/idle.log > $(POWER)/bad/idle_without_end.log
+	$(call power_refused,missing_end,python3 checks/power_activity.py segment idle \
+	    $(POWER)/bad/idle_without_end.log 1 1,^FAIL power activity: .*no FIGURE idle_end_ns line)
+	cp $(POWER)/idle/power.rpt $(POWER)/idle/instances.tsv $(POWER)/idle/window.txt $(POWER)/bad/idle/
+	awk '$$1 == "saif" { print "saif", int($$2 * 0.9); print "unannotated", $$2 - int($$2 * 0.9) }' \
+	    $(POWER)/idle/annotation.rpt > $(POWER)/bad/idle/annotation.rpt
+	$(call power_refused,unannotated,python3 checks/power_ratios.py --run workload $(POWER)/workload \
+	    --run partial $(POWER)/partial --run idle $(POWER)/bad/idle --table $(POWER)/bad/ratios.txt \
+	    --breakdown $(POWER)/bad/breakdown_RUN.txt,^FAIL power ratios: idle: activity on .* pins. under 95%)

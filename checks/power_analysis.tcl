@@ -1,0 +1,91 @@
+# Power of one testbench window on the routed layout, at the typical corner
+
+# Cells, memories and the routed layout
+foreach lef $::env(POWER_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(POWER_LIBS) {
+    read_liberty $lib
+}
+read_def $::env(POWER_DEF)
+
+# Functional constraints, with the clocks through the built tree
+read_sdc $::env(POWER_SDC)
+set_propagated_clock [all_clocks]
+
+# Extracted parasitics on every net with a load. Port B of the data memories is never read, so its
+# outputs drive nets of one pin, which have no wires and are listed as unannotated.
+read_spef $::env(POWER_SPEF)
+set report_dir $::env(POWER_OUT)
+report_parasitic_annotation -report_unannotated > $report_dir/parasitics.rpt
+set report [open $report_dir/parasitics.rpt]
+set lines [split [read $report] "\n"]
+close $report
+set sections 0
+set missing 0
+foreach line $lines {
+    set name [string trim $line]
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers} $name]} {
+        incr sections
+        continue
+    }
+    if {$name eq ""} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$sections == 0 || $pin eq ""} {
+        puts "FAIL parasitics: unexpected line $name"
+        exit 1
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && ([llength [get_pins -quiet -of_objects $net]] > 1 || [get_ports -quiet -of_objects $net] ne "")} {
+        incr missing
+    }
+}
+if {$sections != 2 || $missing > 0} {
+    puts "FAIL parasitics: $missing nets with loads have none"
+    exit 1
+}
+puts "parasitics: every net with a load annotated"
+
+# Activity of the window
+read_saif -scope $::env(POWER_SCOPE) $::env(POWER_ACTIVITY)
+report_activity_annotation > $report_dir/annotation.rpt
+
+report_power -digits 6 > $report_dir/power.rpt
+
+# Each instance with its power group, as report_power sorts them, and its power in watts. Instances
+# that the layout added at the top (buffers, the clock tree) also list the instances they drive, so
+# that they can be counted with the hierarchy they serve.
+set scene [sta::cmd_scene]
+set registers [dict create]
+foreach inst [all_registers -cells] {
+    dict set registers [get_full_name $inst] 1
+}
+set table [open $report_dir/instances.tsv w]
+foreach inst [get_cells *] {
+    set cell [get_property $inst ref_name]
+    if {[string match sg13g2_fill_* $cell]} {
+        continue
+    }
+    set name [get_full_name $inst]
+    set outputs [get_pins -quiet -of_objects $inst -filter "direction == output"]
+    set group combinational
+    if {[get_property $inst is_macro] || [get_property [$inst liberty_cell] is_memory]} {
+        set group macro
+    } elseif {[lsearch [lmap pin $outputs { sta::is_clock $pin }] 1] >= 0} {
+        set group clock
+    } elseif {[dict exists $registers $name]} {
+        set group sequential
+    }
+    set loads {}
+    if {[string first . $name] < 0} {
+        foreach net [get_nets -quiet -of_objects $outputs] {
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                lappend loads [get_full_name [get_cells -of_objects $pin]]
+            }
+        }
+    }
+    puts $table [join [list $name $cell $group {*}[sta::instance_power $inst $scene] [join [lsort -unique $loads] " "]] "\t"]
+}
+close $table
