@@ -203,5 +203,6 @@ signoff: final
 	done; \
 	exit $$status
 
-# The project's own checks on the final layout: scan shift, four-state reset and power ratios
+# The project's own checks on the final layout, and the hand-off views
 include $(wildcard checks/*.mk)
+include flow/views.mk
