@@ -39,7 +39,9 @@ export PIN_WINDOW = 120
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_CHANNEL = 40
 export MACRO_NOTCH = 200
-export MACRO_PLACE_HALO = 2 4
+# Rows stop 3 um short of a memory's side: at 2 um a cell's n-well could come within the 1.8 um
+# p-well width (NW.b1) of the memory's own n-well where the site grid falls closest.
+export MACRO_PLACE_HALO = 3 4
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 
 # Power grid
