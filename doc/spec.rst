@@ -535,8 +535,10 @@ Root-gated         root clock gate at the column's  fetch, sequencer and loop st
 Program memory     own gate, open while the core    the program memory
                    runs or a program write is
                    pending
-Cluster            none                             FIFO read side, router, bus slices, output
-                                                    merge, port flops
+Cluster            none, and a gate on each wide    FIFO read side, router, bus slices, output
+                   data register below              merge, port flops
+Stream side        none, and a gate on each FIFO    FIFO write side, stream port flops, flush
+                   word                             handshake
 =================  ===============================  ==============================================
 
 Below the root gate, the registered decode enables drive the unit clock gates.
@@ -547,7 +549,14 @@ register, which therefore take the memory outputs with no logic in front), each
 MAC's pipeline register and accumulators, the ALU's stage registers, R, the
 address registers, the loop stack entries and the fields that hold during a
 half wait, and on the ungated branch the configuration registers, the output
-queue entries and the skid buffer. That makes 288 in the cluster. The kit's
+queue entries and the skid buffer. Outside the cores the same wrapper gates the
+registers that load only with a word or an item: the router's header fields,
+address and count, low half, hold, stage and bus registers, the two data
+registers of each bus slice and of the output port slice, the FIFO's head
+register, and each of the 16 FIFO words on ``stream_clk``. Without these the
+idle case measured 27.6% of full load (run record power-gated), since about
+1,400 flops took a clock edge on every cycle. That makes 320 gates in the
+cluster, 32 of them outside the cores. The kit's
 flops have no enable pin, so synthesis is not asked to infer more gates: with
 every register kept it would keep the enable multiplexer behind each one
 (tools notes, section Synthesis). Operand isolation holds the
@@ -590,6 +599,11 @@ partial run measures under 40% at two (design review, case R8). At four cores
 the idle target is the tighter one. S must stay below 0.15 (S + 4 C), that is
 below about 0.71 C, while the partial target allows S up to 1.33 C at a = 0.8.
 
+On the routed layout with extracted parasitics, full load measures 49.2 mW of
+standard-cell power at the typical corner, idle 0.141 of it and partial load
+0.286 (run record power-gated). Most of the idle power is the clock tree down
+to the root gates and the registers that must see every edge while halted.
+
 Verification
 ------------
 
@@ -617,7 +631,9 @@ idle              all cores halted, clocks running, no traffic after set-up, for
 units             directed programs for every unit: MAC modes, ALU operations and lanes, pack
                   operations and shifts, all 16 switch patterns, AGU linear, modulo,
                   bit-reversed, jump and reload, nested loops (four deep, one-word loop, shared
-                  end word, 256 passes), output end marks and the 16-word auto-close
+                  end word, 256 passes), output end marks and the 16-word auto-close, and the
+                  MACs and the absolute-difference sum driven past their 40-bit and 16-bit lane
+                  limits in plain, q15 and lane modes
 startup           all cores loaded and started straight after reset, and a broadcast of
                   program, data and control to halted cores
 halts             halts of a core waiting on an empty half and of a core stalled on a full
@@ -629,7 +645,8 @@ stalls            half waits and queue-full stalls at every word position of a l
 halves            claims and releases with core writes, a loader waiting on a claimed half, a
                   result leaving the core while a younger word waits for the next half
 errors            configuration to a running core, data for a full half of a halted core,
-                  LENGTH and RANGE errors, clear errors, status command
+                  LENGTH and RANGE errors, clear errors, status command, headers whose core
+                  mask is empty
 backpressure      ``m_axis_tready`` held low and toggled while all cores stream results, and
                   gaps in ``s_axis_tvalid``
 core_reset        ``core_rst_n`` alone in mid-traffic, on a tlast word and as a pulse shorter

@@ -75,6 +75,7 @@ module fluorite #(
   stream_fifo u_stream_fifo (
     .stream_clk    (stream_clk),
     .stream_rst_n  (stream_rst_sync_n),
+    .scan_en       (scan_en),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tlast  (s_axis_tlast),
@@ -91,6 +92,7 @@ module fluorite #(
   packet_router #(.NUM_CORES(NUM_CORES)) u_packet_router (
     .clk         (core_clk),
     .rst_n       (core_rst_sync_n),
+    .scan_en     (scan_en),
     .flush       (core_flush),
     .word_valid  (word_valid),
     .word_ready  (word_ready),
@@ -129,6 +131,7 @@ module fluorite #(
     bus_slice #(.WIDTH(ITEM_WIDTH)) u_bus_slice (
       .clk       (core_clk),
       .rst_n     (core_rst_sync_n),
+      .scan_en   (scan_en),
       .flush     (core_flush),
       .in_valid  (bus_valid[i]),
       .in_ready  (bus_ready[i]),
@@ -165,6 +168,7 @@ module fluorite #(
   output_merge #(.NUM_CORES(NUM_CORES)) u_output_merge (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
     .packet_valid  (packet_valid),
     .packet_kind   (packet_kind),
     .packet_length (packet_length),

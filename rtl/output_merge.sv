@@ -10,6 +10,7 @@ module output_merge #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic [NUM_CORES-1:0]        packet_valid,
   input  logic [NUM_CORES-1:0][1:0]   packet_kind,
   input  logic [NUM_CORES-1:0][4:0]   packet_length,
@@ -139,6 +140,7 @@ module output_merge #(
   bus_slice #(.WIDTH(33)) u_output_slice (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .flush     (1'b0),
     .in_valid  (push_valid),
     .in_ready  (push_ready),

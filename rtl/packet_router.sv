@@ -12,6 +12,7 @@ module packet_router #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 flush,
   input  logic                 word_valid,
   output logic                 word_ready,
@@ -46,6 +47,9 @@ module packet_router #(
   logic [9:0]           items_left;
   logic                 high_half;
   logic [31:0]          low_word;
+  logic                 field_load;
+  logic                 field_clk;
+  logic                 low_clk;
   logic                 length_error;
   logic                 range_error;
 
@@ -53,11 +57,14 @@ module packet_router #(
   logic                 hold_final;
   logic [8:0]           hold_addr;
   logic [63:0]          hold_data;
+  logic                 hold_clk;
 
   logic                 stage_valid;
   logic [NUM_CORES-1:0] stage_mask;
   logic [2:0]           stage_kind;
   logic [8:0]           stage_addr;
+  logic                 stage_clk;
+  logic                 item_clk;
   logic [63:0]          stage_data;
   logic                 stage_last;
 
@@ -110,11 +117,7 @@ module packet_router #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state        <= HEADER;
-      packet_kind  <= KIND_XDATA;
-      packet_mask  <= '0;
-      address      <= '0;
       beyond       <= 1'b0;
-      items_left   <= '0;
       high_half    <= 1'b0;
       length_error <= 1'b0;
       range_error  <= 1'b0;
@@ -127,10 +130,6 @@ module packet_router #(
       case (state)
         HEADER: begin
           if (take) begin
-            packet_kind  <= word_data[HDR_KIND_LSB +: 2];
-            packet_mask  <= header_mask;
-            address      <= word_data[HDR_ADDR_LSB +: 9];
-            items_left   <= word_data[HDR_COUNT_LSB +: HDR_COUNT_W];
             beyond       <= 1'b0;
             high_half    <= 1'b0;
             length_error <= word_last & (header_mask != '0);
@@ -152,9 +151,7 @@ module packet_router #(
             end
           end else if (take) begin
             high_half  <= 1'b0;
-            address    <= address + 9'd1;
             beyond     <= beyond | region_end;
-            items_left <= items_left - 10'd1;
             if (!in_range) begin
               range_error <= 1'b1;
             end
@@ -183,10 +180,45 @@ module packet_router #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Header fields and the address and count, which move only with a header or an item word
+  assign field_load = ~flush & take & ((state == HEADER) | ((state == BODY) & item_word));
+
+  clock_gate u_field_gate (
+    .clk     (clk),
+    .enable  (field_load),
+    .scan_en (scan_en),
+    .gclk    (field_clk)
+  );
+
+  always_ff @(posedge field_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_kind <= KIND_XDATA;
+      packet_mask <= '0;
+      address     <= '0;
+      items_left  <= '0;
+    end else if (state == HEADER) begin
+      packet_kind <= word_data[HDR_KIND_LSB +: 2];
+      packet_mask <= header_mask;
+      address     <= word_data[HDR_ADDR_LSB +: 9];
+      items_left  <= word_data[HDR_COUNT_LSB +: HDR_COUNT_W];
+    end else begin
+      address     <= address + 9'd1;
+      items_left  <= items_left - 10'd1;
+    end
+  end
+
+  // low half of a program word
+  clock_gate u_low_gate (
+    .clk     (clk),
+    .enable  (body_take & ~item_word),
+    .scan_en (scan_en),
+    .gclk    (low_clk)
+  );
+
+  always_ff @(posedge low_clk or negedge rst_n) begin
     if (!rst_n) begin
       low_word <= '0;
-    end else if (body_take && !item_word) begin
+    end else begin
       low_word <= word_data;
     end
   end
@@ -215,11 +247,20 @@ module packet_router #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The wide registers of the hold, stage and bus registers are clocked only when they load, since
+  // the router is otherwise idle while the cores run or are halted.
+  clock_gate u_hold_gate (
+    .clk     (clk),
+    .enable  (body_take & new_item),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_addr <= '0;
       hold_data <= '0;
-    end else if (body_take && new_item) begin
+    end else begin
       hold_addr <= address;
       if (packet_kind == KIND_PROGRAM) begin
         hold_data <= {word_data, low_word};
@@ -243,29 +284,41 @@ module packet_router #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
-      stage_mask  <= '0;
-      stage_kind  <= '0;
-      stage_addr  <= '0;
-      stage_data  <= '0;
-      stage_last  <= 1'b0;
     end else if (flush) begin
       stage_valid <= 1'b0;
-    end else if (hold_move) begin
+    end else if (hold_move || error_load) begin
       stage_valid <= 1'b1;
-      stage_mask  <= packet_mask;
-      stage_kind  <= {1'b0, packet_kind};
-      stage_addr  <= hold_addr;
-      stage_data  <= hold_data;
-      stage_last  <= hold_final;
-    end else if (error_load) begin
-      stage_valid <= 1'b1;
-      stage_mask  <= packet_mask;
-      stage_kind  <= ITEM_ERROR;
-      stage_addr  <= '0;
-      stage_data  <= {56'd0, error_flags};
-      stage_last  <= 1'b1;
     end else if (issue) begin
       stage_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_stage_gate (
+    .clk     (clk),
+    .enable  (~flush & (hold_move | error_load)),
+    .scan_en (scan_en),
+    .gclk    (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_mask <= '0;
+      stage_kind <= '0;
+      stage_addr <= '0;
+      stage_data <= '0;
+      stage_last <= 1'b0;
+    end else if (hold_move) begin
+      stage_mask <= packet_mask;
+      stage_kind <= {1'b0, packet_kind};
+      stage_addr <= hold_addr;
+      stage_data <= hold_data;
+      stage_last <= hold_final;
+    end else begin
+      stage_mask <= packet_mask;
+      stage_kind <= ITEM_ERROR;
+      stage_addr <= '0;
+      stage_data <= {56'd0, error_flags};
+      stage_last <= 1'b1;
     end
   end
 
@@ -280,26 +333,40 @@ module packet_router #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       item_valid <= '0;
-      item_kind  <= '0;
-      item_addr  <= '0;
-      item_data  <= '0;
-      item_last  <= 1'b0;
     end else if (flush) begin
       item_valid <= '0;
     end else if (issue) begin
       item_valid <= stage_mask;
-      item_kind  <= stage_kind;
-      item_addr  <= stage_addr;
-      item_data  <= stage_data;
-      item_last  <= stage_last;
     end else if (abort_issue) begin
       item_valid <= abort_mask;
-      item_kind  <= ITEM_ABORT;
-      item_addr  <= '0;
-      item_data  <= '0;
-      item_last  <= 1'b1;
     end else begin
       item_valid <= item_valid & ~item_ready;
+    end
+  end
+
+  clock_gate u_item_gate (
+    .clk     (clk),
+    .enable  (~flush & (issue | abort_issue)),
+    .scan_en (scan_en),
+    .gclk    (item_clk)
+  );
+
+  always_ff @(posedge item_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      item_kind <= '0;
+      item_addr <= '0;
+      item_data <= '0;
+      item_last <= 1'b0;
+    end else if (issue) begin
+      item_kind <= stage_kind;
+      item_addr <= stage_addr;
+      item_data <= stage_data;
+      item_last <= stage_last;
+    end else begin
+      item_kind <= ITEM_ABORT;
+      item_addr <= '0;
+      item_data <= '0;
+      item_last <= 1'b1;
     end
   end
 

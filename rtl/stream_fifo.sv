@@ -19,6 +19,7 @@
 module stream_fifo (
   input  logic        stream_clk,
   input  logic        stream_rst_n,
+  input  logic        scan_en,
   input  logic [31:0] s_axis_tdata,
   input  logic        s_axis_tvalid,
   input  logic        s_axis_tlast,
@@ -67,6 +68,7 @@ module stream_fifo (
   logic       empty;
   logic       load;
   logic       head_valid;
+  logic       word_clk;
 
   // crossings
   sync_2ff #(.WIDTH(2)) u_core_handshake_sync (
@@ -165,10 +167,19 @@ module stream_fifo (
     end
   end
 
-  // storage
-  always_ff @(posedge stream_clk) begin
-    if (write_enable) begin
-      buffer[write_ptr[3:0]] <= {s_axis_tlast, s_axis_tdata};
+  // storage, one clock gate a word
+  for (genvar slot = 0; slot < 16; slot++) begin : g_slot
+    logic slot_clk;
+
+    clock_gate u_gate (
+      .clk     (stream_clk),
+      .enable  (write_enable && write_ptr[3:0] == slot),
+      .scan_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      buffer[slot] <= {s_axis_tlast, s_axis_tdata};
     end
   end
 
@@ -221,11 +232,18 @@ module stream_fifo (
 
   assign word_valid = head_valid & ~flush;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  clock_gate u_word_gate (
+    .clk     (core_clk),
+    .enable  (load & ~flush),
+    .scan_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       word_data <= '0;
       word_last <= 1'b0;
-    end else if (load && !flush) begin
+    end else begin
       {word_last, word_data} <= buffer[read_ptr[3:0]];
     end
   end
