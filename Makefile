@@ -168,12 +168,13 @@ $(BUILD)/pictures/place.png: $(RESULTS)/3_place.def flow/picture.tcl
 	    $(OPENROAD) flow/picture.tcl
 	convert $(@D)/place_full.png -resize 900x -colors 16 -strip PNG8:$@
 
-# What CI runs on every landing: the model's self-test, sign-off's source checks with the mutants, then
-# the flow at full size through detailed routing, each check of the layout with its failing case, the
-# equivalence of the final netlist with the RTL, and sign-off's early run on the placed layout
+# What CI runs on every landing: the model's self-test, sign-off's source checks with the mutants and
+# coverage, then the flow at full size through detailed routing, each check of the layout with its
+# failing case, the equivalence of the final netlist with the RTL, the scan shift and four-state reset
+# runs, the clock tree check, and sign-off's early run on the placed layout
 ci:
 	$(MAKE) -C model test
-	signoff run signoff/fluorite.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j $(THREADS)
+	signoff run signoff/fluorite.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j $(THREADS)
 	$(MAKE) final
 	$(MAKE) check
 	$(MAKE) check-bad
@@ -183,6 +184,10 @@ ci:
 	$(MAKE) check-route-bad
 	$(MAKE) equivalence
 	$(MAKE) equivalence-bad
+	$(MAKE) scan-check
+	$(MAKE) xprop-check
+	$(MAKE) clock-check
+	$(MAKE) clock-check-bad
 	$(MAKE) early
 
 # Feed points for the IR drop, from the final layout's TopMetal1 straps; the committed copy must match
@@ -198,7 +203,7 @@ signoff: final
 	@status=0; \
 	$(MAKE) --no-print-directory power-sources || status=1; \
 	signoff run signoff/fluorite.toml --out build/signoff/fluorite -j $(THREADS) || status=1; \
-	for check in scan-check xprop-check power-ratios; do \
+	for check in scan-check xprop-check clock-check power-ratios; do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status
