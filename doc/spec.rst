@@ -679,8 +679,45 @@ grid and IR drop, DRC and LVS. It reads the workload's figure as
 ``bench_fir_cycles_per_sample`` with a limit of 32.0. The project's own scripts cover the
 rest: a scan shift simulation through every chain, a short four-state simulation
 in which no control output is unknown after reset, the idle and partial power
-figures from the routed netlist with extracted parasitics, and the placement
-check. That check holds the placed design and the flow settings to the floorplan
-and scan targets (utilization, windows and channels, pin sides, macro
-orientations, chains, routing layers). Whatever is not met yet stands in
-signoff/pending with its figure.
+figures from the routed netlist with extracted parasitics, the clock tree's
+insertion delay, skew and memory clock leads, and the placement check. That
+check holds the placed design and the flow settings to the floorplan and scan
+targets (utilization, windows and channels, pin sides, macro orientations,
+chains, routing layers). The route check holds the routed layout to no open
+net, no loose supply pin, legal macros, no router marker and no negative slack,
+and the constraint check finds every endpoint of both modes constrained and
+every name in the constraints matched. The final netlist is proved equal to the
+RTL. Whatever is not met yet stands in signoff/pending with its figure.
+
+Five mutants of sign-off's draw survive the testbench, and for each a reason is
+known why no sequence at the ports can show it:
+
+- A carry of the MAC's adder tree into the lane boundary (``vmac``, tree level
+  2) never sees two inputs set in lane mode, because the rows it adds hold only
+  the high lane's product there. The gate is redundant in that mode.
+- The program memory's enable held high changes nothing, because read and write
+  enables are never set without it, so the macro does nothing on such an edge.
+- ``level_ends[4]`` of the loop stack is read only while a loop word is pushed,
+  and then both forms are equal.
+- MAC0's accumulator select in the M stage without a reset is always replaced,
+  or travels beside an op field that is reset to none, before it is used.
+- The loop stack's entry 1 gate opened on every fetch while entry 0 is valid
+  only reloads an invalid entry's contents, which nothing reads.
+
+Sign-off's prover could not try them for equivalence, since it does not model
+the two-clock FIFO array, so they stand as survivors in every draw.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1bf1233, which gated the data registers outside the
+cores for the idle power target. Every later change to rtl/ needs a reason from
+a report, a review or a failing test, and is listed here with that reason.
+
+============================  ==================================================================
+Change                        Reason
+============================  ==================================================================
+FIFO words as a packed array  Sign-off's RTL check stopped on the unpacked array, whose sixteen
+                              gated write clocks made it a memory that it could not map
+                              (run record signoff-gated). Function and registers are unchanged.
+============================  ==================================================================

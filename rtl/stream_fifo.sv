@@ -33,7 +33,9 @@ module stream_fifo (
   output logic        word_last
 );
 
-  logic [32:0] buffer [16];
+  // A packed array, so that each word stays a plain register under its own clock gate and is never
+  // taken for a memory with sixteen write clocks
+  logic [15:0][32:0] buffer;
 
   // stream side
   logic       stream_req;
