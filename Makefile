@@ -160,13 +160,19 @@ check-route-bad: $(RESULTS)/6_final.def
 	    status=$$?; grep -E '^FAIL|CHECK' $(BUILD)/check/open_net.log; \
 	    test $$status -ne 0 && grep -q '^FAIL 1 of .* signal nets unrouted' $(BUILD)/check/open_net.log
 
-# Layout picture, made small enough for the run records
-picture: $(BUILD)/pictures/place.png
+# Layout pictures of the placed and the routed layout, made small enough for the run records
+picture: $(BUILD)/pictures/place.png $(BUILD)/pictures/route.png
 $(BUILD)/pictures/place.png: $(RESULTS)/3_place.def flow/picture.tcl
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(@D)/place_full.png PICTURE_LEFS="$(LEFS)" \
 	    $(OPENROAD) flow/picture.tcl
 	convert $(@D)/place_full.png -resize 900x -colors 16 -strip PNG8:$@
+
+$(BUILD)/pictures/route.png: $(RESULTS)/6_final.def flow/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(@D)/route_full.png PICTURE_LEFS="$(LEFS)" \
+	    $(OPENROAD) flow/picture.tcl
+	convert $(@D)/route_full.png -resize 900x -colors 16 -strip PNG8:$@
 
 # What CI runs on every landing: the model's self-test, sign-off's source checks with the mutants and
 # coverage, then the flow at full size through detailed routing, each check of the layout with its

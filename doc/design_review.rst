@@ -106,10 +106,11 @@ against the sign-off capacity.
        the 40% target leaves almost nothing for shared power.
      - medium
      - Two cores are chosen only if the partial case measures under 40% at two.
-       Four cores were built. The routed layout measures partial load at 0.286
-       and idle at 0.141 of full load, the latter only after the data
+       Four cores were built. The routed layout measures partial load at 0.291
+       and idle at 0.142 of full load, the latter only after the data
        registers outside the cores were gated.
-     - partial, idle, ``make power-ratios`` (run record power-gated)
+     - partial, idle, ``make power-ratios`` (run records power-gated and
+       signoff-frozen)
    * - R9
      - The plan gave every memory input negative setup. The enables need 0.3 to
        1.0 ns of setup, and data needs about 1.0 ns of hold at the slow corner.

@@ -599,9 +599,9 @@ partial run measures under 40% at two (design review, case R8). At four cores
 the idle target is the tighter one. S must stay below 0.15 (S + 4 C), that is
 below about 0.71 C, while the partial target allows S up to 1.33 C at a = 0.8.
 
-On the routed layout with extracted parasitics, full load measures 49.2 mW of
-standard-cell power at the typical corner, idle 0.141 of it and partial load
-0.286 (run record power-gated). Most of the idle power is the clock tree down
+On the routed layout with extracted parasitics, full load measures 48.8 mW of
+standard-cell power at the typical corner, idle 0.142 of it and partial load
+0.291 (run record signoff-frozen). Most of the idle power is the clock tree down
 to the root gates and the registers that must see every edge while halted.
 
 Verification
@@ -689,35 +689,34 @@ and the constraint check finds every endpoint of both modes constrained and
 every name in the constraints matched. The final netlist is proved equal to the
 RTL. Whatever is not met yet stands in signoff/pending with its figure.
 
-Five mutants of sign-off's draw survive the testbench, and for each a reason is
-known why no sequence at the ports can show it:
+In the full sign-off of the frozen RTL (run record signoff-frozen), sign-off's
+prover showed three of the testbench's survivors to be equivalent to the RTL,
+set two aside by its own rule, and left one survivor. For each of them a reason
+is known why no sequence at the ports can show it:
 
 - A carry of the MAC's adder tree into the lane boundary (``vmac``, tree level
   2) never sees two inputs set in lane mode, because the rows it adds hold only
-  the high lane's product there. The gate is redundant in that mode.
-- The program memory's enable held high changes nothing, because read and write
-  enables are never set without it, so the macro does nothing on such an edge.
+  the high lane's product there. The gate is redundant in that mode (proved
+  equivalent).
 - ``level_ends[4]`` of the loop stack is read only while a loop word is pushed,
-  and then both forms are equal.
+  and then both forms are equal (proved equivalent).
+- The program memory's enable held high changes nothing, because read and write
+  enables are never set without it, so the macro does nothing on such an edge
+  (set aside).
 - MAC0's accumulator select in the M stage without a reset is always replaced,
-  or travels beside an op field that is reset to none, before it is used.
+  or travels beside an op field that is reset to none, before it is used (set
+  aside).
 - The loop stack's entry 1 gate opened on every fetch while entry 0 is valid
-  only reloads an invalid entry's contents, which nothing reads.
-
-Sign-off's prover could not try them for equivalence, since it does not model
-the two-clock FIFO array, so they stand as survivors in every draw.
+  only reloads an invalid entry's contents, which nothing reads. This is the
+  survivor. It changes the state held in an invalid entry, so no proof of
+  equivalence exists, and no test can see it.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 1bf1233, which gated the data registers outside the
-cores for the idle power target. Every later change to rtl/ needs a reason from
-a report, a review or a failing test, and is listed here with that reason.
-
-============================  ==================================================================
-Change                        Reason
-============================  ==================================================================
-FIFO words as a packed array  Sign-off's RTL check stopped on the unpacked array, whose sixteen
-                              gated write clocks made it a memory that it could not map
-                              (run record signoff-gated). Function and registers are unchanged.
-============================  ==================================================================
+The RTL is frozen at commit 3546986. Its last two changes came from reports:
+the data registers outside the cores were gated for the idle power target (run
+record power-gated), and the FIFO words were declared as a packed array, since
+sign-off's RTL check could not map the unpacked array with sixteen gated write
+clocks (run record signoff-gated). Every later change to rtl/ needs a reason
+from a report, a review or a failing test, and is listed here with that reason.

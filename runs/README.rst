@@ -8,20 +8,27 @@ The routed run's figures are sign-off's, the others the flow's. The area is the
 die's, and in brackets that of the standard cells at the end of the run's last
 stage.
 
-=============  ===========  ==========  =========  ========  ======  ========  ===  =====================
-Run            Commit       Reached     WNS (ns)   TNS (ns)  Hold    Overflow  DRC  Area (mm2)
-=============  ===========  ==========  =========  ========  ======  ========  ===  =====================
-synth-3-cores  26cbab9 +    synthesis   +0.08 est  --        --      --        --   (1.011)
-place-3-cores  26cbab9 +    placement   +0.013     0         --      --        --   4.909 (1.185)
-place-4-cores  26cbab9 +    placement   -0.100     -9.54     --      --        --   5.397 (1.550)
-grid-metal5    9ccc6e8 +    placement   +0.010     0         --      --        --   5.361 (1.524)
-place-gated    9ccc6e8 +    placement   -0.128     -0.229    --      --        --   5.379 (1.400)
-cts-4-cores    9ccc6e8 +    clock tree  +0.228     0         +0.100  --        --   5.379 (1.434)
-route-4-cores  9ccc6e8 +    GDS         +0.277     0         +0.034  0         0    5.379 (1.450)
-=============  ===========  ==========  =========  ========  ======  ========  ===  =====================
+===============  =========  ==========  =========  ========  ======  ========  ===  =============
+Run              Commit     Reached     WNS (ns)   TNS (ns)  Hold    Overflow  DRC  Area (mm2)
+===============  =========  ==========  =========  ========  ======  ========  ===  =============
+synth-3-cores    26cbab9 +  synthesis   +0.08 est  --        --      --        --   (1.011)
+place-3-cores    26cbab9 +  placement   +0.013     0         --      --        --   4.909 (1.185)
+place-4-cores    26cbab9 +  placement   -0.100     -9.54     --      --        --   5.397 (1.550)
+grid-metal5      9ccc6e8 +  placement   +0.010     0         --      --        --   5.361 (1.524)
+place-gated      9ccc6e8 +  placement   -0.128     -0.229    --      --        --   5.379 (1.400)
+cts-4-cores      9ccc6e8 +  clock tree  +0.228     0         +0.100  --        --   5.379 (1.434)
+route-4-cores    9ccc6e8 +  GDS         +0.277     0         +0.034  0         0    5.379 (1.450)
+signoff-4-cores  508004c    sign-off    +0.343     0         +0.057  0         2    5.379 (1.451)
+power-gated      1bf1233    GDS         +0.409     0         +0.054  0         0    5.379
+signoff-gated    1bf1233    sign-off    +0.414     0         +0.027  0         0    5.379 (1.434)
+signoff-frozen   3546986    sign-off    +0.224     0         +0.053  0         0    5.379 (1.428)
+===============  =========  ==========  =========  ========  ======  ========  ===  =============
 
 "26cbab9 +" and "9ccc6e8 +" are those commits with the work tree's
 uncommitted RTL and flow, and "est" is synthesis's estimate of the layout.
+From signoff-4-cores on, every run is of a commit as it stands. The DRC column counts the router's markers up to
+route-4-cores and the kit's DRC deck's markers in the sign-off runs. The
+power-gated figures are the flow's own.
 From grid-metal5 on, the runs are at four cores; place-gated and later use
 the RTL with explicit clock gates.
 
@@ -41,3 +48,11 @@ Records
 - ``cts-4-cores.rst``: the clock tree and the memories' early clock.
 - ``route-4-cores.rst``: global route overflow and placement density, the
   detailed route, fill, and sign-off's slack and electrical checks.
+- ``signoff-4-cores.rst``: the first full sign-off, whose only layout miss
+  was two NW.b1 markers where fill cells came 2.03 um from a memory.
+- ``power-gated.rst``: idle power at 0.276 of full load, the gating of the
+  data registers outside the cores that took it to 0.141, and two clock tree
+  trials that were not kept.
+- ``signoff-gated.rst``: the second full sign-off, clean on DRC, and the RTL
+  check that stopped on the FIFO's unpacked array.
+- ``signoff-frozen.rst``: the full sign-off of the frozen RTL.

@@ -2,8 +2,8 @@ Full sign-off of the gated RTL
 ==============================
 
 Commit 1bf1233 (data registers outside the cores gated, rows 3 um short of
-the memories' sides), built from a clean build folder with ``make final`` and
-run through ``signoff run signoff/fluorite.toml --record`` with every check. It
+the memories' sides), built with ``make final``, whose stages run again
+whenever their inputs' content changes, and run through ``signoff run signoff/fluorite.toml --record`` with every check. It
 took 47 minutes on 8 threads.
 
 Verdict

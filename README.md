@@ -9,7 +9,7 @@ generators and two-port X and Y data memories that the input stream fills in
 ping-pong halves. A 64-tap FIR runs at 32 cycles per output sample on every
 core.
 
-![Placed layout at four cores: memory rows along the long edges, pin windows at the middle](runs/place-gated.png)
+![Routed layout at four cores: memory rows along the long edges, pin windows at the middle](runs/signoff-frozen.png)
 
 The design is described in [the specification](doc/spec.rst), what is seen at
 its ports in [the interface specification](doc/interface.rst), and the review
@@ -20,41 +20,38 @@ of the plan with the run that covers each finding in
 
 ## Targets and results
 
-Layout figures are at the slow corner (1.08 V, 125 C) for setup and the fast
-corner for hold, with 5% OCV and the specification's uncertainties. "Work tree
-on X" means that commit with the RTL and flow then being written, as each run
-record says.
+Timing is sign-off's, on the routed layout with its own extraction, at the
+slow corner (1.08 V, 125 C) for setup and every corner for hold, with 5% OCV
+and the specification's uncertainties, in both modes. Power is at the typical
+corner.
 
-| Target | Specification | Measured | Run | Commit |
-|---|---|---|---|---|
-| FIR throughput | at most 32 cycles per output sample | 32.0 on every core | sign-off bench, run workload | 58f9e51 |
-| Core clock, setup | 130 MHz (7.692 ns) | +0.277 ns, routed, sign-off's extraction | route-4-cores | work tree on 9ccc6e8 |
-| Hold | met at the fast corner | +0.034 ns, routed | route-4-cores | as above |
-| Stream clock | 54 MHz | met, routed | route-4-cores | as above |
-| Cell count | about 100,000 | 77,459 cells and 12 memories at four cores | place-gated | work tree on 9ccc6e8 |
-| Utilization | 62% at the start | 58.9% at the floorplan, 60.4% placed (open) | place-gated | as above |
-| Signal layers | Metal1 to Metal5 | nothing above Metal5 | route-4-cores | as above |
-| Static IR drop | 3% per rail | not run | | |
-| Idle power | at most 15% of full load | not run | | |
-| Partial-load power | at most 40% of full load | not run | | |
-| Sign-off | SIGNOFF PASS | not run in full; slack, electrical, crossings, placement, macros, grid, routing, antenna and clocks pass | route-4-cores | work tree on 9ccc6e8 |
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| FIR throughput | at most 32 cycles per output sample | 32.0 on every core | signoff-frozen |
+| Core clock, setup | 130 MHz (7.692 ns) | +0.224 ns (func), +5.366 ns (shift) | signoff-frozen |
+| Hold | met at every corner | +0.053 ns, fast corner | signoff-frozen |
+| Stream clock | 54 MHz | met | signoff-frozen |
+| Scan shift | 25 MHz on both clocks | met; 16 chains shift 12,880 bits unchanged | signoff-frozen |
+| Cell count | about 100,000 | 74,609 cells and 12 memories at four cores | signoff-frozen |
+| Utilization | 62% at the start | 58.5% at the floorplan, 59.9% placed (open) | signoff-frozen |
+| Signal layers | Metal1 to Metal5 | nothing above Metal5, TopMetal2 empty | signoff-frozen |
+| Static IR drop | 3% per rail | 0.109% on VDD, 0.118% on VSS | signoff-frozen |
+| Idle power | at most 15% of full load | 0.142 of 48.8 mW | signoff-frozen |
+| Partial-load power | at most 40% of full load | 0.291 | signoff-frozen |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes, three corners | signoff-frozen |
 
 ## Status
 
-Closed: the whole RTL at four cores passes its testbench and the mutant check
-in sign-off, the core count is chosen from measured cell counts, and the
-design is placed on the planned floorplan with scan flops and clock gates,
-within 5% of the core clock period (WNS -0.128 ns, run place-gated).
-The clock tree, with the memories clocked early, and routing to a GDS have
-been run once, and sign-off's slack, electrical, crossing, placement, grid,
-routing, antenna and clock checks pass on that layout.
+The design is signed off: the whole sign-off run on the layout of the frozen
+RTL gives SIGNOFF PASS (run record signoff-frozen), and the project's own
+checks pass on it: scan shift through all 16 chains, the four-state reset run,
+the clock tree, the route and constraint checks, the equivalence proof and the
+power ratios. The RTL is frozen at commit 3546986, as the specification
+states.
 
-Open: utilization, which the memory rows hold below 62% now that the clock
-gates have removed the enable multiplexers (signoff/pending); a full sign-off
-run, with DRC, LVS, IR drop and power; the idle and partial-load power ratios;
-clock gates on the router and bus slices, which the idle target is expected to
-need; CI through routing with the equivalence proof; coverage. The design is
-not signed off.
+Open: utilization, 59.9% placed against 62%, which the twelve memory strips
+hold down at 4:1 (signoff/pending, run records place-gated and
+signoff-frozen). The idle ratio meets its target with 0.008 to spare.
 
 ## Test
 
@@ -62,12 +59,21 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the model's self-test, sign-off's lock, design, bench and mutant
-checks, the flow at full size through placement, the placement check (and its
-failing case), and sign-off's early run on the placed layout.
+It runs the model's self-test; sign-off's lock, design, bench, mutant and
+coverage checks; the flow at full size from synthesis through detailed routing,
+fill and GDS; the placement, constraint and route checks, each with its failing
+case; the equivalence proof of the final netlist against the RTL, with its
+failing case; the scan shift, four-state reset and clock tree checks; and
+sign-off's early run on the placed layout. It takes about 25 minutes on 4
+threads.
+
+`make signoff` builds the layout from the checkout, runs the whole sign-off
+and the project's own checks (scan shift, four-state reset, clock tree and the
+power ratios). `make views` writes the hand-off views (GDS, LEF, Liberty at
+three corners, netlist, DEF, SPEF and both modes' SDC) into build/views/.
 
 The project needs the `signoff` command (the sign-off checks), OpenROAD,
 OpenROAD-flow-scripts with the IHP SG13G2 platform, the IHP SG13G2 PDK,
-Verilator, Python 3 and gcc, and the synthesis and layout tools named in
-[tools/](tools/README.rst). `make -C model vectors` regenerates the
-testbench vectors from the test cases.
+KLayout, Yosys, Verilator, Python 3 and gcc, and the synthesis, layout,
+simulation and equivalence tools named in [tools/](tools/README.rst).
+`make -C model vectors` regenerates the testbench vectors from the test cases.
