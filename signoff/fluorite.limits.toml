@@ -85,3 +85,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_fir_cycles_per_sample"
 max = 32.0
+
+# outline fixed at RTL freeze: the frozen netlist's cells with scan flops (1.297 mm2) and the twelve
+# memories (1.806 mm2) at 62% starting utilization make a 4:1 core of 4475.5 x 1118.9 um, with its margin
+[[goal]]
+figure = "die_area_um2"
+max = 5090000
