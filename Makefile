@@ -1,5 +1,5 @@
 # Fluorite-DSP: synthesis and layout stages
-THREADS := 4
+THREADS := 8
 BUILD := build/flow
 include tools/tools.mk
 include flow/kit.mk
@@ -71,6 +71,9 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.hash
 $(RESULTS)/3_place.def: $(RESULTS)/3_place.odb
 	STAGE_ODB=$< STAGE_DEF=$@ $(PNR) flow/write_def.tcl
 
+$(RESULTS)/2_floorplan.def: $(RESULTS)/2_floorplan.odb
+	STAGE_ODB=$< STAGE_DEF=$@ $(PNR) flow/write_def.tcl
+
 # Clock tree, with the memories' clocks hung back early and repair at both corners
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash
 	$(ORFS) do-cts
@@ -108,19 +111,27 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 early: $(RESULTS)/3_place.def
 	signoff run signoff/fluorite.toml --early $<
 
-# Floorplan and scan targets on the placed layout
-check: $(RESULTS)/3_place.def
-	CHECK_DEF=$< CHECK_PENDING=signoff/pending CHECK_CONFIG=flow/config.mk CHECK_LEFS="$(LEFS)" $(OPENROAD) flow/check_placement.tcl
+# Floorplan and scan targets on the floorplan and the placed layout
+check: $(RESULTS)/3_place.def $(RESULTS)/2_floorplan.def
+	CHECK_DEF=$< CHECK_FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def CHECK_PENDING=signoff/pending CHECK_CONFIG=flow/config.mk \
+	    CHECK_LEFS="$(LEFS)" $(OPENROAD) flow/check_placement.tcl
 
-# The same check on a copy with a memory moved into the north pin window, which must fail there
-check-bad: $(RESULTS)/3_place.def
+# The same check on a copy with a memory moved into the north pin window, and on a floorplan with a
+# twentieth of its cells taken out, each of which must fail there
+check-bad: $(RESULTS)/3_place.def $(RESULTS)/2_floorplan.def
 	mkdir -p $(BUILD)/check
 	CASE_DEF=$< CASE_OUT=$(BUILD)/check/memory_in_window.def CASE_LEFS="$(LEFS)" \
 	    $(OPENROAD) tests/cases/memory_in_window.tcl
-	CHECK_DEF=$(BUILD)/check/memory_in_window.def CHECK_CONFIG=flow/config.mk CHECK_LEFS="$(LEFS)" \
-	    $(OPENROAD) flow/check_placement.tcl > $(BUILD)/check/memory_in_window.log 2>&1; \
+	CHECK_DEF=$(BUILD)/check/memory_in_window.def CHECK_FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def CHECK_CONFIG=flow/config.mk \
+	    CHECK_LEFS="$(LEFS)" $(OPENROAD) flow/check_placement.tcl > $(BUILD)/check/memory_in_window.log 2>&1; \
 	    status=$$?; grep -E '^FAIL|CHECK' $(BUILD)/check/memory_in_window.log; \
 	    test $$status -ne 0 && grep -q '^FAIL .*clear of the pin windows' $(BUILD)/check/memory_in_window.log
+	CASE_DEF=$(RESULTS)/2_floorplan.def CASE_OUT=$(BUILD)/check/outline_short_of_cells.def CASE_LEFS="$(LEFS)" \
+	    $(OPENROAD) tests/cases/outline_short_of_cells.tcl
+	CHECK_DEF=$< CHECK_FLOORPLAN_DEF=$(BUILD)/check/outline_short_of_cells.def CHECK_CONFIG=flow/config.mk \
+	    CHECK_LEFS="$(LEFS)" $(OPENROAD) flow/check_placement.tcl > $(BUILD)/check/outline_short_of_cells.log 2>&1; \
+	    status=$$?; grep -E '^FAIL|CHECK' $(BUILD)/check/outline_short_of_cells.log; \
+	    test $$status -ne 0 && grep -q '^FAIL outline at .* utilization' $(BUILD)/check/outline_short_of_cells.log
 
 # Constraints of both modes on the placed layout. Reading them may give no warning, since a warning
 # there is mostly a name that matches nothing.

@@ -38,13 +38,13 @@ proc expect_listed {key condition text} {
     }
 }
 
-foreach name {CHECK_DEF CHECK_CONFIG CHECK_LEFS} {
+foreach name {CHECK_DEF CHECK_FLOORPLAN_DEF CHECK_CONFIG CHECK_LEFS} {
     if {![info exists ::env($name)]} {
         puts "FAIL $name is not set"
         exit 1
     }
 }
-foreach file [concat $::env(CHECK_DEF) $::env(CHECK_CONFIG) $::env(CHECK_LEFS)] {
+foreach file [concat $::env(CHECK_DEF) $::env(CHECK_FLOORPLAN_DEF) $::env(CHECK_CONFIG) $::env(CHECK_LEFS)] {
     if {![file readable $file]} {
         puts "FAIL missing file $file"
         exit 1
@@ -93,7 +93,8 @@ set notch [number MACRO_NOTCH]
 expect {[number OUTLINE_UTILIZATION] == 62} "outline sized at 62% utilization"
 expect {[number OUTLINE_ASPECT] == 4} "outline aspect 4:1"
 expect {$window >= 100} "pin windows at least 100 um ($window)"
-expect {$channel >= 40} "macro channels at least 40 um ($channel)"
+set halo_x [lindex [setting MACRO_PLACE_HALO] 0]
+expect {$channel >= 2 * $halo_x} "macro channels at least both halos ($channel um)"
 expect {$notch > $channel} "soft blockages up to $notch um"
 set layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 expect {[setting MIN_ROUTING_LAYER] in $layers} "lowest signal layer [setting MIN_ROUTING_LAYER]"
@@ -101,18 +102,44 @@ expect {[setting MAX_ROUTING_LAYER] eq "Metal5"} "highest signal layer [setting 
 set chain_plan [setting SCAN_CHAINS]
 expect {$chain_plan eq "core_clk 14 stream_clk 2"} "scan plan: $chain_plan"
 
-# Layout
+# Outline at the floorplan, with the scan flops in: the height rounds up to a row and the width to a
+# site, which can only lower the utilization from its target. The outline counts the netlist's cells,
+# so the tie cells that the floorplan puts in for its constants are left out here too.
 foreach lef $::env(CHECK_LEFS) {
     read_lef $lef
 }
+read_def $::env(CHECK_FLOORPLAN_DEF)
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+    puts "FAIL no design in $::env(CHECK_FLOORPLAN_DEF)"
+    exit 1
+}
+proc microns {value} {
+    ord::dbu_to_microns $value
+}
+set core [$block getCoreArea]
+set width [microns [$core dx]]
+set height [microns [$core dy]]
+set site [[lindex [$block getRows] 0] getSite]
+set least [expr {[number OUTLINE_UTILIZATION] * $height / ($height + [microns [$site getHeight]]) \
+    * $width / ($width + [microns [$site getWidth]])}]
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match sg13g2_tie* [$master getName]]} continue
+    set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set utilization [expr {100 * $used / ($width * $height)}]
+expect_listed placement_utilization {$utilization >= $least && $utilization <= [number OUTLINE_UTILIZATION]} \
+    [format "outline at %.2f%% utilization (%.2f to %s)" $utilization $least [number OUTLINE_UTILIZATION]]
+odb::dbBlock_destroy $block
+
+# Layout
 read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
     puts "FAIL no design in $::env(CHECK_DEF)"
     exit 1
-}
-proc microns {value} {
-    ord::dbu_to_microns $value
 }
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -128,7 +155,7 @@ set middle [expr {($core_lx + $core_ux) / 2}]
 set window_lx [expr {$middle - $window / 2}]
 set window_ux [expr {$middle + $window / 2}]
 
-# Outline and utilization; repair adds some points to the 62% of the floorplan
+# Outline, and utilization after placement, where repair adds some points
 set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
 set aspect [expr {($core_ux - $core_lx) / ($core_uy - $core_ly)}]
 expect {abs($aspect - 4) < 0.02} [format "core %.1f x %.1f um, aspect %.3f" \
@@ -145,8 +172,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100 * $used / $core_area}]
 expect {$unplaced == 0} "every instance placed ($unplaced unplaced)"
-expect_listed placement_utilization {$utilization >= 61 && $utilization <= 72} \
-    [format "utilization %.1f%% (61 to 72)" $utilization]
+expect {$utilization <= 72} [format "placed at %.1f%% utilization (at most 72)" $utilization]
 
 # Memories: flush with a long edge, pins facing the middle, clear of the windows, with channels
 set rows {north {} south {}}

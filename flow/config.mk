@@ -31,17 +31,19 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export SCAN_FLOP_MAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
                        sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 
-# Pins in the middle of the long edges, scan on the west edge
+# Pins in the middle of the long edges, scan on the west edge. The south window holds 48 pins at a
+# 2 um pitch, with 10 um beside them on each side.
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
-export PIN_WINDOW = 120
+export PIN_WINDOW = 116
 
-# Memories along the long edges, channels between them, rows cut round them
+# Memories along the long edges, rows cut round them. Rows stop 3 um short of a memory's side: at 2 um
+# a cell's n-well could come within the 1.8 um p-well width (NW.b1) of the memory's own n-well where
+# the site grid falls closest. No signal pin lies on a memory's short side, so a channel between two
+# memories only keeps both halos, and no row is left in it.
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
-export MACRO_CHANNEL = 40
-export MACRO_NOTCH = 200
-# Rows stop 3 um short of a memory's side: at 2 um a cell's n-well could come within the 1.8 um
-# p-well width (NW.b1) of the memory's own n-well where the site grid falls closest.
 export MACRO_PLACE_HALO = 3 4
+export MACRO_CHANNEL = 6
+export MACRO_NOTCH = 200
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 
 # Power grid
