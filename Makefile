@@ -16,7 +16,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 LEFS := $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(MEMORY_LEFS)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: synth floorplan place cts grt route final early check check-bad constraints constraints-bad check-route check-route-bad picture ci power-sources signoff
+.PHONY: synth floorplan place cts grt route final early check check-bad constraints constraints-bad check-route check-route-bad eco-bad picture ci power-sources signoff
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.def
@@ -45,6 +45,9 @@ $(STAMPS)/cts.hash: $(RESULTS)/3_place.odb FORCE
 
 $(STAMPS)/route.hash: $(RESULTS)/4_cts.odb FORCE
 	@flow/stamp.sh $@ $(STAMPS)/cts.hash
+
+$(STAMPS)/eco.hash: $(RESULTS)/5_3_fillcell.odb FORCE
+	@flow/stamp.sh $@ $(STAMPS)/route.hash flow/eco.tcl flow/eco_timing.tcl $(ECO_SDCS)
 
 FORCE:
 
@@ -92,8 +95,23 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/route.hash
 	    echo "global route misses setup by more than 0.385 ns: $(REPORTS)/5_global_route.rpt"; \
 	    mv $@ $(RESULTS)/5_1_grt-rejected.odb; exit 1; }
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# Post-route ECO at the sign-off corners in both modes. It takes the place of the flow's plain copy of
+# 5_3_fillcell.odb to 5_route.odb, which the final stage reads, and copies the database unchanged when
+# nothing fails.
+ECO_SDCS := constraints/fluorite_func.sdc constraints/fluorite_shift.sdc
+
+# One ECO run: $(call eco,INPUT,OUTPUT,FOLDER,REPORT,LOG)
+eco = ECO_INPUT=$(abspath $(1)) ECO_OUTPUT=$(abspath $(2)) ECO_WORK=$(abspath $(3)) ECO_REPORT=$(abspath $(4)) \
+      ECO_DRC=$(abspath $(basename $(4)))_drc.rpt ECO_SDCS="$(abspath $(ECO_SDCS))" \
+      $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=$(5)
+
+$(RESULTS)/5_route.odb: $(STAMPS)/eco.hash $(RESULTS)/5_3_fillcell.odb
+	rm -f $@.tmp
+	$(call eco,$(RESULTS)/5_3_fillcell.odb,$@,$(BUILD)/eco,$(REPORTS)/5_4_eco.rpt,5_4_eco)
+	$(ORFS) do-5_route.sdc
 
 # Metal fill by the kit's rules less TopMetal2, which the chip owns, then the final database with its
 # DEF, netlist and SPEF, and the merged GDS
@@ -171,6 +189,20 @@ check-route-bad: $(RESULTS)/6_final.def
 	    status=$$?; grep -E '^FAIL|CHECK' $(BUILD)/check/open_net.log; \
 	    test $$status -ne 0 && grep -q '^FAIL 1 of .* signal nets unrouted' $(BUILD)/check/open_net.log
 
+# The ECO on a copy of the routed layout in which one setup path and one hold path were made to fail.
+# It must find both, repair them and report what it changed, with nothing left failing.
+eco-bad: $(RESULTS)/5_3_fillcell.odb
+	mkdir -p $(BUILD)/eco-bad
+	ECO_FLOW_DIR=$(abspath flow) ECO_SDCS="$(abspath $(ECO_SDCS))" CASE_INPUT=$(abspath $<) \
+	CASE_OUTPUT=$(abspath $(BUILD)/eco-bad/timing_misses.odb) CASE_WORK=$(abspath $(BUILD)/eco-bad) \
+	    $(ORFS) run RUN_SCRIPT=$(abspath tests/cases/eco_timing_misses.tcl) RUN_LOG_NAME_STEM=eco_bad_case
+	$(call eco,$(BUILD)/eco-bad/timing_misses.odb,$(BUILD)/eco-bad/repaired.odb,$(BUILD)/eco-bad,$(BUILD)/eco-bad/eco.rpt,eco_bad)
+	@grep -q '^result: repaired, 0 failing' $(BUILD)/eco-bad/eco.rpt || { \
+	    echo "FAIL the ECO did not clear the injected misses: $(BUILD)/eco-bad/eco.rpt"; exit 1; }
+	@awk '/^changed:/ { for (i = 2; i <= NF; i++) if ($$i ~ /^[0-9]+$$/) total += $$i; found = 1 } \
+	    END { exit !(found && total > 0) }' $(BUILD)/eco-bad/eco.rpt || { \
+	    echo "FAIL the ECO reports no change: $(BUILD)/eco-bad/eco.rpt"; exit 1; }
+
 # Layout pictures of the placed and the routed layout, made small enough for the run records
 picture: $(BUILD)/pictures/place.png $(BUILD)/pictures/route.png
 $(BUILD)/pictures/place.png: $(RESULTS)/3_place.def flow/picture.tcl
@@ -199,6 +231,7 @@ ci:
 	$(MAKE) constraints-bad
 	$(MAKE) check-route
 	$(MAKE) check-route-bad
+	$(MAKE) eco-bad
 	$(MAKE) equivalence
 	$(MAKE) equivalence-bad
 	$(MAKE) scan-check

@@ -469,43 +469,77 @@ synthesized cell area and the macros, never from this estimate.
 
 Trial synthesis gave about 22,200 cells a core and 6,700 outside the cores, so
 four cores (95,391 cells) come nearest the planned 100,000 and are built (run
-records synth-3-cores and place-4-cores). At four cores the cells with their
-scan flops take 1.474 mm2 and the twelve memories 1.806 mm2, so the core is
-(1.474 + 1.806) / 0.62 = 5.29 mm2, or 4611.8 x 1152.9 um at 4:1.
+records synth-3-cores and place-4-cores). In the netlist of the frozen RTL the
+cells with their scan flops take 1.297 mm2 and the twelve memories 1.806 mm2, so
+the core is (1.297 + 1.806) / 0.62 = 5.005 mm2. At 4:1 the height rounds up to
+296 rows of 3.78 um and the width to the 0.48 um site, which gives a core of
+4475.52 x 1118.88 um. The 4 um margin rounds to 4.32 um on the short edges and
+7.56 um on the long ones, so the die is 4484.16 x 1134.00 um, or 5.085 mm2. At
+the floorplan the cells and memories fill 61.9% of the core. The tie cells that
+the floorplan adds for the netlist's constants are not counted (run record
+closure-1).
 
 The memories lie in two rows of strips along the long edges, flush with the core
 boundary. Each macro has its signal pins on one long edge (on Metal2), on its
 south edge in R0. With the north row placed in R0 and the south row in MX, all
 pin edges face the middle band, where the cores' logic sits between the rows.
-The rows are 219.77 um deep, which leaves a middle band of 1152.9 - 2 x 219.77 =
-713 um. Channels between macros are at least 40 um wide and carry soft
-placement blockages.
+The rows are 219.77 um deep, which leaves a middle band of 1118.88 - 2 x 219.77 =
+679.3 um.
 
-A window of 120 um is kept free of macros at the middle of both long edges. The
-north window takes the 37 stream pins with the stream FIFO just below them. The
-south window takes ``core_clk``, ``core_rst_n``, the output and the sideband
-pins, 48 at four cores, with the output merge. At a 2 um pin pitch these need 74
-and 96 um. The scan pins are on the west edge.
+Each row holds two program memories and four data memories, 2 x 784.48 + 4 x
+685.49 = 4310.9 um of macro. The core is 4475.5 um long, so the pin window, the
+four channels between neighbours and the site snapping of the macros (up to 12
+sites, 5.8 um) must share 164.6 um. Each width is taken from what must pass or
+fit there.
 
-Each half row, beside the window, holds one program memory and two data
-memories: 784.48 + 2 x 685.49 + 2 x 40 = 2235.5 um in the 2245.9 um between the
-core edge and the window. Positions are packed from the core edges and from the
-window:
+A channel carries no signal. No memory has a signal pin on a short side, and the
+memories' supply pins run upright on Metal4 over the macro, where the Metal5
+straps join them. A memory's n-well reaches its outline, so the rows stop 3 um
+short of each macro's side. At 2 um a cell's n-well could come within the 1.8 um
+p-well width of NW.b1 from the memory's n-well where the site grid falls
+closest, and the first full sign-off found two such markers 2.03 um from a
+memory (run record signoff-4-cores). A channel is therefore both halos, 6 um,
+and holds no row and no cell. The two n-wells that face each other across it
+are both on VDD. The TopMetal1 straps cross the channels like the memories, and
+the metal fill fills them.
+
+The south window takes ``core_clk``, ``core_rst_n``, the output and the sideband
+pins, 46 at four cores, with the output merge just inside. The north window
+takes the 37 stream pins with the stream FIFO just below them. The pins are on
+Metal2 at a 2 um pitch, about four tracks each, so that the chip can reach them
+on a relaxed pitch. The south window's pins then span 92 um. Beside them 10 um
+stay free on each side, 3 um of halo and 7 um in which the routes from the
+outer pins turn into the band without running along a memory's edge. That makes
+the window 112 um. Between the halos it has (112 - 6) / 0.48 = 220 vertical
+tracks on each of Metal2 and Metal4, and the 46 pins take 46 of those on Metal2.
+The TopMetal1 straps (4 um wide at a 75.6 um pitch) put at most two via stacks
+into the window, each two cuts wide on every layer. The window's rows take the
+port flops and the first stage of buffering behind the pins.
+
+The window and the channels take 112 + 4 x 6 + 5.8 = 141.8 um, so 22.8 um are
+left. They fall beside the window groups, which lie 17.6 to 18.3 um from their
+outer neighbours instead of 6 um (run record closure-1). Gaps narrower than
+200 um carry soft placement blockages, and the window stays open to placement.
+The plan asked for channels of at least 40 um. With them the rows would need a
+core of 4597 um and the die would miss its area limit, and the channels would
+carry nothing that needs the room.
+
+Positions are packed from the core edges and from the window:
 
 =====  ==================================  ======  ==================================
 Row    West of the window                  Window  East of the window
 =====  ==================================  ======  ==================================
-North  P0 (flush west), X1, Y1             120 um  Y2, X2, P3 (flush east)
-South  X0 (flush west), Y0, P1             120 um  P2, Y3, X3 (flush east)
+North  P0 (flush west), X1, Y1             112 um  Y2, X2, P3 (flush east)
+South  X0 (flush west), Y0, P1             112 um  P2, Y3, X3 (flush east)
 =====  ==================================  ======  ==================================
 
-The columns are 1153 um wide, and a core's three memories (2155 um of length) no
-longer fit under its own column, so they are placed by data flow (design review,
-case R7). Ten of the twelve lie over their own core's column. X1 reaches about
-330 um over core 0's column and X2 as far over core 3's. The review asked for an
+The columns are 1118.9 um wide, and a core's three memories (2155 um of length)
+no longer fit under its own column, so they are placed by data flow (design
+review, case R7). Ten of the twelve lie over their own core's column. X1 reaches
+328 um over core 0's column and X2 as far over core 3's. The review asked for an
 extra register stage from such a memory's capture register to E1. It is not
 built: the capture registers are the operand registers, placed at the macro, and
-the path from them through the switching network to the MAC's E1 register has
+the path from them through the switching network to the MAC's E1 register had
 0.3 ns to spare after placement at four cores, with the straddling memories in
 place (run record place-4-cores). An extra stage would change every latency of
 the exposed pipeline. The routed timing is the check that decides it, and the

@@ -31,10 +31,10 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export SCAN_FLOP_MAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
                        sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 
-# Pins in the middle of the long edges, scan on the west edge. The south window holds 48 pins at a
+# Pins in the middle of the long edges, scan on the west edge. The south window holds 46 pins at a
 # 2 um pitch, with 10 um beside them on each side.
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
-export PIN_WINDOW = 116
+export PIN_WINDOW = 112
 
 # Memories along the long edges, rows cut round them. Rows stop 3 um short of a memory's side: at 2 um
 # a cell's n-well could come within the 1.8 um p-well width (NW.b1) of the memory's own n-well where
