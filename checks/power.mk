@@ -4,9 +4,16 @@ POWER_RUNS := workload partial idle
 POWER_OPENROAD := openroad -exit -no_init -threads 1
 POWER_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-# Typical corner, for the cells and the memories
+# Libraries of each corner, cells first. The slow corner is the one the targets are set at, and the
+# typical figures are kept beside it.
+POWER_CORNERS := slow typ
 POWER_CELL_LIB := $(subst slow_1p08V_125C,typ_1p20V_25C,$(CELL_SLOW_LIB))
-POWER_LIBS := $(POWER_CELL_LIB) $(MEMORY_TYP_LIBS)
+POWER_LIBS_slow := $(CELL_SLOW_LIB) $(MEMORY_SLOW_LIBS)
+POWER_LIBS_typ := $(POWER_CELL_LIB) $(MEMORY_TYP_LIBS)
+
+# Parasitics of each corner. The flow writes one SPEF, which both corners take unless another is given.
+POWER_SPEF_slow ?= $(POWER)/layout/6_final.spef
+POWER_SPEF_typ ?= $(POWER)/layout/6_final.spef
 
 # The testbench runs twice on the netlist: once untraced to the end, which must pass and give the
 # same window as the RTL, and once traced over that window. Tracing slows the simulator about
@@ -26,10 +33,14 @@ POWER_MEMORY_MODELS := $(foreach memory,$(MEMORIES),$(SRAM_DIR)/verilog/$(memory
 .SECONDARY: $(foreach run,$(POWER_RUNS),$(POWER)/rtl/$(run).log $(POWER)/netlist/$(run).log \
     $(POWER)/$(run)/activity.saif $(foreach segment,$(POWER_SEGMENTS_$(run)),$(POWER)/netlist/$(run)-$(segment).saif))
 
+# Power of each run at each corner, in RUN/CORNER
+POWER_ANALYSES := $(foreach run,$(POWER_RUNS),$(foreach corner,$(POWER_CORNERS),$(POWER)/$(run)/$(corner)/instances.tsv))
+POWER_JUDGE = python3 checks/power_ratios.py $(foreach corner,$(POWER_CORNERS),--corner $(corner))
+
 power-ratios:
-	$(MAKE) --no-print-directory -j $(THREADS) $(foreach run,$(POWER_RUNS),$(POWER)/$(run)/instances.tsv)
-	python3 checks/power_ratios.py $(foreach run,$(POWER_RUNS),--run $(run) $(POWER)/$(run)) \
-	    --table $(POWER)/ratios.txt --breakdown $(POWER)/breakdown_RUN.txt
+	$(MAKE) --no-print-directory -j $(THREADS) $(POWER_ANALYSES)
+	$(POWER_JUDGE) $(foreach run,$(POWER_RUNS),--run $(run) $(POWER)/$(run)) --table $(POWER)/ratios.txt \
+	    --breakdown $(POWER)/breakdown_CORNER_RUN.txt
 
 # A copy of the final layout, taken again only when its content changes. A missing file stops here
 # and is never made from this file, since the flow builds it.
@@ -100,23 +111,43 @@ $(POWER)/%/activity.saif: $(POWER)/rtl/%.log $(POWER)/netlist/%.log checks/power
 	    $@.tmp $(filter %.saif,$^) > $(@D)/window.txt
 	mv $@.tmp $@
 
-# Power of each window
-$(POWER)/%/instances.tsv: $(POWER)/%/activity.saif $(POWER)/layout/6_final.spef checks/power_analysis.tcl
-	POWER_LEFS="$(LEFS)" POWER_LIBS="$(POWER_LIBS)" POWER_DEF=$(POWER)/layout/6_final.def \
-	POWER_SDC=constraints/fluorite_func.sdc POWER_SPEF=$(POWER)/layout/6_final.spef POWER_SCOPE=dut \
-	POWER_ACTIVITY=$< POWER_OUT=$(@D) $(POWER_OPENROAD) checks/power_analysis.tcl > $(@D)/analysis.log 2>&1 \
-	    || { tail -20 $(@D)/analysis.log; exit 1; }
+# Power of each window at each corner, from the same activity
+$(foreach run,$(POWER_RUNS),$(foreach corner,$(POWER_CORNERS),$(eval $(POWER)/$(run)/$(corner)/instances.tsv: \
+    $(POWER)/$(run)/activity.saif $(POWER_SPEF_$(corner)))))
+
+POWER_TIMEOUT := 1800
+$(POWER_ANALYSES): $(POWER)/%/instances.tsv: $(POWER)/layout/copied checks/power_analysis.tcl
+	mkdir -p $(@D)
+	rm -f $@
+	POWER_LEFS="$(LEFS)" POWER_LIBS="$(POWER_LIBS_$(*F))" POWER_DEF=$(POWER)/layout/6_final.def \
+	POWER_SDC=constraints/fluorite_func.sdc POWER_SPEF=$(POWER_SPEF_$(*F)) POWER_SCOPE=dut \
+	POWER_ACTIVITY=$(POWER)/$(*D)/activity.saif POWER_OUT=$(@D) \
+	timeout $(POWER_TIMEOUT) $(POWER_OPENROAD) checks/power_analysis.tcl > $(@D)/analysis.log 2>&1 \
+	    || { status=$$?; tail -20 $(@D)/analysis.log; rm -f $@; \
+	         test $$status -ne 124 || echo "FAIL power analysis: $(*D) at the $(*F) corner ran past $(POWER_TIMEOUT) s"; \
+	         exit 1; }
 
 # Bad inputs, each of which must be refused with its own message: activity of the idle window offered
 # as the partial-load window (with its own log, then with the partial run's log), a reference run
-# that lost its window's end, and the idle run with a tenth of its pins unannotated
+# that lost its window's end, the idle run with a tenth of its pins unannotated at the slow corner,
+# the partial run's slow-corner power given as idle's (typical still passes), and a slow-corner
+# analysis that read one library of the typical corner
 power_refused = $(2) > $(POWER)/bad/$(1).log 2>&1; status=$$?; cat $(POWER)/bad/$(1).log; \
     test $$status -ne 0 && grep -q '$(strip $(3))' $(POWER)/bad/$(1).log
 
+# $(call power_bad_idle,CASE): the idle run's window and both corners' results, copied into the case
+power_bad_idle = mkdir -p $(foreach corner,$(POWER_CORNERS),$(POWER)/bad/$(1)/idle/$(corner)) && \
+    cp $(POWER)/idle/window.txt $(POWER)/bad/$(1)/idle/ && \
+    $(foreach corner,$(POWER_CORNERS),cp $(POWER)/idle/$(corner)/*.rpt $(POWER)/idle/$(corner)/*.tsv \
+        $(POWER)/idle/$(corner)/libraries.txt $(POWER)/bad/$(1)/idle/$(corner)/ &&) true
+power_bad_judge = $(POWER_JUDGE) --run workload $(POWER)/workload --run partial $(POWER)/partial \
+    --run idle $(POWER)/bad/$(1)/idle --table $(POWER)/bad/$(1)/ratios.txt \
+    --breakdown $(POWER)/bad/$(1)/breakdown_CORNER_RUN.txt
+
 power-ratios-bad:
-	$(MAKE) --no-print-directory -j $(THREADS) $(foreach run,$(POWER_RUNS),$(POWER)/$(run)/instances.tsv)
+	$(MAKE) --no-print-directory -j $(THREADS) $(POWER_ANALYSES)
 	rm -rf $(POWER)/bad
-	mkdir -p $(POWER)/bad/idle
+	mkdir -p $(POWER)/bad
 	$(call power_refused,wrong_window,python3 checks/power_activity.py merge partial $(POWER)/rtl/partial.log \
 	    $(POWER)/netlist/partial.log power_window/bench/dut $(POWER)/bad/activity.saif $(POWER)/netlist/idle-1.saif,\
 	    ^FAIL power activity: .*idle-1.log: tracing did not start at)
@@ -128,9 +159,20 @@ power-ratios-bad:
 	grep -v '^FIGURE idle_end_ns' $(POWER)/rtl/idle.log > $(POWER)/bad/idle_without_end.log
 	$(call power_refused,missing_end,python3 checks/power_activity.py segment idle \
 	    $(POWER)/bad/idle_without_end.log 1 1,^FAIL power activity: .*no FIGURE idle_end_ns line)
-	cp $(POWER)/idle/power.rpt $(POWER)/idle/instances.tsv $(POWER)/idle/window.txt $(POWER)/bad/idle/
+
+	$(call power_bad_idle,unannotated)
 	awk '$$1 == "saif" { print "saif", int($$2 * 0.9); print "unannotated", $$2 - int($$2 * 0.9) }' \
-	    $(POWER)/idle/annotation.rpt > $(POWER)/bad/idle/annotation.rpt
-	$(call power_refused,unannotated,python3 checks/power_ratios.py --run workload $(POWER)/workload \
-	    --run partial $(POWER)/partial --run idle $(POWER)/bad/idle --table $(POWER)/bad/ratios.txt \
-	    --breakdown $(POWER)/bad/breakdown_RUN.txt,^FAIL power ratios: idle: activity on .* pins. under 95%)
+	    $(POWER)/idle/slow/annotation.rpt > $(POWER)/bad/unannotated/idle/slow/annotation.rpt
+	$(call power_refused,unannotated,$(call power_bad_judge,unannotated),\
+	    ^FAIL power ratios: idle at the slow corner: activity on .* pins. under 95%)
+
+	$(call power_bad_idle,slow_miss)
+	cp $(POWER)/partial/slow/*.rpt $(POWER)/partial/slow/*.tsv $(POWER)/bad/slow_miss/idle/slow/
+	$(call power_refused,slow_miss,$(call power_bad_judge,slow_miss),\
+	    ^FAIL idle at the slow corner: [0-9.]* of full load. above 0.15$$)
+
+	$(call power_bad_idle,mixed_libraries)
+	awk 'NR == 2 { $$2 = 1.2; $$3 = 25 } { print }' $(POWER)/idle/slow/libraries.txt \
+	    > $(POWER)/bad/mixed_libraries/idle/slow/libraries.txt
+	$(call power_refused,mixed_libraries,$(call power_bad_judge,mixed_libraries),\
+	    ^FAIL power ratios: idle at the slow corner: libraries of more than one corner)

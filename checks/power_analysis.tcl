@@ -1,4 +1,4 @@
-# Power of one testbench window on the routed layout, at the typical corner
+# Power of one testbench window on the routed layout, at the corner of the libraries given
 
 # Cells, memories and the routed layout
 foreach lef $::env(POWER_LEFS) {
@@ -8,6 +8,22 @@ foreach lib $::env(POWER_LIBS) {
     read_liberty $lib
 }
 read_def $::env(POWER_DEF)
+set report_dir $::env(POWER_OUT)
+
+# Voltage and temperature of every library read, which name the corner in the reports
+set libraries [open $report_dir/libraries.txt w]
+set iterator [sta::liberty_library_iterator]
+while {[$iterator has_next]} {
+    set library [$iterator next]
+    set conditions [$library default_operating_conditions]
+    if {$conditions eq "NULL"} {
+        puts "FAIL libraries: [$library name] has no operating conditions"
+        exit 1
+    }
+    puts $libraries [format "%s %.3f %.1f" [$library name] [$conditions voltage] [$conditions temperature]]
+}
+$iterator finish
+close $libraries
 
 # Functional constraints, with the clocks through the built tree
 read_sdc $::env(POWER_SDC)
@@ -16,7 +32,6 @@ set_propagated_clock [all_clocks]
 # Extracted parasitics on every net with a load. Port B of the data memories is never read, so its
 # outputs drive nets of one pin, which have no wires and are listed as unannotated.
 read_spef $::env(POWER_SPEF)
-set report_dir $::env(POWER_OUT)
 report_parasitic_annotation -report_unannotated > $report_dir/parasitics.rpt
 set report [open $report_dir/parasitics.rpt]
 set lines [split [read $report] "\n"]
@@ -54,9 +69,10 @@ report_activity_annotation > $report_dir/annotation.rpt
 
 report_power -digits 6 > $report_dir/power.rpt
 
-# Each instance with its power group, as report_power sorts them, and its power in watts. Instances
-# that the layout added at the top (buffers, the clock tree) also list the instances they drive, so
-# that they can be counted with the hierarchy they serve.
+# Each instance with its power group, as report_power sorts them, its power in watts and the clocks
+# on its clock pins. Instances that the layout added at the top (buffers, the clock tree) and every
+# clock cell also list the instances they drive, so that a cell can be counted with the hierarchy it
+# serves and the clock network traced from its root through the gates.
 set scene [sta::cmd_scene]
 set registers [dict create]
 foreach inst [all_registers -cells] {
@@ -78,14 +94,25 @@ foreach inst [get_cells *] {
     } elseif {[dict exists $registers $name]} {
         set group sequential
     }
+    set clocks {}
+    if {$group ne "combinational"} {
+        foreach pin [get_pins -quiet -of_objects $inst] {
+            if {[sta::is_clock $pin]} {
+                foreach clock [get_property $pin clocks] {
+                    lappend clocks [get_name $clock]
+                }
+            }
+        }
+    }
     set loads {}
-    if {[string first . $name] < 0} {
+    if {[string first . $name] < 0 || $group eq "clock"} {
         foreach net [get_nets -quiet -of_objects $outputs] {
             foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
                 lappend loads [get_full_name [get_cells -of_objects $pin]]
             }
         }
     }
-    puts $table [join [list $name $cell $group {*}[sta::instance_power $inst $scene] [join [lsort -unique $loads] " "]] "\t"]
+    puts $table [join [list $name $cell $group {*}[sta::instance_power $inst $scene] \
+        [join [lsort -unique $loads] " "] [join [lsort -unique $clocks] " "]] "\t"]
 }
 close $table

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Idle and partial-load standard-cell power against full load, with the breakdown of each run."""
+"""Idle and partial-load standard-cell power against full load at each corner, with the breakdown of each run."""
 
 import argparse
 import re
@@ -16,6 +16,10 @@ TOP_COUNT = 20
 # Instances that the layout adds at the top take names of these kinds
 CLOCK_TREE = re.compile(r"^(clkbuf_|clkload|memory_clock_buffer_)")
 SEQUENTIAL_CELL = re.compile(r"^sg13g2_(s?df|dl[hl])")
+CLOCK_GATE_CELL = re.compile(r"^sg13g2_slgcp_")
+
+# Names of the corners in the reports
+CORNER_NAMES = {"typ": "typical"}
 
 
 class Failure(Exception):
@@ -68,18 +72,42 @@ def read_instances(path):
     instances = []
     for line in read_lines(path):
         fields = line.split("\t")
-        if len(fields) != 8 or fields[2] not in GROUPS:
+        if len(fields) != 9 or fields[2] not in GROUPS:
+            raise Failure(f"{path}: unreadable line {line[:120]}")
+        try:
+            power = [float(value) for value in fields[3:7]]
+        except ValueError:
             raise Failure(f"{path}: unreadable line {line[:120]}")
         instances.append({
             "name": fields[0].replace("\\", ""),
             "cell": fields[1],
             "group": fields[2],
-            "power": [float(value) for value in fields[3:7]],
+            "power": power,
             "loads": [load.replace("\\", "") for load in fields[7].split()],
+            "clocks": fields[8].split(),
         })
     if not instances:
         raise Failure(f"{path}: no instances")
     return instances
+
+
+# Every library that an analysis read must be of one voltage and temperature
+def read_libraries(path):
+    conditions = set()
+    for line in read_lines(path):
+        words = line.split()
+        try:
+            if len(words) != 3:
+                raise ValueError
+            conditions.add((float(words[1]), float(words[2])))
+        except ValueError:
+            raise Failure(f"{path}: unreadable line {line.strip()}")
+    if not conditions:
+        raise Failure(f"{path}: no libraries")
+    if len(conditions) > 1:
+        found = ", ".join(f"{voltage:.2f} V {temperature:.0f} C" for voltage, temperature in sorted(conditions))
+        raise Failure(f"libraries of more than one corner ({found})")
+    return conditions.pop()
 
 
 def unit_of(name):
@@ -137,18 +165,93 @@ def milliwatts(watts):
     return f"{watts * 1000:.3f}"
 
 
-def breakdown(run, result):
+def corner_name(corner):
+    return CORNER_NAMES.get(corner, corner)
+
+
+def corner_label(corner, conditions):
+    return f"{corner_name(corner)} corner ({conditions[0]:.2f} V, {conditions[1]:.0f} C)"
+
+
+# The clock network by clock and by its place: the tree from the clock port down to the gates or the
+# registers, the gates themselves and the tree below them. Registers are split the same way by the
+# tree that clocks them.
+def clock_network(instances):
+    driver = {}
+    by_name = {instance["name"]: instance for instance in instances}
+    for instance in instances:
+        if instance["group"] == "clock":
+            for load in instance["loads"]:
+                driver.setdefault(load, instance["name"])
+    gated = {}
+
+    # Whether the clock leaving a cell has passed a gate, cached along the way up
+    def gated_output(name):
+        chain = []
+        current = name
+        while current is not None and current not in gated and not CLOCK_GATE_CELL.match(by_name[current]["cell"]):
+            chain.append(current)
+            current = driver.get(current)
+            if current in chain:
+                current = None
+        result = gated[current] if current in gated else current is not None
+        for link in chain:
+            gated[link] = result
+        return result
+
+    def below_gate(name):
+        return name in driver and gated_output(driver[name])
+
+    network = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
+    registers = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
+    for instance in instances:
+        clock = " and ".join(instance["clocks"]) or "no clock"
+        if instance["group"] == "clock":
+            if CLOCK_GATE_CELL.match(instance["cell"]):
+                place = "clock gates"
+            elif below_gate(instance["name"]):
+                place = "tree below the gates"
+            else:
+                place = "tree from the port"
+            entry = network[(clock, place)]
+        elif instance["group"] == "sequential":
+            entry = registers[(clock, "behind a gate" if below_gate(instance["name"]) else "ungated")]
+        else:
+            continue
+        entry[0] += 1
+        for index in range(4):
+            entry[index + 1] += instance["power"][index]
+    return network, registers
+
+
+def component_lines(title, parts, total):
+    lines = [f"{title:<44}  Cells  Internal (mW)  Switching (mW)  Leakage (mW)  Total (mW)  Share"]
+    for key in sorted(parts):
+        count, internal, switching, leakage, whole = parts[key]
+        lines.append(f"{key[0] + ', ' + key[1]:<44}  {count:>5}  {milliwatts(internal):>13}  "
+                     f"{milliwatts(switching):>14}  {milliwatts(leakage):>12}  {milliwatts(whole):>10}  "
+                     f"{100 * whole / total:4.1f}%")
+    return lines
+
+
+def breakdown(run, corner, result):
     instances = result["instances"]
     owner = owners(instances)
     total = result["cells"]
     lines = [f"Power breakdown of the {run} run, window {result['window'][0]} to {result['window'][1]} ns, "
-             f"typical corner", ""]
+             f"{corner_label(corner, result['conditions'])}", ""]
 
     lines.append("Power group      Internal (mW)  Switching (mW)  Leakage (mW)  Total (mW)")
     for group in GROUPS:
         values = result["groups"][group]
         lines.append(f"{group:<15}  {milliwatts(values[0]):>13}  {milliwatts(values[1]):>14}  "
                      f"{milliwatts(values[2]):>12}  {milliwatts(values[3]):>10}")
+    lines.append("")
+
+    network, registers = clock_network(instances)
+    lines += component_lines("Clock network", network, total)
+    lines.append("")
+    lines += component_lines("Registers by the tree that clocks them", registers, total)
     lines.append("")
 
     for title, unit in (("Hierarchy (cell names)", lambda item: unit_of(item["name"])),
@@ -199,70 +302,133 @@ def breakdown(run, result):
     return lines
 
 
-def measure(run, folder):
-    groups = read_groups(f"{folder}/power.rpt")
-    annotated, pins = read_annotation(f"{folder}/annotation.rpt")
-    if annotated < MIN_ANNOTATED * pins:
-        raise Failure(f"{run}: activity on {annotated} of {pins} pins, under {MIN_ANNOTATED:.0%}")
-    instances = read_instances(f"{folder}/instances.tsv")
+def measure(run, folder, corner):
+    label = f"{run} at the {corner_name(corner)} corner"
+    try:
+        conditions = read_libraries(f"{folder}/{corner}/libraries.txt")
+        groups = read_groups(f"{folder}/{corner}/power.rpt")
+        annotated, pins = read_annotation(f"{folder}/{corner}/annotation.rpt")
+        if annotated < MIN_ANNOTATED * pins:
+            raise Failure(f"activity on {annotated} of {pins} pins, under {MIN_ANNOTATED:.0%}")
+        instances = read_instances(f"{folder}/{corner}/instances.tsv")
 
-    # The instance table must add up to report_power's groups
-    for group in GROUPS:
-        listed = sum(instance["power"][3] for instance in instances if instance["group"] == group)
-        reported = groups[group][3]
-        if abs(listed - reported) > max(0.01 * reported, 1e-6):
-            raise Failure(f"{run}: {group} instances add up to {listed:.6g} W, report_power gives {reported:.6g} W")
+        # The instance table must add up to report_power's groups
+        for group in GROUPS:
+            listed = sum(instance["power"][3] for instance in instances if instance["group"] == group)
+            reported = groups[group][3]
+            if abs(listed - reported) > max(0.01 * reported, 1e-6):
+                raise Failure(f"{group} instances add up to {listed:.6g} W, report_power gives {reported:.6g} W")
 
-    cells = groups["total"][3] - groups["macro"][3] - groups["pad"][3]
-    if cells <= 0:
-        raise Failure(f"{run}: no standard-cell power")
-    return {"window": read_window(f"{folder}/window.txt"), "groups": groups, "cells": cells,
-            "macro": groups["macro"][3], "pins": (annotated, pins), "instances": instances}
+        cells = groups["total"][3] - groups["macro"][3] - groups["pad"][3]
+        if cells <= 0:
+            raise Failure("no standard-cell power")
+        window = read_window(f"{folder}/window.txt")
+    except Failure as failure:
+        raise Failure(f"{label}: {failure}")
+    return {"window": window, "groups": groups, "cells": cells, "macro": groups["macro"][3],
+            "pins": (annotated, pins), "instances": instances, "conditions": conditions}
+
+
+# Internal, switching and leakage power of the standard cells and of the memories
+def components(result):
+    groups = result["groups"]
+    cells = [groups["total"][index] - groups["macro"][index] - groups["pad"][index] for index in range(4)]
+    return cells, groups["macro"]
 
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--corner", action="append", required=True, help="corner folder, in the order of the table")
     parser.add_argument("--run", nargs=2, action="append", metavar=("NAME", "FOLDER"), required=True)
     parser.add_argument("--table", required=True)
-    parser.add_argument("--breakdown", required=True, help="file name with RUN in place of the run")
+    parser.add_argument("--breakdown", required=True, help="file name with CORNER and RUN in place of those")
     arguments = parser.parse_args()
+    corners = arguments.corner
 
     try:
         folders = dict(arguments.run)
         for run in TARGETS:
             if run not in folders:
                 raise Failure(f"no {run} run given")
-        results = {run: measure(run, folders[run]) for run in TARGETS}
+        results = {corner: {run: measure(run, folders[run], corner) for run in TARGETS} for corner in corners}
+        for corner in corners:
+            found = {results[corner][run]["conditions"] for run in TARGETS}
+            if len(found) > 1:
+                raise Failure(f"the runs at the {corner_name(corner)} corner read libraries of different corners")
+        if len({results[corner]["workload"]["conditions"] for corner in corners}) < len(corners):
+            raise Failure("two corners read libraries of the same voltage and temperature")
     except Failure as failure:
         print(f"FAIL power ratios: {failure}", file=sys.stderr)
         return 1
 
-    full = results["workload"]["cells"]
+    labels = {corner: corner_label(corner, results[corner]["workload"]["conditions"]) for corner in corners}
     misses = []
-    lines = ["Run       Window (ns)              Cells (mW)  Memories (mW)  Ratio to full load  Target",
-             "--------  -----------------------  ----------  -------------  ------------------  ------------"]
+    lines = ["Ratio of standard-cell power to full load",
+             "",
+             f"{'':<8}  {'':<23}  {'':<12}" + "".join(f"    {labels[corner]:<34}" for corner in corners),
+             f"{'Run':<8}  {'Window (ns)':<23}  {'Target':<12}" + "    Cells (mW)  Memories (mW)  Ratio" * len(corners),
+             f"{'-' * 8}  {'-' * 23}  {'-' * 12}" + f"    {'-' * 10}  {'-' * 13}  {'-' * 5}" * len(corners)]
     for run, target in TARGETS.items():
-        result = results[run]
-        ratio = result["cells"] / full
-        window = f"{result['window'][0]:.1f} to {result['window'][1]:.1f}"
+        window = results[corners[0]][run]["window"]
         goal = "full load" if target is None else f"at most {target:.2f}"
-        lines.append(f"{run:<8}  {window:<23}  {milliwatts(result['cells']):>10}  {milliwatts(result['macro']):>13}  "
-                     f"{ratio:>18.3f}  {goal}")
-        if target is not None and ratio > target:
-            misses.append(f"{run} at {ratio:.3f} of full load, above {target:.2f}")
+        line = f"{run:<8}  {window[0]:>10.1f} to {window[1]:<9.1f}  {goal:<12}"
+        for corner in corners:
+            result = results[corner][run]
+            ratio = result["cells"] / results[corner]["workload"]["cells"]
+            line += f"    {milliwatts(result['cells']):>10}  {milliwatts(result['macro']):>13}  {ratio:5.3f}"
+            if target is not None and ratio > target:
+                misses.append(f"{run} at the {corner_name(corner)} corner: {ratio:.3f} of full load, above {target:.2f}")
+        lines.append(line)
     lines.append("")
-    lines.append("Cells is the standard cells' power (clock, sequential and combinational groups) at the "
-                 "typical corner with extracted parasitics. Memories is the SRAM macros' own power, which "
-                 "the ratio leaves out.")
+
+    lines.append("Power by component (mW)")
+    lines.append("")
+    lines.append(f"{'':<8}  {'':<7}  {'Standard cells':<46}  Memories")
+    lines.append(f"{'Run':<8}  {'Corner':<7}  " + "Internal  Switching  Leakage    Total     " * 2)
+    lines.append(f"{'-' * 8}  {'-' * 7}  " + f"{'-' * 8}  {'-' * 9}  {'-' * 7}  {'-' * 7}     " * 2)
+    for run in TARGETS:
+        for corner in corners:
+            cells, memories = components(results[corner][run])
+            line = f"{run:<8}  {corner:<7}  "
+            for values in (cells, memories):
+                line += f"{milliwatts(values[0]):>8}  {milliwatts(values[1]):>9}  {milliwatts(values[2]):>7}  " \
+                        f"{milliwatts(values[3]):>7}     "
+            lines.append(line.rstrip())
+    lines.append("")
+
+    lines.append("Supply current of the full-load run, its average power over the supply voltage. The block has "
+                 "one supply pair, so the current that VDD delivers returns through VSS.")
+    lines.append("")
+    lines.append(f"{'Corner':<7}  {'Part':<26}  Power (mW)  VDD (mA)  VSS (mA)")
+    lines.append(f"{'-' * 7}  {'-' * 26}  ----------  --------  --------")
+    for corner in corners:
+        result = results[corner]["workload"]
+        voltage = result["conditions"][0]
+        groups = result["groups"]
+        parts = [("clock network", groups["clock"][3]),
+                 ("registers and logic", groups["sequential"][3] + groups["combinational"][3]),
+                 ("standard cells", result["cells"]),
+                 ("memories", result["macro"]),
+                 ("total", result["cells"] + result["macro"])]
+        for part, watts in parts:
+            current = f"{watts / voltage * 1000:.3f}"
+            lines.append(f"{corner:<7}  {part:<26}  {milliwatts(watts):>10}  {current:>8}  {current:>8}")
+    lines.append("")
+
+    lines.append("Cells is the standard cells' power (clock, sequential and combinational groups) with extracted "
+                 "parasitics. Memories is the SRAM macros' own power, which the ratio leaves out.")
     lines.append("Activity annotated: " + ", ".join(
-        f"{run} {results[run]['pins'][0]} of {results[run]['pins'][1]} pins" for run in TARGETS))
+        f"{run} {results[corners[0]][run]['pins'][0]} of {results[corners[0]][run]['pins'][1]} pins"
+        for run in TARGETS))
     lines.append("PASS" if not misses else "FAIL " + "; ".join(misses))
 
+    lines = [line.rstrip() for line in lines]
     with open(arguments.table, "w") as table:
         table.write("\n".join(lines) + "\n")
-    for run in TARGETS:
-        with open(arguments.breakdown.replace("RUN", run), "w") as report:
-            report.write("\n".join(breakdown(run, results[run])) + "\n")
+    for corner in corners:
+        for run in TARGETS:
+            with open(arguments.breakdown.replace("CORNER", corner).replace("RUN", run), "w") as report:
+                report.write("\n".join(breakdown(run, corner, results[corner][run])) + "\n")
     print("\n".join(lines))
     return 1 if misses else 0
 
