@@ -1,15 +1,21 @@
-# Clock tree of a layout: insertion delay, skew and the memories' clock lead
+# Clock tree of a layout at one corner: insertion delay, skew and the memories' clock lead
 set failures {}
 proc fail {text} {
     lappend ::failures $text
     puts "FAIL $text"
 }
 
-foreach name {CLOCK_DEF CLOCK_SPEF CLOCK_LEFS CLOCK_LIBS CLOCK_SDC CLOCK_TABLE} {
+foreach name {CLOCK_CORNER CLOCK_DEF CLOCK_SPEF CLOCK_LEFS CLOCK_LIBS CLOCK_SDC CLOCK_TABLE CLOCK_ROWS} {
     if {![info exists ::env($name)]} {
         puts "FAIL clocks: $name is not set"
         exit 1
     }
+}
+set corner $::env(CLOCK_CORNER)
+set corner_names {slow Slow typ Typical fast Fast}
+if {![dict exists $corner_names $corner]} {
+    puts "FAIL clocks: unknown corner $corner"
+    exit 1
 }
 set inputs [concat $::env(CLOCK_DEF) $::env(CLOCK_LEFS) $::env(CLOCK_LIBS) $::env(CLOCK_SDC)]
 if {$::env(CLOCK_SPEF) ne "none"} {
@@ -22,7 +28,7 @@ foreach file $inputs {
     }
 }
 
-# Layout, slow corner and parasitics
+# Layout, this corner's libraries alone and parasitics
 foreach lef $::env(CLOCK_LEFS) {
     read_lef $lef
 }
@@ -42,9 +48,11 @@ read_sdc $::env(CLOCK_SDC)
 # flow's aim of 0.5 ns. Below 0.2 ns a data memory read keeps little more than the 0.4 ns that it
 # has for wire and setup without the early clock. Above 0.8 ns the lead comes off the cycle of every
 # memory input, and the enables need up to 1.0 ns of setup. Hold into the memory gains what the lead
-# takes, so it sets no upper bound.
+# takes, so it sets no upper bound. The bounds come from the slow corner's read time, so the leads
+# are judged there and only listed at the other corners.
 set lead_low 0.2
 set lead_high 0.8
+set judged [expr {$corner eq "slow"}]
 
 set block [ord::get_db_block]
 set time_unit [sta::unit_scale_abbreviation time]
@@ -222,6 +230,8 @@ if {$::env(CLOCK_SPEF) ne "none"} {
 
 # Insertion delay and skew, for each clock and for each core
 set rows {}
+set summary {}
+set summary_count {}
 set tree_rows {}
 dict for {clock_name pins} $registers {
     if {![llength $pins]} {
@@ -280,6 +290,8 @@ dict for {clock_name pins} $registers {
         lappend rows [format "%-11s %-10s %9d %7.3f %7.3f %7.3f %7.3f" $clock_name $group \
             [llength [dict get $groups $group]] $low $mean $high [expr {$high - $low}]]
     }
+    dict set summary $clock_name [statistics [dict get $groups all]]
+    dict set summary_count $clock_name [llength [dict get $groups all]]
     set cells [dict get $tree $clock_name cells]
     lappend tree_rows [format "%-11s %9d %9d %9d %9d" $clock_name [dict get $cells gate] [dict get $cells buffer] \
         [dict get $cells inverter] [tcl::mathfunc::max 0 {*}$levels]]
@@ -362,6 +374,7 @@ proc launch_registers {memory port} {
 
 # Each memory clock pin against the mean arrival at the registers of its port
 set memory_rows {}
+set memory_times {}
 set memories 0
 foreach inst [$block getInsts] {
     if {[role $inst] ne "memory"} continue
@@ -389,6 +402,9 @@ foreach inst [$block getInsts] {
             continue
         }
         set pin_time [arrival $pin]
+        if {$pin_time ne ""} {
+            dict lappend memory_times [dict get $memory_clock $pin] $pin_time
+        }
         set times {}
         foreach clock_pin $clock_pins {
             lappend times [arrival $clock_pin]
@@ -397,37 +413,63 @@ foreach inst [$block getInsts] {
         set mean [lindex [statistics $times] 1]
         set lead [expr {$mean - $pin_time}]
         set verdict ok
-        if {$lead < $lead_low || $lead > $lead_high} {
+        if {!$judged} {
+            set verdict ""
+        } elseif {$lead < $lead_low || $lead > $lead_high} {
             set verdict FAIL
             fail [format "%s/%s_CLK leads its registers by %.3f ns, outside %.1f to %.1f ns" $memory_name $port \
                 $lead $lead_low $lead_high]
         }
-        lappend memory_rows [format "%-34s %-5s %-10s %-9s %5d %7.3f %9.3f %7.3f  %s" $memory_name ${port}_CLK \
-            [dict get $memory_clock $pin] $reference [llength $clock_pins] $pin_time $mean $lead $verdict]
+        lappend memory_rows [string trimright [format "%-34s %-5s %-10s %-9s %5d %7.3f %9.3f %7.3f  %s" $memory_name \
+            ${port}_CLK [dict get $memory_clock $pin] $reference [llength $clock_pins] $pin_time $mean $lead $verdict]]
     }
 }
 if {!$memories} {
     fail "clocks: the layout has no memory"
 }
 
+# Summary rows for the table of every corner: registers, then the memory clock pins
+set summary_rows {}
+dict for {clock_name times} $summary {
+    lassign $times low mean high
+    set memory_count 0
+    set memory_range [list - -]
+    if {[dict exists $memory_times $clock_name]} {
+        set pins [lsort -real [dict get $memory_times $clock_name]]
+        set memory_count [llength $pins]
+        set memory_range [list [format %.3f [lindex $pins 0]] [format %.3f [lindex $pins end]]]
+    }
+    lappend summary_rows [format "%-11s %-6s %9d %7.3f %7.3f %7.3f %7.3f %8d %7s %7s" $clock_name $corner \
+        [dict get $summary_count $clock_name] $low $mean $high [expr {$high - $low}] $memory_count {*}$memory_range]
+}
+
 # Table
-set lines [list "Clock tree of [file tail $::env(CLOCK_DEF)], slow corner, late rise arrival in ns" ""]
+set libraries [lmap lib $::env(CLOCK_LIBS) {file rootname [file tail $lib]}]
+set parasitics [expr {$::env(CLOCK_SPEF) eq "none" ? "no parasitics" : "parasitics [file tail $::env(CLOCK_SPEF)]"}]
+set lines [list "[dict get $corner_names $corner] corner, [join $libraries {, }], $parasitics" ""]
 lappend lines [format "%-11s %-10s %9s %7s %7s %7s %7s" clock group registers min mean max skew]
 lappend lines {*}$rows ""
-lappend lines [format "%-11s %9s %9s %9s %9s" clock gates buffers inverters levels]
-lappend lines {*}$tree_rows ""
+if {$judged} {
+    lappend lines [format "%-11s %9s %9s %9s %9s" clock gates buffers inverters levels]
+    lappend lines {*}$tree_rows ""
+}
 lappend lines [format "%-34s %-5s %-10s %-9s %5s %7s %9s %7s" memory pin clock registers count pin mean lead]
 lappend lines {*}$memory_rows ""
 foreach text $failures {
     lappend lines "FAIL $text"
 }
 if {[llength $failures]} {
-    lappend lines "CLOCKS FAIL: [llength $failures] problems"
+    lappend lines "$corner corner FAIL: [llength $failures] problems"
+} elseif {$judged} {
+    lappend lines "$corner corner PASS: [llength $memory_rows] memory clock pins within $lead_low to $lead_high ns"
 } else {
-    lappend lines "CLOCKS PASS: [llength $memory_rows] memory clock pins within $lead_low to $lead_high ns"
+    lappend lines "$corner corner PASS: [llength $memory_rows] memory clock pins listed"
 }
 set table [open $::env(CLOCK_TABLE) w]
 puts $table [join $lines "\n"]
+close $table
+set table [open $::env(CLOCK_ROWS) w]
+puts $table [join $summary_rows "\n"]
 close $table
 puts [join $lines "\n"]
 exit [expr {[llength $failures] > 0}]

@@ -1,33 +1,83 @@
-# Clock tree of the routed layout: insertion delay, skew and the early memory clocks
+# Clock tree of the routed layout at every corner: insertion delay, skew and the early memory clocks
 CLOCKS := build/checks-clocks
 CLOCKS_DEF ?= $(RESULTS)/6_final.def
 CLOCKS_SPEF ?= $(RESULTS)/6_final.spef
 CLOCKS_OUT ?= $(CLOCKS)
 CLOCKS_TIMEOUT := 1200
 
+# Parasitics of each corner
+CLOCKS_CORNERS := slow typ fast
+CLOCKS_SPEF_slow ?= $(CLOCKS_SPEF)
+CLOCKS_SPEF_typ ?= $(CLOCKS_SPEF)
+CLOCKS_SPEF_fast ?= $(CLOCKS_SPEF)
+
 .PHONY: clock-check clock-check-bad
+
+# One corner in a session of its own with only that corner's libraries, since a session with several
+# corners mixes their latencies: $(call clocks_corner,CORNER)
+clocks_corner = echo "clocks: $(1) corner"; \
+    CLOCK_CORNER=$(1) CLOCK_DEF=$(CLOCKS_DEF) CLOCK_SPEF=$(CLOCKS_SPEF_$(1)) CLOCK_LEFS="$(LEFS)" \
+    CLOCK_LIBS="$(VIEWS_LIBS_$(1))" CLOCK_SDC=constraints/fluorite_func.sdc \
+    CLOCK_TABLE=$(CLOCKS_OUT)/clocks_$(1).txt CLOCK_ROWS=$(CLOCKS_OUT)/rows_$(1).txt \
+    timeout $(CLOCKS_TIMEOUT) $(OPENROAD) checks/clock_tree.tcl > $(CLOCKS_OUT)/clocks_$(1).log 2>&1; \
+    echo "$(1) $$?" >> $(CLOCKS_OUT)/status.txt;
+
+# A corner passes only with its own verdict, its summary rows and a clean exit. One that timed out,
+# crashed or stopped before its table fails the check like one that found a problem.
+define clocks_verdicts
+for corner in $(CLOCKS_CORNERS); do \
+    code=$$(awk -v corner=$$corner '$$1 == corner { print $$2 }' $(CLOCKS_OUT)/status.txt); \
+    table=$(CLOCKS_OUT)/clocks_$$corner.txt; \
+    if [ "$$code" = 124 ]; then \
+        echo "FAIL $$corner corner: the session ran past $(CLOCKS_TIMEOUT) s"; \
+    elif ! grep -Eq "^$$corner corner (PASS|FAIL)" $$table 2>/dev/null; then \
+        grep '^FAIL' $(CLOCKS_OUT)/clocks_$$corner.log; \
+        echo "FAIL $$corner corner: the session ended with status $$code and no verdict"; \
+    elif grep -q "^$$corner corner FAIL" $$table; then \
+        echo "FAIL $$corner corner: $$(sed -n "s/^$$corner corner FAIL: //p" $$table)"; \
+    elif [ "$$code" != 0 ] || [ ! -s $(CLOCKS_OUT)/rows_$$corner.txt ]; then \
+        echo "FAIL $$corner corner: a verdict of PASS, but status $$code or no summary rows"; \
+    fi; \
+done
+endef
 
 # The layout is never made from here, since the flow builds it; a missing file fails in the script
 clock-check:
 	@mkdir -p $(CLOCKS_OUT)
-	@rm -f $(CLOCKS_OUT)/clocks.txt
-	@CLOCK_DEF=$(CLOCKS_DEF) CLOCK_SPEF=$(CLOCKS_SPEF) CLOCK_LEFS="$(LEFS)" \
-	    CLOCK_LIBS="$(CELL_SLOW_LIB) $(MEMORY_SLOW_LIBS)" CLOCK_SDC=constraints/fluorite_func.sdc \
-	    CLOCK_TABLE=$(CLOCKS_OUT)/clocks.txt timeout $(CLOCKS_TIMEOUT) $(OPENROAD) checks/clock_tree.tcl \
-	    > $(CLOCKS_OUT)/clocks.log 2>&1; \
-	    status=$$?; \
-	    if [ -f $(CLOCKS_OUT)/clocks.txt ]; then cat $(CLOCKS_OUT)/clocks.txt; else grep '^FAIL' $(CLOCKS_OUT)/clocks.log; fi; \
-	    if [ $$status -eq 124 ]; then echo "FAIL clocks: the check ran past $(CLOCKS_TIMEOUT) s"; exit 1; fi; \
-	    if [ $$status -ne 0 ]; then grep -q '^CLOCKS FAIL' $(CLOCKS_OUT)/clocks.log || tail -5 $(CLOCKS_OUT)/clocks.log; \
-	        echo "FAIL clocks: the check ended with status $$status"; exit 1; fi; \
-	    grep -q '^CLOCKS PASS' $(CLOCKS_OUT)/clocks.txt || { echo "FAIL clocks: no verdict in $(CLOCKS_OUT)/clocks.log"; exit 1; }
+	@rm -f $(CLOCKS_OUT)/clocks.txt $(CLOCKS_OUT)/status.txt \
+	    $(foreach corner,$(CLOCKS_CORNERS),$(CLOCKS_OUT)/clocks_$(corner).txt $(CLOCKS_OUT)/rows_$(corner).txt)
+	@$(foreach corner,$(CLOCKS_CORNERS),$(call clocks_corner,$(corner)))
+	@( $(clocks_verdicts) ) > $(CLOCKS_OUT)/verdicts.txt
+	@{ echo "Clock tree of $(notdir $(CLOCKS_DEF)), late rise arrival in ns with the late derate of the functional constraints"; \
+	    echo; \
+	    echo "Insertion delay from the clock port to the register clock pins with their skew, and to the memory clock pins"; \
+	    printf '%-11s %-6s %9s %7s %7s %7s %7s %8s %7s %7s\n' clock corner registers min mean max skew memories min max; \
+	    cat $(foreach corner,$(CLOCKS_CORNERS),$(CLOCKS_OUT)/rows_$(corner).txt) 2>/dev/null | sort -s -k1,1; \
+	    for corner in $(CLOCKS_CORNERS); do \
+	        echo; echo; cat $(CLOCKS_OUT)/clocks_$$corner.txt 2>/dev/null || echo "$$corner corner: no table"; \
+	    done; \
+	    echo; cat $(CLOCKS_OUT)/verdicts.txt; \
+	    if [ -s $(CLOCKS_OUT)/verdicts.txt ]; then \
+	        echo "CLOCKS FAIL: $$(grep -c '^FAIL [a-z]* corner: ' $(CLOCKS_OUT)/verdicts.txt) of $(words $(CLOCKS_CORNERS)) corners"; \
+	    else \
+	        echo "CLOCKS PASS: corners $(CLOCKS_CORNERS), memory clock leads judged at the slow corner"; \
+	    fi; } > $(CLOCKS_OUT)/clocks.txt
+	@cat $(CLOCKS_OUT)/clocks.txt
+	@grep -q '^CLOCKS PASS' $(CLOCKS_OUT)/clocks.txt
 
-# Failing case: the placed layout, whose clocks are still ideal nets from the port to every register.
-# No parasitics exist for it, so its wires count as zero.
+# Failing cases. The placed layout, whose clocks are still ideal nets from the port to every register,
+# must fail at every corner; no parasitics exist for it, so its wires count as zero. A corner whose
+# parasitics are missing must fail although it writes no table.
 clock-check-bad:
-	@mkdir -p $(CLOCKS)/placed
+	@mkdir -p $(CLOCKS)/placed $(CLOCKS)/missing
 	@$(MAKE) --no-print-directory clock-check CLOCKS_DEF=$(RESULTS)/3_place.def CLOCKS_SPEF=none \
 	    CLOCKS_OUT=$(CLOCKS)/placed > $(CLOCKS)/placed/check.log 2>&1; \
 	    status=$$?; grep -E '^(FAIL|CLOCKS)' $(CLOCKS)/placed/check.log; \
-	    test $$status -ne 0 && grep -q '^FAIL core_clk: no buffer between the port and [0-9]* of [0-9]* register clock pins' \
-	        $(CLOCKS)/placed/check.log
+	    test $$status -ne 0 && \
+	    test $$(grep -c '^FAIL core_clk: no buffer between the port and [0-9]* of [0-9]* register clock pins' \
+	        $(CLOCKS)/placed/clocks.txt) -eq $(words $(CLOCKS_CORNERS))
+	@$(MAKE) --no-print-directory clock-check CLOCKS_CORNERS=fast CLOCKS_SPEF_fast=$(CLOCKS)/missing/6_final.spef \
+	    CLOCKS_OUT=$(CLOCKS)/missing > $(CLOCKS)/missing/check.log 2>&1; \
+	    status=$$?; grep -E '^(FAIL|CLOCKS)' $(CLOCKS)/missing/check.log; \
+	    test $$status -ne 0 && grep -q '^FAIL fast corner: the session ended with status 1 and no verdict' \
+	        $(CLOCKS)/missing/clocks.txt
