@@ -238,6 +238,8 @@ ci:
 	$(MAKE) xprop-check
 	$(MAKE) clock-check
 	$(MAKE) clock-check-bad
+	$(MAKE) port-registers
+	$(MAKE) port-registers-bad
 	$(MAKE) early
 
 # Feed points for the IR drop, from the final layout's TopMetal1 straps; the committed copy must match

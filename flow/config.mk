@@ -75,5 +75,9 @@ export HOLD_SLACK_MARGIN = 0.1
 # break the kit's Metal1 spacing, so only fill cells go into the gaps.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
+# Post-route ECO: hold repaired to 0.02 ns on the ECO's own extraction, which read hold 7 ps under
+# sign-off's on the same layout
+export ECO_HOLD_SLACK_MARGIN = 0.02
+
 # Metal fill, with rules that the Makefile derives from the kit's
 export USE_FILL = 1
