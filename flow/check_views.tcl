@@ -100,12 +100,64 @@ if {[lsort $supplies] ne {VDD VSS}} {
 set sides_text [join [lmap {side count} $sides { list $side $count }] ", "]
 puts "VIEWS $corner abstract [expr {$width / 1000.0}] x [expr {$height / 1000.0}] um, [dict size $abstract_pins] signal pins ($sides_text), supplies [lsort $supplies]"
 
-# Blockages over the outline from Metal1 to TopMetal1, and none on TopMetal2
-set blocked [lsort -unique [lmap box [$master getObstructions] { [$box getTechLayer] getName }]]
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
-    if {$layer ni $blocked} { fail "the abstract leaves $layer open" }
+# Blockages over the whole outline from Metal1 to TopMetal1, which all carry wires or fill, and nothing at
+# all on TopMetal2. The covered area is summed in strips between the boxes' x edges, so that boxes which
+# overlap count once.
+proc covered_area {boxes width height} {
+    set clipped {}
+    foreach box $boxes {
+        lassign $box left bottom right top
+        set left [expr {max($left, 0)}]
+        set bottom [expr {max($bottom, 0)}]
+        set right [expr {min($right, $width)}]
+        set top [expr {min($top, $height)}]
+        if {$left < $right && $bottom < $top} { lappend clipped [list $left $bottom $right $top] }
+    }
+    set edges [lsort -integer -unique [concat {*}[lmap box $clipped { list [lindex $box 0] [lindex $box 2] }]]]
+    set area 0
+    foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+        set spans [lmap box $clipped {
+            if {[lindex $box 0] > $left || [lindex $box 2] < $right} continue
+            list [lindex $box 1] [lindex $box 3]
+        }]
+        set reach 0
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span bottom top
+            if {$top > $reach} {
+                set area [expr {$area + ($top - max($bottom, $reach)) * ($right - $left)}]
+                set reach $top
+            }
+        }
+    }
+    return $area
 }
-if {"TopMetal2" in $blocked} { fail "the abstract blocks TopMetal2, which belongs to the chip" }
+set obstructions [dict create]
+foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL"} continue
+    dict lappend obstructions [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set outline [expr {wide($width) * $height}]
+set before $failures
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+    set area [expr {[dict exists $obstructions $layer] ? [covered_area [dict get $obstructions $layer] $width $height] : 0}]
+    if {$area < $outline} {
+        fail "the abstract's obstruction on $layer covers [format %.1f [expr {100.0 * $area / $outline}]]% of the outline"
+    }
+}
+set top_shapes [expr {[dict exists $obstructions TopMetal2] ? [llength [dict get $obstructions TopMetal2]] : 0}]
+foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "TopMetal2"} { incr top_shapes }
+        }
+    }
+}
+if {$top_shapes} {
+    fail "the abstract has shapes on TopMetal2, which belongs to the chip: $top_shapes"
+} elseif {$failures == $before} {
+    pass "the abstract blocks Metal1 to TopMetal1 over the whole outline and leaves TopMetal2 empty"
+}
 
 # Both views name the same pins with the same directions
 set missing {}

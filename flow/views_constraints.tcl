@@ -10,7 +10,8 @@ foreach lib $::env(VIEWS_FAST_LIBS) {
     read_liberty -corner fast $lib
 }
 read_def $::env(VIEWS_DEF)
-read_spef $::env(VIEWS_SPEF)
+read_spef -corner slow $::env(VIEWS_SLOW_SPEF)
+read_spef -corner fast $::env(VIEWS_FAST_SPEF)
 
 # The port budgets count from the register whose clock arrives nearest the mean at both corners, which
 # the sign-off helper picks on the loaded layout. Written out, they name that register's clock pin, so

@@ -7,7 +7,7 @@ foreach lib $::env(VIEWS_LIBS) {
 }
 read_db $::env(VIEWS_ODB)
 
-# Clocks through the built tree, and the extracted parasitics
+# Clocks through the built tree, and the parasitics of this corner
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 read_spef $::env(VIEWS_SPEF)
