@@ -249,14 +249,21 @@ $(BUILD)/power_sources.toml: $(RESULTS)/6_final.def flow/power_sources.py
 power-sources: $(BUILD)/power_sources.toml
 	cmp $< signoff/power_sources.toml || { echo "signoff/power_sources.toml differs from the layout's: copy $<"; exit 1; }
 
-# Sign-off of the layout built from this checkout, then the project's own checks. Every step runs,
-# and the target fails if any did.
+# Sign-off of the layout built from this checkout, then the hand-off views with the models' comparison,
+# and the project's own checks on the same layout: placement and utilization, constraints, routing,
+# equivalence, scan shift, four-state reset, clock tree, port registers and the power ratios. The clock
+# tree and power take each corner's parasitics from the views. Every step runs, and the target fails
+# if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+CORNER_PARASITICS = $(foreach corner,slow typ fast,CLOCKS_SPEF_$(corner)=$(VIEWS)/fluorite_$(corner).spef) \
+    $(foreach corner,slow typ,POWER_SPEF_$(corner)=$(VIEWS)/fluorite_$(corner).spef)
+
 signoff: final
 	@status=0; \
 	$(MAKE) --no-print-directory power-sources || status=1; \
-	signoff run signoff/fluorite.toml --out build/signoff/fluorite -j $(THREADS) || status=1; \
-	for check in scan-check xprop-check clock-check power-ratios; do \
-	    $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
+	signoff run signoff/fluorite.toml --out build/signoff/fluorite -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	for check in views views-models check constraints check-route equivalence scan-check xprop-check \
+	             clock-check port-registers power-ratios; do \
+	    $(MAKE) --no-print-directory $$check $(CORNER_PARASITICS) || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status
 
