@@ -1,53 +1,113 @@
 Fluorite-DSP integration notes
 ==============================
 
-Fluorite-DSP is delivered as one hard macro, ``fluorite``, of 4605.6 x 1168.0 um
-in IHP SG13G2, with four cores. This note gives what the chip needs to place,
+Fluorite-DSP is delivered as one hard macro, ``fluorite``, of 4484.16 x 1134.00
+um in IHP SG13G2, with four cores. This note gives what the chip needs to place,
 power, clock, time and test it. The ports and their behaviour are in the
-interface specification, and the design in the specification.
+interface specification, and the design in the specification. Every figure
+below is from the released layout, and names the run that gave it.
 
 Placement and pins
 ------------------
 
 The long edges face north and south. The stream input, its clock and reset lie
-in a 120 um window at the middle of the north edge, and the stream output, the
-sideband, ``core_clk`` and ``core_rst_n`` in the same window on the south edge.
-The scan ports are on the west edge, and the east edge has no pins. Signal pins
-are on Metal2 along the long edges and on Metal3 along the west edge.
+in a 112 um window at the middle of the north edge (37 pins), and the stream
+output, the sideband, ``core_clk`` and ``core_rst_n`` in the same window on the
+south edge (46 pins). The scan ports are on the west edge (34 pins), and the
+east edge has no pins. Signal pins are on Metal2 along the long edges, at a 2 um
+pitch, and on Metal3 along the west edge.
 
 The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its
 supply grid, and its metal fill covers Metal1 to TopMetal1. The abstract
 therefore blocks every layer up to TopMetal1 over the whole outline. TopMetal2
 is left empty for the chip, which may route over the block there.
 
+Each pin is driven by, or drives, a register close behind it:
+
+========  ===============================  ======  ==========  ========  ===================================
+Group     Ports                            Levels  Clock       Flops     Register
+========  ===============================  ======  ==========  ========  ===================================
+Stream    ``s_axis_tdata[31:0]`` in        0       stream_clk  512       FIFO words, each gated
+in        ``s_axis_tlast`` in              0-2     stream_clk  18        FIFO words, packet state
+          ``s_axis_tvalid`` in             3-7     stream_clk  29        FIFO word gates, write pointer
+          ``s_axis_tready`` out            0       stream_clk  1         ``u_stream_fifo.s_axis_tready``
+Stream    ``m_axis_tdata[31:0]``,          0       core_clk    33        output slice data register
+out       ``m_axis_tlast`` out
+          ``m_axis_tvalid`` out            0       core_clk    1         output slice valid
+          ``m_axis_tready`` in             2       core_clk    4         output slice valid and skid buffer
+Sideband  ``sb_halt_req[3:0]`` in          0       core_clk    4         ``halt_req``
+          ``sb_halted[3:0]``,              0       core_clk    5         ``sb_halted``, ``sb_error``
+          ``sb_error`` out
+Scan      ``scan_in``, ``scan_out``        0       either      1 each    first and last flop of each chain
+          ``scan_en``, ``scan_mode`` in    0, 1    both        all       every flop and clock gate
+Resets    ``core_rst_n``, ``stream_rst_n`` 0-1     own domain  all       reset synchronizer, then the
+                                                                         scan bypass multiplexer
+========  ===============================  ======  ==========  ========  ===================================
+
+Levels counts the logic cells between the pin and the register, buffers aside.
+No path runs from an input straight to an output (``make port-registers``, run
+record closure-1).
+
 Power
 -----
 
 There is one supply pair, VDD and VSS, at 1.2 V nominal. The block's supply
 pins are its vertical TopMetal1 straps, 4 um wide at a pitch of 75.6 um for each
-net (61 straps each). The chip joins them from TopMetal2 straps that cross
-them, with ``add_pdn_connect`` alone in a macro grid.
+net (59 VDD and 60 VSS straps over the full height, and a few short pieces). The
+chip joins them from TopMetal2 straps that cross them, with
+``add_pdn_connect`` alone in a macro grid.
 
 The block's own static IR drop was judged with the supply fed where such
-TopMetal2 straps would cross, one row every 200 um (five rows), and is 0.11% on
-VDD and 0.12% on VSS at full load (run record signoff-gated). The 3% of the
+TopMetal2 straps would cross, one row every 200 um (five rows), and is 0.118% on
+VDD and 0.125% on VSS at full load (run record closure-1). The 3% of the
 specification then leaves the rest for the chip's grid, as long as the chip
 feeds at least as densely.
 
-At full load (all cores on a 64-tap FIR) the block takes 48.8 mW of
-standard-cell power and 45.7 mW in its twelve memories at the typical corner.
-With every core halted and the clocks running it takes 0.142 of that
-standard-cell power, and with one core on an 8-bit absolute-difference search
-0.291 (run record signoff-frozen).
+The power of the three testbench runs, on the routed netlist with its
+extracted parasitics (run record closure-1), in mW:
+
+========  =========================  =============  =============  ===============
+Run       What runs                  Corner         Cells          Memories
+========  =========================  =============  =============  ===============
+Full      all cores on a 64-tap FIR  slow           38.733         37.053
+load                                 typical        48.091         45.659
+Partial   core 0 on an 8-bit         slow           11.114 (0.287) 13.769
+          search, the others halted  typical        13.835 (0.288) 16.956
+Idle      all cores halted, clocks   slow           5.360 (0.138)  0.026
+          running                    typical        6.735 (0.140)  0.004
+========  =========================  =============  =============  ===============
+
+The ratios to full load are in brackets. The slow corner is 1.08 V and 125 C,
+the typical 1.2 V and 25 C. At full load and the slow corner the block draws
+70.2 mA from VDD, which returns through VSS: 35.9 mA for the standard cells,
+of which 9.2 mA for the clock network, and 34.3 mA for the memories. These
+are averages over the run, power over the supply voltage. Peaks within a
+cycle were not analysed.
 
 Clocks and resets
 -----------------
 
 ``core_clk`` (130 MHz) and ``stream_clk`` (54 MHz) are asynchronous to each
 other, and each has its own tree inside the block. Both reach the registers
-through the block's tree, with an insertion delay of 2.6 to 3.0 ns for
-``core_clk`` and about 0.8 ns for ``stream_clk`` at the slow corner (run record
-signoff-frozen), so the chip must time the block with propagated clocks.
+through the block's tree, so the chip must time the block with propagated
+clocks. The insertion delay from the clock pin to the register clock pins, in
+ns with the functional constraints' 5% late derate (run record closure-1):
+
+==========  =========  =========  =====  =====  =====  =====
+Clock       Corner     Registers  Min    Mean   Max    Skew
+==========  =========  =========  =====  =====  =====  =====
+core_clk    slow       10369      2.593  2.691  2.879  0.286
+core_clk    typical    10369      1.650  1.711  1.833  0.183
+core_clk    fast       10369      1.118  1.158  1.237  0.119
+stream_clk  slow       561        0.757  0.777  0.805  0.048
+stream_clk  typical    561        0.485  0.500  0.517  0.032
+stream_clk  fast       561        0.332  0.343  0.352  0.020
+==========  =========  =========  =====  =====  =====  =====
+
+The memories' clock pins are reached earlier on purpose, 2.104 to 2.331 ns at
+the slow corner and 0.914 to 0.988 ns at the fast one. The registers on the
+port paths lie within 0.152 ns of their mean at the slow corner, and within
+0.037 ns at the fast one.
 
 Both resets are asserted asynchronously and released through a synchronizer
 in their own domain. Inside the block they need no timing beyond a bounded
@@ -57,39 +117,50 @@ Timing views
 ------------
 
 ``make views`` writes the hand-off views into build/views/ from the final
-layout, and reads each of them back before it passes.
+layout, and reads each of them back before it passes. ``make signoff`` builds
+them too.
 
-======================  ===========================================================
-View                    Contents
-======================  ===========================================================
-``fluorite.gds``        Final layout with the memories and metal fill
-``fluorite.lef``        Abstract with signal pins at the edges and supplies on TopMetal1
-``fluorite.v``          Routed netlist, flat, without supply connections
-``fluorite.def``        Routed layout
-``fluorite.spef``       Parasitics extracted with the kit's nominal rules
-``fluorite_slow.lib``   Timing model at 1.08 V and 125 C
-``fluorite_typ.lib``    Timing model at 1.20 V and 25 C
-``fluorite_fast.lib``   Timing model at 1.32 V and -40 C (memories at -55 C)
-``fluorite_func.sdc``   Functional constraints as timed on the final layout
-``fluorite_shift.sdc``  Scan shift constraints as timed on the final layout
-======================  ===========================================================
+========================  ===========================================================
+View                      Contents
+========================  ===========================================================
+``fluorite.gds``          Final layout with the memories and metal fill
+``fluorite.lef``          Abstract with signal pins at the edges and supplies on TopMetal1
+``fluorite.v``            Routed netlist, flat, without supply connections
+``fluorite.def``          Routed layout
+``fluorite_slow.spef``    Parasitics at maximum RC, for the slow corner
+``fluorite_typ.spef``     Parasitics at nominal RC
+``fluorite_fast.spef``    Parasitics at minimum RC, for the fast corner
+``fluorite_slow.lib``     Timing model at 1.08 V and 125 C, from the slow SPEF
+``fluorite_typ.lib``      Timing model at 1.20 V and 25 C, from the typical SPEF
+``fluorite_fast.lib``     Timing model at 1.32 V and -40 C (memories at -55 C), from the fast SPEF
+``fluorite_func.sdc``     Functional constraints as timed on the final layout
+``fluorite_shift.sdc``    Scan shift constraints as timed on the final layout
+========================  ===========================================================
 
-Each timing model holds one cell, ``fluorite``, in the functional mode with
-``scan_mode`` and ``scan_en`` at 0, and is written in a session of its own, so
-that no corner's delays leak into another's. Its arcs count from the clock
-ports and include the block's own tree, whose insertion delay is given on each
-clock pin. With ideal clocks OpenSTA takes that insertion delay off every arc,
-so the block must be timed with propagated clocks.
+The three SPEF files are extracted with the same rules and RC scaling as the
+block's sign-off. Each timing model holds one cell, ``fluorite``, in the
+functional mode with ``scan_mode`` and ``scan_en`` at 0, and is written in a
+session of its own, so that no corner's delays leak into another's. Its arcs
+count from the clock ports and include the block's own tree, whose insertion
+delay is given on each clock pin. With ideal clocks OpenSTA takes that insertion
+delay off every arc, so the block must be timed with propagated clocks.
 
-The models leave out three things that the block's sign-off counts, and the
-chip must add them:
+``make views-models`` times a wrapper that holds the block through its model,
+with the specification's port budgets, and compares every port's setup and hold
+slack with the block's own timing on the routed netlist and the same corner's
+SPEF. At the slow corner the two differ by at most 8.2 ps and at the fast corner
+by 3.1 ps, against a bound of 10 ps (run record closure-1). A model written from
+the wrong corner's SPEF differs by 60 to 240 ps and fails. The reset ports are
+not compared, since their bound is a maximum delay without clock latency, which
+a model arc can't hold.
 
-- the 5% on-chip variation, early and late,
+The models leave out two things that the block's sign-off counts, and the chip
+must add them:
+
+- the 5% on-chip variation on the clock-to-output arcs (the setup and hold arcs
+  carry it),
 - the driving cell of the inputs (``sg13g2_buf_4``), left out of the model so
-  that it is not counted twice,
-- the RC corners. Sign-off times the slow corner with maximum RC and the fast
-  one with minimum RC, while the models and ``fluorite.spef`` rest on nominal
-  RC, so they are slightly optimistic at both corners.
+  that it is not counted twice.
 
 The budgets of the ports are those of the specification: 7.4 ns of input and
 output delay on the stream input, 3.1 ns on the stream output and the halt

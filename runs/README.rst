@@ -22,6 +22,9 @@ signoff-4-cores  508004c    sign-off    +0.343     0         +0.057  0         2
 power-gated      1bf1233    GDS         +0.409     0         +0.054  0         0    5.379
 signoff-gated    1bf1233    sign-off    +0.414     0         +0.027  0         0    5.379 (1.434)
 signoff-frozen   3546986    sign-off    +0.224     0         +0.053  0         0    5.379 (1.428)
+floorplan-62     24b45b1    GDS         +0.174     0         +0.077  0         0    5.085 (1.431)
+floorplan-62     2e87f84    GDS         +0.471     0         +0.077  0         0    5.085 (1.427)
+closure-1        2e87f84    sign-off    +0.442     0         +0.041  0         0    5.085 (1.427)
 ===============  =========  ==========  =========  ========  ======  ========  ===  =============
 
 "26cbab9 +" and "9ccc6e8 +" are those commits with the work tree's
@@ -56,3 +59,7 @@ Records
 - ``signoff-gated.rst``: the second full sign-off, clean on DRC, and the RTL
   check that stopped on the FIFO's unpacked array.
 - ``signoff-frozen.rst``: the full sign-off of the frozen RTL.
+- ``floorplan-62.rst``: the outline at 62% with 6 um channels and a 112 um
+  pin window, which meets the die area limit.
+- ``closure-1.rst``: the full sign-off of the 62% floorplan, clean but for the
+  recorded figures, the power at both corners, and the post-route ECO stage.
