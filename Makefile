@@ -16,7 +16,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 LEFS := $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(MEMORY_LEFS)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: synth floorplan place cts grt route final early check check-bad constraints constraints-bad check-route check-route-bad eco-bad picture ci power-sources signoff
+.PHONY: ci-function ci-layout ci-netlist ci-clocks ci-eco synth floorplan place cts grt route final early check check-bad constraints constraints-bad check-route check-route-bad eco-bad picture ci power-sources signoff
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.def
@@ -218,29 +218,44 @@ $(BUILD)/pictures/route.png: $(RESULTS)/6_final.def flow/picture.tcl
 	convert $(@D)/route_full.png -resize 900x -colors 16 -strip PNG8:$@
 
 # What CI runs on every landing: the model's self-test, sign-off's source checks with the mutants and
-# coverage, then the flow at full size through detailed routing, each check of the layout with its
-# failing case, the equivalence of the final netlist with the RTL, the scan shift and four-state reset
-# runs, the clock tree check, and sign-off's early run on the placed layout
+# coverage beside the flow at full size through detailed routing and the DEFs that the checks read,
+# then four chains side by side: the placement, constraint and route checks with their failing cases
+# and sign-off's early run; the equivalence of the final netlist with the RTL and the port registers;
+# the scan shift and four-state reset runs and the clock tree; and the ECO's failing case. The chains
+# share no files.
+CI_CHAINS := ci-layout ci-netlist ci-clocks ci-eco
+
 ci:
 	$(MAKE) -C model test
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-function final $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
+	$(MAKE) --no-print-directory -j 4 --output-sync=recurse $(CI_CHAINS)
+
+ci-function:
 	signoff run signoff/fluorite.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j $(THREADS)
-	$(MAKE) final
+
+ci-layout:
 	$(MAKE) check
 	$(MAKE) check-bad
 	$(MAKE) constraints
 	$(MAKE) constraints-bad
 	$(MAKE) check-route
 	$(MAKE) check-route-bad
-	$(MAKE) eco-bad
+	$(MAKE) early
+
+ci-netlist:
 	$(MAKE) equivalence
 	$(MAKE) equivalence-bad
+	$(MAKE) port-registers
+	$(MAKE) port-registers-bad
+
+ci-clocks:
 	$(MAKE) scan-check
 	$(MAKE) xprop-check
 	$(MAKE) clock-check
 	$(MAKE) clock-check-bad
-	$(MAKE) port-registers
-	$(MAKE) port-registers-bad
-	$(MAKE) early
+
+ci-eco:
+	$(MAKE) eco-bad
 
 # Feed points for the IR drop, from the final layout's TopMetal1 straps; the committed copy must match
 $(BUILD)/power_sources.toml: $(RESULTS)/6_final.def flow/power_sources.py

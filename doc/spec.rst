@@ -363,7 +363,7 @@ runs east and west along the middle band to the core columns. The bus has one
 register slice for each column, and each loader takes words through a skid
 buffer. Valid and ready are registered at both ends of each hop, and no
 combinational path runs from one column to another. A hop spans one column,
-about 1150 um at four cores, and is estimated at about 1.5 ns with repeaters. A
+about 1119 um at four cores, and is estimated at about 1.5 ns with repeaters. A
 broadcast moves an item when the skid buffers of all named cores have room.
 
 Output merge
@@ -616,8 +616,8 @@ are the block's supply pins. The Metal5 straps cross each memory's Metal4
 supply pins and connect to them there.
 
 Static IR drop is judged with the supply fed where the chip's TopMetal2 straps
-would cross the TopMetal1 pins, one row every 200 um, about five rows over the
-1128 um height. The limit is 3% on each rail, about 32 mV at 1.08 V. The block
+would cross the TopMetal1 pins, one row every 200 um, five rows over the
+1118.9 um height of the core. The limit is 3% on each rail, about 32 mV at 1.08 V. The block
 is one level, and the whole 3% belongs to it.
 
 The idle case (all cores halted, clocks running) and the partial case (core 0 on
@@ -633,10 +633,13 @@ partial run measures under 40% at two (design review, case R8). At four cores
 the idle target is the tighter one. S must stay below 0.15 (S + 4 C), that is
 below about 0.71 C, while the partial target allows S up to 1.33 C at a = 0.8.
 
-On the routed layout with extracted parasitics, full load measures 48.8 mW of
-standard-cell power at the typical corner, idle 0.142 of it and partial load
-0.291 (run record signoff-frozen). Most of the idle power is the clock tree down
-to the root gates and the registers that must see every edge while halted.
+On the routed layout with extracted parasitics, full load measures 38.7 mW of
+standard-cell power at the slow corner, where the targets are set, with idle at
+0.138 of it and partial load at 0.287. At the typical corner the figures are
+48.1 mW, 0.140 and 0.288 (run record closure-1). Leakage is 0.077 mW of the
+idle run's 5.36 mW even at 125 C. Most of the idle power is the clock tree down
+to the root gates (67% at the slow corner) and the 286 flops that must see every
+edge while halted (24%).
 
 Verification
 ------------
@@ -754,3 +757,4 @@ record power-gated), and the FIFO words were declared as a packed array, since
 sign-off's RTL check could not map the unpacked array with sixteen gated write
 clocks (run record signoff-gated). Every later change to rtl/ needs a reason
 from a report, a review or a failing test, and is listed here with that reason.
+The closure of the 62% floorplan and the release changed no RTL.
