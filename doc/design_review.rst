@@ -161,3 +161,120 @@ against the sign-off capacity.
        during a result's latency (the shadow rule), and the reference model
        checks it.
      - halves
+
+Review of the 62% floorplan
+---------------------------
+
+The memory arrangement changed once the RTL was frozen: the channels between
+memories went from at least 40 um to 6 um, the pin windows from 120 to 112 um,
+and the core to 4475.5 x 1118.9 um, so that the outline meets its area limit
+(run record floorplan-62). Because that changes the plan, the arrangement was
+reviewed again in the same way, by a reviewer who had no part in it, working
+concrete cases with the specification and the routed layout of run record
+closure-1: tracks through the windows against the pins and the registers behind
+them, density and congestion in the narrower band, hold at the memories' inputs,
+IR drop, and DRC beside the memories. The cases that hold are summed up below
+the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 36 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The outline is computed from the netlist at every build, and 1,691 um2
+       of cells (27 scan flops) push the core to a 297th row and the die to
+       5,119,464 um2, over the limit. The extra register stage that case R7
+       left open for a failing routed path would add about 16,000 um2.
+     - medium
+     - R7 is closed: the routed path has +0.442 ns at the slow corner, so the
+       stage is not built. The specification states that the outline is fixed
+       with the RTL, and that a change of the RTL that adds cells needs a new
+       outline and goal. The outline script still computes the core, so such a
+       change fails the die area goal at once.
+     - sign-off's goals check, the placement check's utilization
+   * - F2
+     - Sign-off does not run the kit's density rules on a block, and the
+       abstract blocks every layer up to TopMetal1, so the chip can't fill
+       inside it. The kit's density deck on the GDS of run record closure-1
+       finds Metal2 at 20.6 to 24.0% in all 22 windows of 800 x 800 um (M2Fil.h,
+       at least 25%), Metal3 at 24.2 to 25.0% in four windows (M3Fil.h), and
+       global densities of 29.3%, 25.5%, 28.8% and 31.0% on Metal1 to Metal4
+       and 32.8% on Activ (at least 35%). The flow's fill has one shape size a
+       layer, which finds few places between the routes, and there is no Activ
+       or GatPoly fill. The 6 um channels are not the cause: a channel is 0.2%
+       of a window.
+     - high
+     - Not made in release 1.0, and listed open there. The fix is a smaller
+       fill shape on Metal1 to Metal4 (the kit allows 1 um), Activ and GatPoly
+       fill outside the cells, and the density rules turned on in sign-off,
+       with TopMetal2's global density (TM2.c) left to the chip.
+     - the kit's density deck, failing on the released GDS
+   * - F3
+     - The program memory in the north-west corner (P0) is the memory nearest
+       the lower bound of the memory clock lead. In the build with a 116 um
+       window its lead was 0.189 ns at the clock tree stage and 0.231 ns
+       routed, 31 ps above the bound of 0.2 ns. In the built 112 um layout it is
+       0.400 ns. A later build could fail the clock check at P0 for a reason
+       unrelated to its change.
+     - low
+     - Not changed in this release: the released layout has 0.395 to 0.598 ns
+       on all 20 memory clock pins. The proposed fix is that the step that
+       hangs the memory clocks back on the tree rejects a point whose estimated
+       lead is under 0.3 ns.
+     - clock-check in CI, which fails a build that breaks the bound
+   * - F4
+     - The specification's floorplan section said that at most two rail stacks
+       stand in a window, that the window groups lie 17.6 to 18.3 um from their
+       neighbours, and that the TopMetal1 straps cross the channels and the fill
+       fills them. The built layout has three stacks in each window, gaps of
+       19.5 to 20.3 um, no supply shape in any channel, and only Metal2 and
+       Metal4 fill there.
+     - low
+     - The specification gives the built figures.
+     - run record closure-1
+   * - F5
+     - The specification put the stream FIFO just below the north pins and a
+       flop next to every pin. The FIFO's 0.041 mm2 is 1.75 times the window's
+       rows, and the registers behind ``s_axis_tdata`` and ``sb_halt_req`` lie
+       up to 540 and 926 um from their pins.
+     - low
+     - The specification says that the windows hold the port buffers and the
+       clock roots, and the FIFO and output merge sit in the band at the
+       windows' mouths. Port timing covers it: output setup +2.724 ns, input
+       hold +0.064 ns, port skew 0.152 ns on core_clk.
+     - sign-off's slack and clocks checks, port-registers
+   * - F6
+     - The specification worked the memories' data hold at the slow corner,
+       where it does not bind. At the fast corner the memory clock lead is only
+       0.17 to 0.25 ns, and the worst path, a loader's program word into a
+       program memory's data input, has +0.041 ns.
+     - low
+     - The specification works the budget at the fast corner and names the
+       worst path. Hold repair keeps its margin.
+     - sign-off's slack check at the fast corner
+
+The cases that hold, with the reviewer's figures from the routed layout:
+
+- Windows: 220 tracks on each of Metal2 and Metal4 between the halos, of which
+  the north window's routes use about 35% and the south window's under 13%.
+  Each data pin's first buffer lies 9 to 25 um from it. The clock roots sit 133
+  um (core_clk) and 9 um (stream_clk) inside their windows.
+- Band: the standard cells fill 46.1% of the band's rows, 46.3% of the north
+  window's and 7.9% of the south window's, under the placement density of 0.55.
+  Global route uses 21% of the tracks, its tightest gcell lies in the band over
+  cores 2 and 3, and detailed routing ends with no marker.
+- Hold at the memories and the memory clock lead hold, as in F3 and F6.
+- IR drop is 0.118% on VDD and 0.125% on VSS. The channels take no supply shape
+  from any memory, and each memory is crossed by 18 or 20 TopMetal1 straps.
+- DRC: no marker of the main deck, NW.b1 included. Only the two memories'
+  n-wells, both on VDD, face each other across a channel. Antennas: none.
+- The pins are 0.20 x 0.72 um on Metal2, 10.9 to 11.5 um from the memories'
+  outlines, and the abstract carries their antenna data.
+
+Not run in this review: the kit's extra DRC rules, dynamic IR drop and
+electromigration.

@@ -333,7 +333,8 @@ Output merge    ``output_merge``   takes complete packets from the cores' queues
 Stream FIFO and resets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The stream FIFO sits in the north window under the stream pins. Its pointers
+The stream FIFO sits in the band at the mouth of the north window, under the
+stream pins. Its pointers
 cross in Gray code through ``sync_2ff``. A round trip of the pointers takes
 about two stream cycles of synchronization, one stream and three core cycles of
 registers, about five stream cycles in all. The 16 words cover that three times
@@ -369,7 +370,7 @@ broadcast moves an item when the skid buffers of all named cores have room.
 Output merge
 ~~~~~~~~~~~~
 
-The output merge sits in the south window. Each core's queue hands words to it
+The output merge sits in the band at the mouth of the south window. Each core's queue hands words to it
 from flop to flop, so no combinational path runs from a column to the window. It
 takes packets from the cores in turn (round-robin) and starts a packet only when
 its end mark is in the queue. A packet thus does not wait on the core that makes
@@ -408,19 +409,27 @@ an enable path has about 7.46 - 0.5 - 1.0 = 5.96 ns from its launching clock.
 The stall and the unit enables come from flops through a gate or two, and have
 nearly 6 ns to spare.
 
-Hold into the memories is about 1.0 ns at the slow corner for data, and the
-kit's tables give 0.8 to 1.0 ns for addresses at usual slews. The early memory
-clock takes about 0.5 ns of that off and the launching flop's clock-to-output
-about 0.3 ns more. The rest is fixed with delay cells close to the pins, and the
-band along each macro's pin edge must keep room for them. The byte masks are
+Hold into the memories binds at the fast corner. There the kit's data hold is
+0.34 to 0.40 ns, and the early memory clock, which scales with the tree, leads
+the registers by only 0.17 to 0.25 ns, so it adds to the hold that the path must
+cover. The launching flop's clock-to-output covers about 0.2 ns, and the rest is
+fixed with delay cells close to the pins, so the band along each macro's pin edge
+must keep room for them. The worst case in the routed layout is a loader's
+program word register, on the program memory's own gate, into that memory's
+data input, at +0.041 ns (run record closure-1). At the slow corner the data
+hold is about 1.0 ns and the lead about 0.5 ns, and the same paths have 0.16 ns
+to spare. The byte masks are
 tied high in the wrappers and have no timing. Each memory's DLY pin is tied to 1
 and its BIST pins to 0.
 
 Ports
 ~~~~~
 
-Each port has a flop next to its pin. The budget inside the block is the period
-less the outside delay and the setup uncertainty.
+Each port has a flop with no logic between it and its pin, except where the
+table of port registers in the integration notes lists a few levels. A buffer
+sits next to each pin, in the window's rows, and the flops themselves lie at the
+window's mouth in the band. The budget inside the block is the period less the
+outside delay and the setup uncertainty.
 
 =====================================================  ==========  =======  ============================
 Ports                                                  Clock       Outside  Inside
@@ -500,25 +509,31 @@ p-well width of NW.b1 from the memory's n-well where the site grid falls
 closest, and the first full sign-off found two such markers 2.03 um from a
 memory (run record signoff-4-cores). A channel is therefore both halos, 6 um,
 and holds no row and no cell. The two n-wells that face each other across it
-are both on VDD. The TopMetal1 straps cross the channels like the memories, and
-the metal fill fills them.
+are both on VDD. No supply shape lies in a channel. The metal fill puts one 2 um
+column of Metal2 and of Metal4 into a channel, and no Metal1 or Metal3, whose
+fill shapes need 7 um there.
 
 The south window takes ``core_clk``, ``core_rst_n``, the output and the sideband
-pins, 46 at four cores, with the output merge just inside. The north window
-takes the 37 stream pins with the stream FIFO just below them. The pins are on
-Metal2 at a 2 um pitch, about four tracks each, so that the chip can reach them
+pins, 46 at four cores, with the output merge in the band at its mouth. The north window
+takes the 37 stream pins. The stream FIFO (716 cells, 0.041 mm2) does not fit
+in the window's rows, so it sits in the band at the window's mouth, with 146 of
+its cells in the window. The pins are on Metal2 at a 2 um pitch, about four tracks each, so that the chip can reach them
 on a relaxed pitch. The south window's pins then span 92 um. Beside them 10 um
 stay free on each side, 3 um of halo and 7 um in which the routes from the
 outer pins turn into the band without running along a memory's edge. That makes
 the window 112 um. Between the halos it has (112 - 6) / 0.48 = 220 vertical
 tracks on each of Metal2 and Metal4, and the 46 pins take 46 of those on Metal2.
-The TopMetal1 straps (4 um wide at a 75.6 um pitch) put at most two via stacks
-into the window, each two cuts wide on every layer. The window's rows take the
-port flops and the first stage of buffering behind the pins.
+The TopMetal1 straps of VDD and VSS alternate every 37.8 um, so a 112 um window
+holds two or three of them. Both windows hold three, whose rail stacks take
+about 9 of the 220 tracks on each of Metal2 and Metal4. The window's rows take the
+port buffers and the clock roots. The registers behind them sit in the band at
+the window's mouth, and the port budgets cover the distance (run record
+closure-1).
 
 The window and the channels take 112 + 4 x 6 + 5.8 = 141.8 um, so 22.8 um are
-left. They fall beside the window groups, which lie 17.6 to 18.3 um from their
-outer neighbours instead of 6 um (run record closure-1). Gaps narrower than
+left, less the 0.8 to 1.1 um that the snapping took. They fall beside the window
+groups, which lie 19.5 to 20.3 um from their outer neighbours instead of 6 um
+(run record closure-1). The grid removes the row slivers in these gaps. Gaps narrower than
 200 um carry soft placement blockages, and the window stays open to placement.
 The plan asked for channels of at least 40 um. With them the rows would need a
 core of 4597 um and the die would miss its area limit, and the channels would
@@ -542,8 +557,12 @@ built: the capture registers are the operand registers, placed at the macro, and
 the path from them through the switching network to the MAC's E1 register had
 0.3 ns to spare after placement at four cores, with the straddling memories in
 place (run record place-4-cores). An extra stage would change every latency of
-the exposed pipeline. The routed timing is the check that decides it, and the
-stage is added to all cores if that path fails there. The macro script computes
+the exposed pipeline. The routed timing decides it: at the 62% outline the
+worst setup path, from an operand register into a MAC, has +0.442 ns at the slow
+corner (run record closure-1), so the stage is not built. The outline is fixed
+with the RTL: it has 1,691 um2 of cell area in hand before the core grows by a
+row and the die passes its limit, so any later change of the RTL that adds
+cells needs a new outline and goal. The macro script computes
 positions from the macros' lengths, the window and the channels, and not from
 the width divided by ``NUM_CORES``.
 
