@@ -5,7 +5,7 @@ Fluorite-DSP is delivered as one hard macro, ``fluorite``, of 4484.16 x 1134.00
 um in IHP SG13G2, with four cores. This note gives what the chip needs to place,
 power, clock, time and test it. The ports and their behaviour are in the
 interface specification, and the design in the specification. Every figure
-below is from the released layout, and names the run that gave it.
+below is from the layout of release 1.0, and names the run that gave it.
 
 Placement and pins
 ------------------
@@ -46,7 +46,7 @@ Resets    ``core_rst_n``, ``stream_rst_n`` 0-1     own domain  all       reset s
 
 Levels counts the logic cells between the pin and the register, buffers aside.
 No path runs from an input straight to an output (``make port-registers``, run
-record closure-1).
+record release-1.0).
 
 Power
 -----
@@ -59,27 +59,27 @@ chip joins them from TopMetal2 straps that cross them, with
 
 The block's own static IR drop was judged with the supply fed where such
 TopMetal2 straps would cross, one row every 200 um (five rows), and is 0.118% on
-VDD and 0.125% on VSS at full load (run record closure-1). The 3% of the
+VDD and 0.125% on VSS at full load (run record release-1.0). The 3% of the
 specification then leaves the rest for the chip's grid, as long as the chip
 feeds at least as densely.
 
-The power of the three testbench runs, on the routed netlist with its
-extracted parasitics (run record closure-1), in mW:
+The power of the three testbench runs, on the routed netlist with each
+corner's parasitics (run record release-1.0), in mW:
 
 ========  =========================  =============  =============  ===============
 Run       What runs                  Corner         Cells          Memories
 ========  =========================  =============  =============  ===============
-Full      all cores on a 64-tap FIR  slow           38.733         37.053
-load                                 typical        48.091         45.659
-Partial   core 0 on an 8-bit         slow           11.114 (0.287) 13.769
-          search, the others halted  typical        13.835 (0.288) 16.956
-Idle      all cores halted, clocks   slow           5.360 (0.138)  0.026
-          running                    typical        6.735 (0.140)  0.004
+Full      all cores on a 64-tap FIR  slow           38.984         37.053
+load                                 typical        47.457         45.659
+Partial   core 0 on an 8-bit         slow           11.172 (0.287) 13.769
+          search, the others halted  typical        13.639 (0.287) 16.956
+Idle      all cores halted, clocks   slow           5.371 (0.138)  0.026
+          running                    typical        6.633 (0.140)  0.004
 ========  =========================  =============  =============  ===============
 
 The ratios to full load are in brackets. The slow corner is 1.08 V and 125 C,
 the typical 1.2 V and 25 C. At full load and the slow corner the block draws
-70.2 mA from VDD, which returns through VSS: 35.9 mA for the standard cells,
+70.4 mA from VDD, which returns through VSS: 36.1 mA for the standard cells,
 of which 9.2 mA for the clock network, and 34.3 mA for the memories. These
 are averages over the run, power over the supply voltage. Peaks within a
 cycle were not analysed.
@@ -91,23 +91,24 @@ Clocks and resets
 other, and each has its own tree inside the block. Both reach the registers
 through the block's tree, so the chip must time the block with propagated
 clocks. The insertion delay from the clock pin to the register clock pins, in
-ns with the functional constraints' 5% late derate (run record closure-1):
+ns with the functional constraints' 5% late derate, each corner with its own
+parasitics (run record release-1.0):
 
 ==========  =========  =========  =====  =====  =====  =====
 Clock       Corner     Registers  Min    Mean   Max    Skew
 ==========  =========  =========  =====  =====  =====  =====
-core_clk    slow       10369      2.593  2.691  2.879  0.286
-core_clk    typical    10369      1.650  1.711  1.833  0.183
-core_clk    fast       10369      1.118  1.158  1.237  0.119
-stream_clk  slow       561        0.757  0.777  0.805  0.048
-stream_clk  typical    561        0.485  0.500  0.517  0.032
-stream_clk  fast       561        0.332  0.343  0.352  0.020
+core_clk    slow       10369      2.655  2.760  2.941  0.285
+core_clk    typical    10369      1.678  1.737  1.848  0.170
+core_clk    fast       10369      1.129  1.175  1.241  0.112
+stream_clk  slow       561        0.779  0.803  0.832  0.053
+stream_clk  typical    561        0.499  0.518  0.532  0.034
+stream_clk  fast       561        0.344  0.359  0.369  0.025
 ==========  =========  =========  =====  =====  =====  =====
 
-The memories' clock pins are reached earlier on purpose, 2.104 to 2.331 ns at
-the slow corner and 0.914 to 0.988 ns at the fast one. The registers on the
+The memories' clock pins are reached earlier on purpose, 2.170 to 2.391 ns at
+the slow corner and 0.938 to 0.999 ns at the fast one. The registers on the
 port paths lie within 0.152 ns of their mean at the slow corner, and within
-0.037 ns at the fast one.
+0.037 ns at the fast one (sign-off's port skew).
 
 Both resets are asserted asynchronously and released through a synchronizer
 in their own domain. Inside the block they need no timing beyond a bounded
@@ -149,7 +150,7 @@ delay off every arc, so the block must be timed with propagated clocks.
 with the specification's port budgets, and compares every port's setup and hold
 slack with the block's own timing on the routed netlist and the same corner's
 SPEF. At the slow corner the two differ by at most 8.2 ps and at the fast corner
-by 3.1 ps, against a bound of 10 ps (run record closure-1). A model written from
+by 3.1 ps, against a bound of 10 ps (run record release-1.0). A model written from
 the wrong corner's SPEF differs by 60 to 240 ps and fails. The reset ports are
 not compared, since their bound is a maximum delay without clock latency, which
 a model arc can't hold.

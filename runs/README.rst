@@ -25,6 +25,7 @@ signoff-frozen   3546986    sign-off    +0.224     0         +0.053  0         0
 floorplan-62     24b45b1    GDS         +0.174     0         +0.077  0         0    5.085 (1.431)
 floorplan-62     2e87f84    GDS         +0.471     0         +0.077  0         0    5.085 (1.427)
 closure-1        2e87f84    sign-off    +0.442     0         +0.041  0         0    5.085 (1.427)
+release-1.0      c33fc97    release     +0.442     0         +0.041  0         0    5.085 (1.427)
 ===============  =========  ==========  =========  ========  ======  ========  ===  =============
 
 "26cbab9 +" and "9ccc6e8 +" are those commits with the work tree's
@@ -63,3 +64,5 @@ Records
   pin window, which meets the die area limit.
 - ``closure-1.rst``: the full sign-off of the 62% floorplan, clean but for the
   recorded figures, the power at both corners, and the post-route ECO stage.
+- ``release-1.0.rst``: ``make signoff`` from a clean checkout with the figures
+  recorded, then the ``--release`` run.

@@ -1,0 +1,69 @@
+Fluorite-DSP release notes
+==========================
+
+Release 1.0
+-----------
+
+Release 1.0 of the ``fluorite`` hard macro is commit c33fc97. From a clean
+checkout of commit 01158d0, ``make signoff SIGNOFF_ARGS=--record`` built the
+layout, ran the whole sign-off with SIGNOFF PASS, built the hand-off views and
+passed every check of the project's own. Commit c33fc97 adds only the figures
+that this run recorded, and ``signoff run signoff/fluorite.toml --release`` gave
+SIGNOFF PASS on it with the same build,
+30 checks passing and the recorded figures matched (run record release-1.0).
+
+The block holds four cores at 130 MHz in a die of 4484.16 x 1134.00 um
+(5,085,037 um2, within the limit of 5,090,000 um2), with 74,609 cells from
+synthesis and twelve memories. The RTL is the one frozen at commit 3546986.
+
+=========================  ==========================  ==============================
+Figure                     Target                      Release 1.0
+=========================  ==========================  ==============================
+Setup, slow corner         met at 7.692 ns             +0.442 ns
+Hold, every corner         met                         +0.041 ns, fast corner
+Utilization                62% at the start            61.9% at the floorplan
+Static IR drop             3% per rail                 0.118% VDD, 0.125% VSS
+Idle power                 at most 0.15 of full load   0.138 slow, 0.140 typical
+Partial-load power         at most 0.40 of full load   0.287 slow, 0.287 typical
+Full-load power            none                        38.98 mW of cells, slow
+FIR throughput             at most 32 cycles a sample  32.0
+=========================  ==========================  ==============================
+
+What chip integration takes over, and how each view was checked, is in the
+integration notes. ``make views`` builds the views from the checkout.
+
+Changes since the sign-off of the frozen RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The outline is the 62% that the specification asks for: channels of 6 um
+  between memories and pin windows of 112 um, each derived in the
+  specification, so that the die meets its area limit (run record
+  floorplan-62).
+- A post-route ECO stage repairs setup, hold, slew and capacitance at the
+  sign-off corners on the routed database. On this layout it found nothing and
+  changed nothing.
+- The views carry a SPEF for each corner with sign-off's RC scaling, and each
+  timing model comes from its own SPEF. The models agree with the routed
+  netlist within 10 ps at every port.
+- Power is measured at the slow corner as well as typical, and the clock tree
+  at all three corners.
+- CI runs its checks side by side and takes about 13 minutes. Every run is
+  pinned to 8 threads.
+
+Open items
+~~~~~~~~~~
+
+- The kit's density rules fail on the GDS (design review, case F2): Metal2 is
+  under 25% in every 800 um window, Metal3 in four, and Metal1 to Metal4 and
+  Activ are under their global 35%. Sign-off does not run these rules on a
+  block, so its verdict does not show them. The block needs denser metal fill
+  and Activ and GatPoly fill before it goes into a chip that is taped out.
+- The memory clock lead of the north-west program memory is 0.401 ns in this
+  layout, 0.2 ns above its bound, but another build of the same floorplan placed
+  it 31 ps above the bound (design review, case F3). The clock check in CI stops
+  a build that breaks it.
+- Hold at the fast corner has 41 ps, on a program memory's data input.
+- The timing models leave out the 5% on-chip variation of the clock-to-output
+  arcs and the inputs' driving cell, which the chip adds.
+- Not run: the kit's extra DRC rules (sign-off leaves them out of a design of
+  over 10,000 cells), dynamic IR drop and electromigration.
