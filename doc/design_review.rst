@@ -212,7 +212,9 @@ the table.
      - Not made in release 1.0, and listed open there. The fix is a smaller
        fill shape on Metal1 to Metal4 (the kit allows 1 um), Activ and GatPoly
        fill outside the cells, and the density rules turned on in sign-off,
-       with TopMetal2's global density (TM2.c) left to the chip.
+       with TopMetal2's global density (TM2.c) left to the chip. A trial fill
+       with shapes down to 1 um at 0.6 um spacing passes every metal rule
+       (run record density-trial), and only Activ is left.
      - the kit's density deck, failing on the released GDS
    * - F3
      - The program memory in the north-west corner (P0) is the memory nearest

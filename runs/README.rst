@@ -26,11 +26,12 @@ floorplan-62     24b45b1    GDS         +0.174     0         +0.077  0         0
 floorplan-62     2e87f84    GDS         +0.471     0         +0.077  0         0    5.085 (1.427)
 closure-1        2e87f84    sign-off    +0.442     0         +0.041  0         0    5.085 (1.427)
 release-1.0      c33fc97    release     +0.442     0         +0.041  0         0    5.085 (1.427)
+density-trial    c33fc97 +  GDS         --         --        --      --        --   5.085
 ===============  =========  ==========  =========  ========  ======  ========  ===  =============
 
 "26cbab9 +" and "9ccc6e8 +" are those commits with the work tree's
-uncommitted RTL and flow, and "est" is synthesis's estimate of the layout.
-From signoff-4-cores on, every run is of a commit as it stands. The DRC column counts the router's markers up to
+uncommitted RTL and flow, "c33fc97 +" that commit with other fill rules, and "est" is synthesis's estimate of the layout.
+From signoff-4-cores on, every run but density-trial is of a commit as it stands. The DRC column counts the router's markers up to
 route-4-cores and the kit's DRC deck's markers in the sign-off runs. The
 power-gated figures are the flow's own.
 From grid-metal5 on, the runs are at four cores; place-gated and later use
@@ -66,3 +67,5 @@ Records
   recorded figures, the power at both corners, and the post-route ECO stage.
 - ``release-1.0.rst``: ``make signoff`` from a clean checkout with the figures
   recorded, then the ``--release`` run.
+- ``density-trial.rst``: smaller fill shapes pass every metal density rule of
+  the kit; Activ fill is still missing.

@@ -58,7 +58,8 @@ Open: the kit's density rules, which sign-off does not run on a block, fail
 on the GDS (design review, case F2). Metal2 is under 25% in every 800 um
 window and Metal1 to Metal4 and Activ are under their global 35%, and the
 chip can't fill inside the block. The block needs denser fill before it goes
-into a chip for tape-out. The hold margin at the fast corner is 41 ps, on a
+into a chip for tape-out. A trial with smaller fill shapes passes every metal
+rule, and Activ fill is still missing (run record density-trial). The hold margin at the fast corner is 41 ps, on a
 program memory's data input, and the idle ratio has 0.012 to spare at the slow
 corner.
 
