@@ -169,7 +169,7 @@ The memory arrangement changed once the RTL was frozen: the channels between
 memories went from at least 40 um to 6 um, the pin windows from 120 to 112 um,
 and the core to 4475.5 x 1118.9 um, so that the outline meets its area limit
 (run record floorplan-62). Because that changes the plan, the arrangement was
-reviewed again in the same way, by a reviewer who had no part in it, working
+reviewed again in the same way, apart from its design, working
 concrete cases with the specification and the routed layout of run record
 closure-1: tracks through the windows against the pins and the registers behind
 them, density and congestion in the narrower band, hold at the memories' inputs,
@@ -260,7 +260,7 @@ the table.
        worst path. Hold repair keeps its margin.
      - sign-off's slack check at the fast corner
 
-The cases that hold, with the reviewer's figures from the routed layout:
+The cases that hold, with the review's figures from the routed layout:
 
 - Windows: 220 tracks on each of Metal2 and Metal4 between the halos, of which
   the north window's routes use about 35% and the south window's under 13%.

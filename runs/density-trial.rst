@@ -36,7 +36,8 @@ Metal5     --            51.99%      35 to 60%
 TopMetal1  --            40.49%      25 to 70%
 =========  ============  ==========  =========
 
-The release figures are the reviewer's run of the same deck on the released GDS.
+The release figures come from a run of the same deck on the released GDS in the
+floorplan review.
 In the trial every metal rule passes, the windows of M2Fil.h and M3Fil.h
 included. Two rules still fail::
 
