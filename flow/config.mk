@@ -67,6 +67,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/memory_clock_off.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_timing.tcl
 export MEMORY_CLOCK_LEAD = 0.5
+# Least lead that the step takes while a trial reaches it (design review, case F3)
+export MEMORY_CLOCK_LEAD_FLOOR = 0.3
 
 # Hold margin kept for the memories' data and mask inputs, whose hold times are long
 export HOLD_SLACK_MARGIN = 0.1

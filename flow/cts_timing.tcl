@@ -97,11 +97,16 @@ proc tree_nets {root} {
 # branch that the pin left, so that the memory stays behind exactly the gates it had, and on the one
 # whose trial puts the pin nearest MEMORY_CLOCK_LEAD ahead of the mean arrival at the registers of that
 # port. Only nets with fewer than 8 loads are tried, those with a driver near the moved pin first.
+# A trial whose lead falls under MEMORY_CLOCK_LEAD_FLOOR is taken only when no trial reaches it, and
+# then the one with the longest lead, marked in the report; the clock check after routing holds the
+# leads to their bounds.
 set lead $::env(MEMORY_CLOCK_LEAD)
+set floor $::env(MEMORY_CLOCK_LEAD_FLOOR)
 set reach [ord::microns_to_dbu 400]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set report [open $::env(REPORTS_DIR)/4_memory_clock.rpt w]
 puts $report [format "%-38s %-5s %-46s %7s %9s %6s" memory port "buffer input" pin registers lead]
+puts $report "leads under [format %.3f $floor] ns are marked 'under floor'"
 set count 0
 foreach entry $::memory_clocks {
     lassign $entry memory_name port mover_inst mover_pin former_name
@@ -147,26 +152,40 @@ foreach entry $::memory_clocks {
     [$buffer findITerm X] connect $output
     $mover connect $output
     set best ""
+    set longest ""
     foreach item $shortlist {
         lassign $item net -> x y
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $net
         estimate_parasitics -placement
-        set miss [expr {abs([arrival $memory_pin] - $target)}]
-        puts [format "Memory clock trial: %s/%s on %s misses the aim by %.3f ns" $memory_name $port [$net getName] $miss]
-        if {$best eq "" || $miss < [lindex $best 1]} {
+        set time [arrival $memory_pin]
+        set miss [expr {abs($time - $target)}]
+        set trial_lead [expr {$mean - $time}]
+        puts [format "Memory clock trial: %s/%s on %s misses the aim by %.3f ns, lead %.3f ns" $memory_name $port \
+            [$net getName] $miss $trial_lead]
+        if {$trial_lead >= $floor && ($best eq "" || $miss < [lindex $best 1])} {
             set best [list $net $miss $x $y]
         }
+        if {$longest eq "" || $trial_lead > [lindex $longest 1]} {
+            set longest [list $net $trial_lead $x $y]
+        }
         [$buffer findITerm A] disconnect
+    }
+    set mark ""
+    if {$best eq ""} {
+        set best $longest
+        set mark " under floor"
+        puts [format "Memory clock: no trial at %s/%s reaches the floor of %.3f ns; the longest lead is %.3f ns" \
+            $memory_name $port $floor [lindex $longest 1]]
     }
     lassign $best net -> x y
     $buffer setLocation $x $y
     [$buffer findITerm A] connect $net
     estimate_parasitics -placement
     set time [arrival $memory_pin]
-    puts $report [format "%-38s %-5s %-46s %7.3f %9.3f %6.3f" [string map {\\ ""} $memory_name] $port \
-        [string map {\\ ""} [$net getName]] $time $mean [expr {$mean - $time}]]
+    puts $report [format "%-38s %-5s %-46s %7.3f %9.3f %6.3f%s" [string map {\\ ""} $memory_name] $port \
+        [string map {\\ ""} [$net getName]] $time $mean [expr {$mean - $time}] $mark]
     incr count
 }
 close $report
