@@ -16,7 +16,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 LEFS := $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(MEMORY_LEFS)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: ci-function ci-layout ci-netlist ci-clocks ci-eco synth floorplan place cts grt route final early check check-bad constraints constraints-bad check-route check-route-bad eco-bad picture ci power-sources signoff
+.PHONY: ci-function ci-layout ci-netlist ci-clocks ci-eco synth floorplan place cts grt route final early check check-bad constraints constraints-bad check-route check-route-bad eco-bad picture fill-pictures ci power-sources signoff
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.def
@@ -113,17 +113,22 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco.hash $(RESULTS)/5_3_fillcell.odb
 	$(call eco,$(RESULTS)/5_3_fillcell.odb,$@,$(BUILD)/eco,$(REPORTS)/5_4_eco.rpt,5_4_eco)
 	$(ORFS) do-5_route.sdc
 
-# Metal fill by the kit's rules less TopMetal2, which the chip owns, then the final database with its
-# DEF, netlist and SPEF, and the merged GDS
-$(BUILD)/fill.json: $(KIT_DIR)/fill.json
-	python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["TopMetal2"]; \
-	    json.dump(rules, open(sys.argv[2], "w"), indent=2)' $< $@
+# Metal fill with shapes from 5 x 5 down to 1 x 1 um on Metal1 to Metal5 and none on TopMetal2, which
+# the chip owns, then the final database with its DEF, netlist and SPEF
+$(BUILD)/fill.json: $(KIT_DIR)/fill.json flow/fill_rules.py
+	python3 flow/fill_rules.py $< $@
 
 $(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(BUILD)/fill.json
 	$(ORFS) FILL_CONFIG=$(abspath $(BUILD)/fill.json) do-final
 
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+# The merged GDS, with Activ fill added in the top cell outside every cell
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/activ_fill.py
+	rm -f $@ $(RESULTS)/6_final_unfilled.gds
 	$(ORFS) do-gds
+	mv $@ $(RESULTS)/6_final_unfilled.gds
+	python3 flow/activ_fill.py $(RESULTS)/6_final_unfilled.gds $(RESULTS)/6_final_filling.gds \
+	    $(REPORTS)/6_activ_fill.rpt
+	mv $(RESULTS)/6_final_filling.gds $@
 
 # Sign-off's constraint and tap checks on the placed layout
 early: $(RESULTS)/3_place.def
@@ -216,6 +221,17 @@ $(BUILD)/pictures/route.png: $(RESULTS)/6_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(@D)/route_full.png PICTURE_LEFS="$(LEFS)" \
 	    $(OPENROAD) flow/picture.tcl
 	convert $(@D)/route_full.png -resize 900x -colors 16 -strip PNG8:$@
+
+# Fill in two windows of the final GDS: the die's south-west corner, with Activ fill in the margin
+# beside a memory, and a part of the middle band, with the cells' Activ and the metal fill
+FILL_WINDOWS := corner:0,0,80,40 band:2000,560,2040,580
+fill-pictures: $(RESULTS)/6_final.gds flow/fill_picture.py
+	mkdir -p $(BUILD)/pictures
+	@for window in $(FILL_WINDOWS); do \
+	    name=$${window%%:*}; box=$$(echo $${window#*:} | tr , ' '); \
+	    python3 flow/fill_picture.py $< $$box $(BUILD)/pictures/fill_$${name}_full.png && \
+	    convert $(BUILD)/pictures/fill_$${name}_full.png -colors 32 -strip PNG8:$(BUILD)/pictures/fill_$$name.png || exit 1; \
+	done
 
 # What CI runs on every landing: the model's self-test, sign-off's source checks with the mutants and
 # coverage beside the flow at full size through detailed routing and the DEFs that the checks read,

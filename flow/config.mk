@@ -74,8 +74,10 @@ export MEMORY_CLOCK_LEAD_FLOOR = 0.3
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing: global route with repair on its wires and antenna repair, then detailed route. Decap cells
-# break the kit's Metal1 spacing, so only fill cells go into the gaps.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# break the kit's Metal1 spacing, so only fill cells go into the gaps. The wider ones come first:
+# fill_8 and fill_4 carry dummy Activ over 34 to 37% of their area, fill_2 and fill_1 over 29 and 24%,
+# and the kit holds the die to 35% of Activ (AFil.g).
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Post-route ECO: hold repaired to 0.02 ns on the ECO's own extraction, which read hold 7 ps under
 # sign-off's on the same layout

@@ -63,9 +63,11 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 [power]
 workload = "test=workload"
 
-# Over 10,000 cells a release leaves the kit's extra rules out as well
+# Over 10,000 cells a release leaves the kit's extra rules out as well. The kit's density rules run
+# on the filled GDS.
 [decks]
 extra_rules = false
+density = true
 
 # Coverage exclusions
 
