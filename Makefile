@@ -16,7 +16,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 LEFS := $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(MEMORY_LEFS)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: ci-function ci-layout ci-netlist ci-clocks ci-eco synth floorplan place cts grt route final early check check-bad constraints constraints-bad check-route check-route-bad eco-bad picture fill-pictures ci power-sources signoff
+.PHONY: ci-function ci-layout ci-netlist ci-clocks ci-eco synth floorplan place cts grt route final early check check-bad constraints constraints-bad check-route check-route-bad eco-bad picture fill-pictures density-report ci power-sources signoff
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.def
@@ -232,6 +232,10 @@ fill-pictures: $(RESULTS)/6_final.gds flow/fill_picture.py
 	    python3 flow/fill_picture.py $< $$box $(BUILD)/pictures/fill_$${name}_full.png && \
 	    convert $(BUILD)/pictures/fill_$${name}_full.png -colors 32 -strip PNG8:$(BUILD)/pictures/fill_$$name.png || exit 1; \
 	done
+
+# Global density of each layer in the final GDS, for run records
+density-report: $(RESULTS)/6_final.gds flow/density_report.py
+	python3 flow/density_report.py $< $(REPORTS)/6_density.rpt
 
 # What CI runs on every landing: the model's self-test, sign-off's source checks with the mutants and
 # coverage beside the flow at full size through detailed routing and the DEFs that the checks read,

@@ -209,13 +209,17 @@ the table.
        or GatPoly fill. The 6 um channels are not the cause: a channel is 0.2%
        of a window.
      - high
-     - Not made in release 1.0, and listed open there. The fix is a smaller
-       fill shape on Metal1 to Metal4 (the kit allows 1 um), Activ and GatPoly
-       fill outside the cells, and the density rules turned on in sign-off,
-       with TopMetal2's global density (TM2.c) left to the chip. A trial fill
-       with shapes down to 1 um at 0.6 um spacing passes every metal rule
-       (run record density-trial), and only Activ is left.
-     - the kit's density deck, failing on the released GDS
+     - Open in release 1.0; fixed in release 1.1. Metal1 to Metal5 take fill
+       shapes from 5 x 5 down to 1 x 1 um at 0.6 um spacing (run record
+       density-trial), the rows take the kit's wider fill cells first, whose
+       dummy Activ covers 34 to 37% of them, and the die margin and channels
+       take Activ fill squares in the top cell. Globally Activ is at 36.2%,
+       Metal1 to Metal5 at 36.5 to 52.0%, and every window passes. The
+       density rules are on in sign-off. TopMetal2's global density (TM2.c)
+       stays the chip's, since the block leaves that layer empty, and is
+       listed open with that reason.
+     - sign-off's drc check with the density rules (run records density-1,
+       release-1.1)
    * - F3
      - The program memory in the north-west corner (P0) is the memory nearest
        the lower bound of the memory clock lead. In the build with a 116 um
@@ -224,11 +228,13 @@ the table.
        0.400 ns. A later build could fail the clock check at P0 for a reason
        unrelated to its change.
      - low
-     - Not changed in this release: the released layout has 0.395 to 0.598 ns
-       on all 20 memory clock pins. The proposed fix is that the step that
-       hangs the memory clocks back on the tree rejects a point whose estimated
-       lead is under 0.3 ns.
-     - clock-check in CI, which fails a build that breaks the bound
+     - Fixed in release 1.1: the step that hangs the memory clocks back on the
+       tree takes no point whose estimated lead is under 0.3 ns while another
+       on its shortlist reaches it, and marks a pin where none does. In the
+       current layout every chosen point already had 0.354 ns or more, so the
+       tree is the one of release 1.0.
+     - clock-check in CI, which fails a build that breaks the bound; the
+       clock tree stage's memory clock report
    * - F4
      - The specification's floorplan section said that at most two rail stacks
        stand in a window, that the window groups lie 17.6 to 18.3 um from their

@@ -398,7 +398,11 @@ at the program memory. Each memory output therefore goes straight into a
 register placed at the macro's pins with no logic in between (the control word
 register and the operand registers). The clock pin of each read port (port A and
 the program memory) is tapped about 0.5 ns earlier on the clock tree than its
-capturing registers, which raises the margin to about 0.9 ns.
+capturing registers, which raises the margin to about 0.9 ns. The clock tree
+stage tries several points on the tree for each memory clock pin and takes the
+one nearest that lead, but none whose estimated lead is under 0.3 ns while
+another on its shortlist reaches it (design review, case F3). The clock check
+on the routed layout holds every lead to 0.2 to 0.8 ns at the slow corner.
 
 Memory inputs
 ~~~~~~~~~~~~~
@@ -509,9 +513,9 @@ p-well width of NW.b1 from the memory's n-well where the site grid falls
 closest, and the first full sign-off found two such markers 2.03 um from a
 memory (run record signoff-4-cores). A channel is therefore both halos, 6 um,
 and holds no row and no cell. The two n-wells that face each other across it
-are both on VDD. No supply shape lies in a channel. The metal fill puts one 2 um
-column of Metal2 and of Metal4 into a channel, and no Metal1 or Metal3, whose
-fill shapes need 7 um there.
+are both on VDD. No supply shape lies in a channel. The fill puts 3 um columns
+on Metal1 and Metal3, 1 and 2 um columns on Metal2 and Metal4, and a column of
+1.6 um Activ squares into each channel (run record density-1).
 
 The south window takes ``core_clk``, ``core_rst_n``, the output and the sideband
 pins, 46 at four cores, with the output merge in the band at its mouth. The north window
@@ -638,6 +642,24 @@ Static IR drop is judged with the supply fed where the chip's TopMetal2 straps
 would cross the TopMetal1 pins, one row every 200 um, five rows over the
 1118.9 um height of the core. The limit is 3% on each rail, about 32 mV at 1.08 V. The block
 is one level, and the whole 3% belongs to it.
+
+Fill and density
+~~~~~~~~~~~~~~~~
+
+The block's abstract covers every layer up to TopMetal1, so the chip can't fill
+inside it, and the block meets the kit's density rules on its own, TopMetal2
+aside. The gaps in the rows take the kit's fill cells, the widest first:
+``sg13g2_fill_8`` and ``fill_4`` carry dummy Activ and GatPoly over 34 to 37% of
+their area. Metal1 to Metal5 take fill shapes from 5 x 5 um down to 1 x 1 um,
+0.6 um from other fill and from other metal (the kit allows 1 to 5 um and
+0.42 um), since a single shape size left Metal2 under 25% in every 800 um window
+(design review, case F2). TopMetal1 takes the kit's own fill shapes between the
+straps. The margin between the core and the die edge and the channels take
+Activ fill squares of 5, 3 and 1.6 um in the GDS's top cell, 1.2 um clear of every
+cell. With these the global densities are 36.2% for Activ (at least 35%),
+22.9% for GatPoly and 36.5 to 52.0% on Metal1 to Metal5 (run record density-1).
+TopMetal2 stays empty for the chip, so its global density rule (TM2.c, at least
+25%) is the chip's to meet, with its own straps and fill over the block.
 
 The idle case (all cores halted, clocks running) and the partial case (core 0 on
 the 8-bit absolute-difference search, the others halted) are compared with full

@@ -27,12 +27,16 @@ floorplan-62     2e87f84    GDS         +0.471     0         +0.077  0         0
 closure-1        2e87f84    sign-off    +0.442     0         +0.041  0         0    5.085 (1.427)
 release-1.0      c33fc97    release     +0.442     0         +0.041  0         0    5.085 (1.427)
 density-trial    c33fc97 +  GDS         --         --        --      --        --   5.085
+density-1        88757bd    GDS, parts  +0.442     0         +0.041  0         1    5.085 (1.427)
 ===============  =========  ==========  =========  ========  ======  ========  ===  =============
 
 "26cbab9 +" and "9ccc6e8 +" are those commits with the work tree's
 uncommitted RTL and flow, "c33fc97 +" that commit with other fill rules, and "est" is synthesis's estimate of the layout.
 From signoff-4-cores on, every run but density-trial is of a commit as it stands. The DRC column counts the router's markers up to
-route-4-cores and the kit's DRC deck's markers in the sign-off runs. The
+route-4-cores and the kit's DRC deck's markers in the sign-off runs; from
+density-1 on the deck includes the density rules, whose one marker is TM2.c.
+"GDS, parts" is a GDS with sign-off's drc, lvs, timing and layout checks run
+on it apart. The
 power-gated figures are the flow's own.
 From grid-metal5 on, the runs are at four cores; place-gated and later use
 the RTL with explicit clock gates.
@@ -69,3 +73,6 @@ Records
   recorded, then the ``--release`` run.
 - ``density-trial.rst``: smaller fill shapes pass every metal density rule of
   the kit; Activ fill is still missing.
+- ``density-1.rst``: the smaller fill shapes, the wider fill cells and Activ
+  fill in the flow; every density rule of the kit passes but TopMetal2's,
+  which is the chip's.
