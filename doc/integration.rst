@@ -5,7 +5,7 @@ Fluorite-DSP is delivered as one hard macro, ``fluorite``, of 4484.16 x 1134.00
 um in IHP SG13G2, with four cores. This note gives what the chip needs to place,
 power, clock, time and test it. The ports and their behaviour are in the
 interface specification, and the design in the specification. Every figure
-below is from the layout of release 1.0, and names the run that gave it.
+below is from the layout of release 1.1, and names the run that gave it.
 
 Placement and pins
 ------------------
@@ -21,6 +21,15 @@ The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its
 supply grid, and its metal fill covers Metal1 to TopMetal1. The abstract
 therefore blocks every layer up to TopMetal1 over the whole outline. TopMetal2
 is left empty for the chip, which may route over the block there.
+
+The block is filled to the kit's density rules on every layer up to
+TopMetal1: fill cells with dummy Activ in the rows, metal fill shapes of 1 to
+5 um on Metal1 to Metal5, the kit's TopMetal1 fill, and Activ fill squares in
+the top cell between the cells and the die edge. Globally Activ is at 36.2%,
+GatPoly at 22.9% and Metal1 to Metal5 at 36.5 to 52.0%, and every 800 um
+window passes (run record density-1). The Activ fill keeps 0.5 um from the die
+edge. TopMetal2's global density of 25% (TM2.c) is the chip's to meet, with its
+straps and fill over the block as elsewhere.
 
 Each pin is driven by, or drives, a register close behind it:
 
@@ -46,7 +55,7 @@ Resets    ``core_rst_n``, ``stream_rst_n`` 0-1     own domain  all       reset s
 
 Levels counts the logic cells between the pin and the register, buffers aside.
 No path runs from an input straight to an output (``make port-registers``, run
-record release-1.0).
+record release-1.1).
 
 Power
 -----
@@ -59,12 +68,12 @@ chip joins them from TopMetal2 straps that cross them, with
 
 The block's own static IR drop was judged with the supply fed where such
 TopMetal2 straps would cross, one row every 200 um (five rows), and is 0.118% on
-VDD and 0.125% on VSS at full load (run record release-1.0). The 3% of the
+VDD and 0.125% on VSS at full load (run record release-1.1). The 3% of the
 specification then leaves the rest for the chip's grid, as long as the chip
 feeds at least as densely.
 
 The power of the three testbench runs, on the routed netlist with each
-corner's parasitics (run record release-1.0), in mW:
+corner's parasitics (run record release-1.1), in mW:
 
 ========  =========================  =============  =============  ===============
 Run       What runs                  Corner         Cells          Memories
@@ -92,7 +101,7 @@ other, and each has its own tree inside the block. Both reach the registers
 through the block's tree, so the chip must time the block with propagated
 clocks. The insertion delay from the clock pin to the register clock pins, in
 ns with the functional constraints' 5% late derate, each corner with its own
-parasitics (run record release-1.0):
+parasitics (run record release-1.1):
 
 ==========  =========  =========  =====  =====  =====  =====
 Clock       Corner     Registers  Min    Mean   Max    Skew
@@ -124,7 +133,7 @@ them too.
 ========================  ===========================================================
 View                      Contents
 ========================  ===========================================================
-``fluorite.gds``          Final layout with the memories and metal fill
+``fluorite.gds``          Final layout with the memories, metal fill and Activ fill
 ``fluorite.lef``          Abstract with signal pins at the edges and supplies on TopMetal1
 ``fluorite.v``            Routed netlist, flat, without supply connections
 ``fluorite.def``          Routed layout
@@ -150,7 +159,7 @@ delay off every arc, so the block must be timed with propagated clocks.
 with the specification's port budgets, and compares every port's setup and hold
 slack with the block's own timing on the routed netlist and the same corner's
 SPEF. At the slow corner the two differ by at most 8.2 ps and at the fast corner
-by 3.1 ps, against a bound of 10 ps (run record release-1.0). A model written from
+by 3.1 ps, against a bound of 10 ps (run record release-1.1). A model written from
 the wrong corner's SPEF differs by 60 to 240 ps and fails. The reset ports are
 not compared, since their bound is a maximum delay without clock latency, which
 a model arc can't hold.

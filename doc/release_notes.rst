@@ -1,6 +1,53 @@
 Fluorite-DSP release notes
 ==========================
 
+Release 1.1
+-----------
+
+Release 1.1 of the ``fluorite`` hard macro adds fill that meets the kit's
+density rules, and turns those rules on in sign-off. From a clean checkout of
+commit 88757bd, beside the lock, ``make signoff SIGNOFF_ARGS=--record`` built
+the layout, ran the whole sign-off, built the hand-off views and passed every
+check of the project's own (run record release-1.1). The verdict is SIGNOFF
+OPEN: 28 checks pass, and drc passes every rule of the main deck and every
+density rule but TopMetal2's global density (TM2.c). TopMetal2 belongs to the
+chip and stays empty in the block, so that rule is the chip's, and it stands in
+signoff/pending with a reason starting 'tool:'. Because an open item fails
+the release bars, ``signoff run --release`` can't give SIGNOFF PASS on this
+block while the kit's deck holds a block to TopMetal2's density.
+
+The logic, the outline, the placement, the clock tree and the routes are those
+of release 1.0. Timing, IR drop and power are unchanged to the figures given
+there (setup +0.442 ns, hold +0.041 ns, IR drop 0.118% and 0.125%, 85.38 mW
+at typical), and the final DEF differs only in its fill cells and fill shapes.
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Metal1 to Metal5 take fill shapes from 5 x 5 down to 1 x 1 um at 0.6 um
+  spacing, the rows the kit's wider fill cells first, whose dummy Activ covers
+  34 to 37% of them, and the die margin and channels Activ fill squares in the
+  GDS's top cell. The global densities are 36.2% for Activ, 22.9% for GatPoly
+  and 36.5 to 52.0% on Metal1 to Metal5, and every 800 um window passes
+  (design review, case F2; run record density-1).
+- The clock tree stage keeps each memory clock lead at 0.3 ns or more where a
+  point on its shortlist allows it (design review, case F3). In this layout
+  the tree is unchanged.
+- ``make density-report`` gives each layer's global density of the final GDS,
+  and ``make fill-pictures`` draws two windows of its fill.
+
+Open items
+~~~~~~~~~~
+
+- TM2.c: the chip must bring TopMetal2 to its global density of 25% with its
+  own straps and fill, over the block too.
+- Hold at the fast corner has 41 ps, on a program memory's data input.
+- The timing models leave out the 5% on-chip variation of the clock-to-output
+  arcs and the inputs' driving cell, which the chip adds.
+- Not run: dynamic IR drop and electromigration. The kit's extra DRC rules,
+  which sign-off leaves out of a design of over 10,000 cells, are described in
+  run record release-1.1.
+
 Release 1.0
 -----------
 

@@ -28,6 +28,7 @@ closure-1        2e87f84    sign-off    +0.442     0         +0.041  0         0
 release-1.0      c33fc97    release     +0.442     0         +0.041  0         0    5.085 (1.427)
 density-trial    c33fc97 +  GDS         --         --        --      --        --   5.085
 density-1        88757bd    GDS, parts  +0.442     0         +0.041  0         1    5.085 (1.427)
+release-1.1      88757bd    sign-off    +0.442     0         +0.041  0         1    5.085 (1.427)
 ===============  =========  ==========  =========  ========  ======  ========  ===  =============
 
 "26cbab9 +" and "9ccc6e8 +" are those commits with the work tree's
@@ -76,3 +77,5 @@ Records
 - ``density-1.rst``: the smaller fill shapes, the wider fill cells and Activ
   fill in the flow; every density rule of the kit passes but TopMetal2's,
   which is the chip's.
+- ``release-1.1.rst``: ``make signoff`` from a clean checkout with the density
+  rules on, SIGNOFF OPEN with TopMetal2's density rule as the one open item.

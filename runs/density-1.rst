@@ -78,7 +78,7 @@ The metal figures equal the trial's. Sign-off, ``--only drc,lvs``::
 The deck item reads "ran 590 KLayout rules, density". The main deck finds no
 marker, so the fill cells, the metal fill and the Activ fill keep every spacing
 rule, and the density deck fails only TM2.c. TopMetal2 belongs to the chip
-(statement of work, layers), so the row ``fluorite:drc:rule/TM2.c`` stands in
+(specification, targets), so the row ``fluorite:drc:rule/TM2.c`` stands in
 signoff/pending with a reason starting 'tool:'. The views' GDS check, which
 fails on any TopMetal2 shape, stands in for the block's part.
 
@@ -104,7 +104,8 @@ from 1 to 5 um.
 What was not run
 ----------------
 
-The whole sign-off and the project's own checks were not run in this record;
-they ran from a clean checkout of the same commit in a later record. The fill's coupling to the signal wires was not estimated apart
+The whole sign-off and the project's own checks were not run in this record.
+They ran from a clean checkout of the same commit in run record release-1.1.
+The fill's coupling to the signal wires was not estimated apart
 from sign-off's extraction, whose slack did not change to the picosecond. The
 kit's extra DRC rules were not run.
