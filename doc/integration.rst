@@ -49,8 +49,8 @@ Sideband  ``sb_halt_req[3:0]`` in          0       core_clk    4         ``halt_
           ``sb_error`` out
 Scan      ``scan_in``, ``scan_out``        0       either      1 each    first and last flop of each chain
           ``scan_en``, ``scan_mode`` in    0, 1    both        all       every flop and clock gate
-Resets    ``core_rst_n``, ``stream_rst_n`` 0-1     own domain  all       reset synchronizer, then the
-                                                                         scan bypass multiplexer
+Resets    ``core_rst_n``,                  0-1     own domain  all       reset synchronizer, then the
+          ``stream_rst_n``                                               scan bypass multiplexer
 ========  ===============================  ======  ==========  ========  ===================================
 
 Levels counts the logic cells between the pin and the register, buffers aside.
@@ -75,16 +75,16 @@ feeds at least as densely.
 The power of the three testbench runs, on the routed netlist with each
 corner's parasitics (run record release-1.1), in mW:
 
-========  =========================  =============  =============  ===============
-Run       What runs                  Corner         Cells          Memories
-========  =========================  =============  =============  ===============
-Full      all cores on a 64-tap FIR  slow           38.984         37.053
-load                                 typical        47.457         45.659
-Partial   core 0 on an 8-bit         slow           11.172 (0.287) 13.769
-          search, the others halted  typical        13.639 (0.287) 16.956
-Idle      all cores halted, clocks   slow           5.371 (0.138)  0.026
-          running                    typical        6.633 (0.140)  0.004
-========  =========================  =============  =============  ===============
+========  =========================  =============  ===============  ===============
+Run       What runs                  Corner         Cells            Memories
+========  =========================  =============  ===============  ===============
+Full      all cores on a 64-tap FIR  slow           38.984           37.053
+load                                 typical        47.457           45.659
+Partial   core 0 on an 8-bit         slow           11.172 (0.287)   13.769
+          search, the others halted  typical        13.639 (0.287)   16.956
+Idle      all cores halted, clocks   slow           5.371 (0.138)    0.026
+          running                    typical        6.633 (0.140)    0.004
+========  =========================  =============  ===============  ===============
 
 The ratios to full load are in brackets. The slow corner is 1.08 V and 125 C,
 the typical 1.2 V and 25 C. At full load and the slow corner the block draws
