@@ -12,9 +12,12 @@ check of the project's own (run record release-1.1). The verdict is SIGNOFF
 OPEN: 28 checks pass, and drc passes every rule of the main deck and every
 density rule but TopMetal2's global density (TM2.c). TopMetal2 belongs to the
 chip and stays empty in the block, so that rule is the chip's, and it stands in
-signoff/pending with a reason starting 'tool:'. Because an open item fails
-the release bars, ``signoff run --release`` can't give SIGNOFF PASS on this
-block while the kit's deck holds a block to TopMetal2's density.
+signoff/pending with a reason starting 'tool:'. ``signoff run
+signoff/fluorite.toml --release`` on the same checkout and build then gave
+SIGNOFF FAIL: 29 checks pass, the lock and the 22 recorded figures among them,
+and drc fails on TM2.c alone, since the release bars allow no open item. No
+release of this block can pass those bars while the kit's deck holds a block
+to TopMetal2's density.
 
 The logic, the outline, the placement, the clock tree and the routes are those
 of release 1.0. Timing, IR drop and power are unchanged to the figures given

@@ -85,8 +85,18 @@ The release bars
 ----------------
 
 ``signoff run signoff/fluorite.toml --release`` on the same checkout and build
-is given in the release notes. With TM2.c open it can't pass, since the release
-bars allow no open item.
+(52 minutes on 8 threads)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    FAIL  drc          3 of 4 items passed, 3091 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (2242.08, 567.00) in fluorite [open: tool: ...]
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF FAIL fluorite (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults
+
+A release allows no open item, so the TopMetal2 row that the ordinary run
+lists as open fails it here. Every other check passes, and the figures match
+the record.
 
 What stays open
 ---------------

@@ -56,8 +56,9 @@ project's own checks pass on the same layout. Sign-off gives SIGNOFF OPEN:
 the chip, so the block leaves it empty and can't meet that rule itself. The
 sign-off command holds a block to it all the same, so the item stands in
 signoff/pending with a reason starting 'tool:', and the views' GDS check,
-which fails on any TopMetal2 shape, stands in for the block's part. While that
-row is open, `signoff run --release` can't pass. Every other DRC rule and
+which fails on any TopMetal2 shape, stands in for the block's part. Since a
+release allows no open item, `signoff run --release` gave SIGNOFF FAIL on that
+rule alone, with 29 checks passing and the recorded figures matched. Every other DRC rule and
 density rule of the kit passes, with fill in the flow (run records density-1
 and release-1.1, design review case F2). The RTL is frozen at commit 3546986.
 
