@@ -48,8 +48,8 @@ Open items
 - The timing models leave out the 5% on-chip variation of the clock-to-output
   arcs and the inputs' driving cell, which the chip adds.
 - Not run: dynamic IR drop and electromigration. The kit's extra DRC rules,
-  which sign-off leaves out of a design of over 10,000 cells, are described in
-  run record release-1.1.
+  which sign-off leaves out of a design of over 10,000 cells, were run apart on
+  this layout and found no marker (run record release-1.1).
 
 Release 1.0
 -----------

@@ -98,9 +98,21 @@ A release allows no open item, so the TopMetal2 row that the ordinary run
 lists as open fails it here. Every other check passes, and the figures match
 the record.
 
+The kit's extra rules
+---------------------
+
+Sign-off leaves the kit's extra DRC rules out of a design of over 10,000
+cells. They were run apart on the same layout, built in the working tree of
+the same commit (the same DEF), with ``signoff run --only drc`` on an
+uncommitted copy of the configuration with ``extra_rules = true`` and the
+density rules off, at 4 jobs. The main and extra rules found no marker, in
+three hours::
+
+    PASS  drc          3 of 3 items passed, 10730 s
+            note: density was not checked
+
 What stays open
 ---------------
 
 TM2.c, as above. Hold at the fast corner has 41 ps. Dynamic IR drop and
-electromigration were not run. The kit's extra DRC rules were run apart on the
-same GDS (below).
+electromigration were not run.

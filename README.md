@@ -68,7 +68,9 @@ with the density rules not run, which then failed on its GDS.
 Open: the chip must bring TopMetal2 to its density over the block. The hold
 margin at the fast corner is 41 ps, on a program memory's data input, and the
 idle ratio has 0.012 to spare at the slow corner. Dynamic IR drop and
-electromigration were not run.
+electromigration were not run. The kit's extra DRC rules, which sign-off
+leaves out of a design of this size, were run apart on the layout and found
+no marker.
 
 ## Test
 
