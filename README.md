@@ -88,7 +88,8 @@ port; the scan shift, four-state reset and clock tree checks; and the ECO's
 failing case. Every run is pinned to 8 threads (`THREADS` in the Makefile), so
 that CI and `make signoff` build the same layout. A clean-clone run takes
 about 13 minutes on this machine (15 cores, 48 GB): 12 min 42 s on
-commit 03127b6, against 26 minutes with every check in one line.
+commit 03127b6, against 26 minutes with every check in one line, and 11 min
+15 s on commit 1dd029f, with the Activ fill in the final stage.
 
 `make signoff` builds the layout from the checkout and runs the whole
 sign-off, then builds the hand-off views (GDS, LEF, Liberty and SPEF at three
