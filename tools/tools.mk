@@ -33,3 +33,7 @@ SIM_BUILD = $(SIM_VERILATE) --binary --timing -j 1 -DFUNCTIONAL -Wno-fatal --top
 SIM_BUILD_TRACED = $(SIM_BUILD) --trace-saif --trace-underscore
 
 include tools/equivalence.mk
+
+# Synthesis of an ECO's layout patch, which takes its inputs from SYNTH_LIBS, SYNTH_LEFS and PATCH_*
+SYNTH_PATCH_SCRIPT = tools/synth_patch.tcl
+SYNTH_PATCH = $(GATESYN) $(SYNTH_PATCH_SCRIPT)
