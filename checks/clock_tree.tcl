@@ -5,7 +5,7 @@ proc fail {text} {
     puts "FAIL $text"
 }
 
-foreach name {CLOCK_CORNER CLOCK_DEF CLOCK_SPEF CLOCK_LEFS CLOCK_LIBS CLOCK_SDC CLOCK_TABLE CLOCK_ROWS} {
+foreach name {CLOCK_CORNER CLOCK_DEF CLOCK_SPEF CLOCK_EXTRACTION CLOCK_LEFS CLOCK_LIBS CLOCK_SDC CLOCK_TABLE CLOCK_ROWS} {
     if {![info exists ::env($name)]} {
         puts "FAIL clocks: $name is not set"
         exit 1
@@ -24,6 +24,49 @@ if {$::env(CLOCK_SPEF) ne "none"} {
 foreach file $inputs {
     if {![file readable $file]} {
         puts "FAIL clocks: missing file $file"
+        exit 1
+    }
+}
+
+# The extraction that the parasitics come from, for the table. The views' SPEF of each corner carries
+# that corner's capacitance scale in its unit, and the flow's SPEF none.
+set spef $::env(CLOCK_SPEF)
+set extraction $::env(CLOCK_EXTRACTION)
+if {$spef eq "none" || $extraction eq "none"} {
+    set extraction [expr {$spef eq $extraction ? "none" : ""}]
+}
+switch -- [lindex $extraction 0] {
+    none {
+        set parasitics "none, so wires count as zero"
+    }
+    views {
+        lassign $extraction - spef_corner scale
+        if {$spef_corner ne $corner} {
+            puts "FAIL clocks: the $corner corner was given the $spef_corner corner's parasitics, $spef"
+            exit 1
+        }
+        set parasitics "$spef, the views' extraction of the [string tolower [dict get $corner_names $corner]] corner\
+            with sign-off's RC scaling (capacitance x$scale, vias at the technology LEF's resistance)"
+    }
+    flow {
+        set scale 1
+        set parasitics "$spef, the flow's own extraction (vias at a tenth of the technology LEF's resistance,\
+            no corner scaling)"
+    }
+    default {
+        puts "FAIL clocks: no extraction known for $spef, so the table could not name it"
+        exit 1
+    }
+}
+if {$spef ne "none"} {
+    set header [open $spef]
+    set unit ""
+    for {set count 0} {$count < 40 && [gets $header line] >= 0} {incr count} {
+        if {[regexp {^\*C_UNIT\s+(\S+)\s+PF\s*$} $line -> unit]} break
+    }
+    close $header
+    if {![string is double -strict $unit] || abs($unit - $scale) > 1e-6} {
+        puts "FAIL clocks: $spef has a capacitance unit of '$unit' pF, where its extraction gives $scale"
         exit 1
     }
 }
@@ -445,8 +488,7 @@ dict for {clock_name times} $summary {
 
 # Table
 set libraries [lmap lib $::env(CLOCK_LIBS) {file rootname [file tail $lib]}]
-set parasitics [expr {$::env(CLOCK_SPEF) eq "none" ? "no parasitics" : "parasitics [file tail $::env(CLOCK_SPEF)]"}]
-set lines [list "[dict get $corner_names $corner] corner, [join $libraries {, }], $parasitics" ""]
+set lines [list "[dict get $corner_names $corner] corner, [join $libraries {, }]" "Parasitics: $parasitics" ""]
 lappend lines [format "%-11s %-10s %9s %7s %7s %7s %7s" clock group registers min mean max skew]
 lappend lines {*}$rows ""
 if {$judged} {

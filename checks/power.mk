@@ -11,9 +11,10 @@ POWER_CELL_LIB := $(subst slow_1p08V_125C,typ_1p20V_25C,$(CELL_SLOW_LIB))
 POWER_LIBS_slow := $(CELL_SLOW_LIB) $(MEMORY_SLOW_LIBS)
 POWER_LIBS_typ := $(POWER_CELL_LIB) $(MEMORY_TYP_LIBS)
 
-# Parasitics of each corner. The flow writes one SPEF, which both corners take unless another is given.
-POWER_SPEF_slow ?= $(POWER)/layout/6_final.spef
-POWER_SPEF_typ ?= $(POWER)/layout/6_final.spef
+# Parasitics of each corner: the views' SPEF of that corner, as in sign-off, unless another is given. These
+# are never made from here (make views-parasitics).
+POWER_SPEF_slow ?= $(VIEWS)/fluorite_slow.spef
+POWER_SPEF_typ ?= $(VIEWS)/fluorite_typ.spef
 
 # The testbench runs twice on the netlist: once untraced to the end, which must pass and give the
 # same window as the RTL, and once traced over that window. Tracing slows the simulator about
@@ -45,23 +46,17 @@ power-ratios:
 # A copy of the final layout, taken again only when its content changes. A missing file stops here
 # and is never made from this file, since the flow builds it.
 $(POWER)/layout/layout.hash: FORCE
-	@flow/stamp.sh $@ $(RESULTS)/6_final.v $(RESULTS)/6_final.def $(wildcard $(RESULTS)/6_final.spef)
+	@flow/stamp.sh $@ $(RESULTS)/6_final.v $(RESULTS)/6_final.def
 
 $(POWER)/layout/copied: $(POWER)/layout/layout.hash
 	rm -f $(POWER)/layout/6_final.*
-	cp $(RESULTS)/6_final.v $(RESULTS)/6_final.def $(wildcard $(RESULTS)/6_final.spef) $(POWER)/layout/
+	cp $(RESULTS)/6_final.v $(RESULTS)/6_final.def $(POWER)/layout/
 	touch $@
 
-# Without the flow's SPEF, parasitics are extracted here with the kit's rules at the typical corner
-ifeq ($(wildcard $(RESULTS)/6_final.spef),)
-$(POWER)/layout/6_final.spef: $(POWER)/layout/copied checks/power_extract.tcl
-	POWER_LEFS="$(LEFS)" POWER_DEF=$(POWER)/layout/6_final.def POWER_RULES=$(KIT_DIR)/IHP_rcx_patterns.rules \
-	POWER_SPEF=$@.tmp $(POWER_OPENROAD) checks/power_extract.tcl > $(POWER)/layout/extract.log 2>&1 \
-	    || { tail -20 $(POWER)/layout/extract.log; exit 1; }
-	mv $@.tmp $@
-else
-$(POWER)/layout/6_final.spef: $(POWER)/layout/copied ;
-endif
+# Each corner's parasitics by name and content, so that its analyses run again when either changes.
+# A missing file stops here.
+$(POWER)/parasitics_%.hash: FORCE
+	@flow/stamp.sh $@ $(POWER_SPEF_$*)
 
 $(POWER)/cells.v: $(POWER_CELL_LIB) checks/power_cells.py
 	mkdir -p $(@D)
@@ -113,7 +108,7 @@ $(POWER)/%/activity.saif: $(POWER)/rtl/%.log $(POWER)/netlist/%.log checks/power
 
 # Power of each window at each corner, from the same activity
 $(foreach run,$(POWER_RUNS),$(foreach corner,$(POWER_CORNERS),$(eval $(POWER)/$(run)/$(corner)/instances.tsv: \
-    $(POWER)/$(run)/activity.saif $(POWER_SPEF_$(corner)))))
+    $(POWER)/$(run)/activity.saif $(POWER)/parasitics_$(corner).hash)))
 
 POWER_TIMEOUT := 1800
 $(POWER_ANALYSES): $(POWER)/%/instances.tsv: $(POWER)/layout/copied checks/power_analysis.tcl
@@ -121,6 +116,7 @@ $(POWER_ANALYSES): $(POWER)/%/instances.tsv: $(POWER)/layout/copied checks/power
 	rm -f $@
 	POWER_LEFS="$(LEFS)" POWER_LIBS="$(POWER_LIBS_$(*F))" POWER_DEF=$(POWER)/layout/6_final.def \
 	POWER_SDC=constraints/fluorite_func.sdc POWER_SPEF=$(POWER_SPEF_$(*F)) POWER_SCOPE=dut \
+	POWER_CORNER=$(*F) POWER_EXTRACTION="$(call views_extraction,$(POWER_SPEF_$(*F)))" \
 	POWER_ACTIVITY=$(POWER)/$(*D)/activity.saif POWER_OUT=$(@D) \
 	timeout $(POWER_TIMEOUT) $(POWER_OPENROAD) checks/power_analysis.tcl > $(@D)/analysis.log 2>&1 \
 	    || { status=$$?; tail -20 $(@D)/analysis.log; rm -f $@; \
@@ -130,8 +126,10 @@ $(POWER_ANALYSES): $(POWER)/%/instances.tsv: $(POWER)/layout/copied checks/power
 # Bad inputs, each of which must be refused with its own message: activity of the idle window offered
 # as the partial-load window (with its own log, then with the partial run's log), a reference run
 # that lost its window's end, the idle run with a tenth of its pins unannotated at the slow corner,
-# the partial run's slow-corner power given as idle's (typical still passes), and a slow-corner
-# analysis that read one library of the typical corner
+# the partial run's slow-corner power given as idle's (typical still passes), a slow-corner analysis
+# that read one library of the typical corner, idle's slow-corner analysis recorded as made with the
+# flow's own parasitics, and analyses given the typical corner's SPEF at the slow corner or a SPEF of no
+# known extraction, which stop before reading the layout
 power_refused = $(2) > $(POWER)/bad/$(1).log 2>&1; status=$$?; cat $(POWER)/bad/$(1).log; \
     test $$status -ne 0 && grep -q '$(strip $(3))' $(POWER)/bad/$(1).log
 
@@ -139,10 +137,16 @@ power_refused = $(2) > $(POWER)/bad/$(1).log 2>&1; status=$$?; cat $(POWER)/bad/
 power_bad_idle = mkdir -p $(foreach corner,$(POWER_CORNERS),$(POWER)/bad/$(1)/idle/$(corner)) && \
     cp $(POWER)/idle/window.txt $(POWER)/bad/$(1)/idle/ && \
     $(foreach corner,$(POWER_CORNERS),cp $(POWER)/idle/$(corner)/*.rpt $(POWER)/idle/$(corner)/*.tsv \
-        $(POWER)/idle/$(corner)/libraries.txt $(POWER)/bad/$(1)/idle/$(corner)/ &&) true
+        $(POWER)/idle/$(corner)/*.txt $(POWER)/bad/$(1)/idle/$(corner)/ &&) true
 power_bad_judge = $(POWER_JUDGE) --run workload $(POWER)/workload --run partial $(POWER)/partial \
     --run idle $(POWER)/bad/$(1)/idle --table $(POWER)/bad/$(1)/ratios.txt \
     --breakdown $(POWER)/bad/$(1)/breakdown_CORNER_RUN.txt
+
+# $(call power_bad_analysis,CASE,SPEF): the slow corner's analysis of the idle run with another SPEF
+power_bad_analysis = mkdir -p $(POWER)/bad/$(1) && POWER_LEFS="$(LEFS)" POWER_LIBS="$(POWER_LIBS_slow)" \
+    POWER_DEF=$(POWER)/layout/6_final.def POWER_SDC=constraints/fluorite_func.sdc POWER_SPEF=$(2) POWER_SCOPE=dut \
+    POWER_CORNER=slow POWER_EXTRACTION="$(call views_extraction,$(2))" POWER_ACTIVITY=$(POWER)/idle/activity.saif \
+    POWER_OUT=$(POWER)/bad/$(1) $(POWER_OPENROAD) checks/power_analysis.tcl
 
 power-ratios-bad:
 	$(MAKE) --no-print-directory -j $(THREADS) $(POWER_ANALYSES)
@@ -176,3 +180,15 @@ power-ratios-bad:
 	    > $(POWER)/bad/mixed_libraries/idle/slow/libraries.txt
 	$(call power_refused,mixed_libraries,$(call power_bad_judge,mixed_libraries),\
 	    ^FAIL power ratios: idle at the slow corner: libraries of more than one corner)
+
+	$(call power_bad_idle,flow_parasitics)
+	printf '%s\tflow\n' $(RESULTS)/6_final.spef > $(POWER)/bad/flow_parasitics/idle/slow/extraction.txt
+	$(call power_refused,flow_parasitics,$(call power_bad_judge,flow_parasitics),\
+	    ^FAIL power ratios: the runs at the slow corner read different parasitics)
+
+	$(call power_refused,typ_as_slow,$(call power_bad_analysis,typ_as_slow,$(VIEWS)/fluorite_typ.spef),\
+	    ^FAIL parasitics: the slow corner was given the typ corner.s parasitics)
+	mkdir -p $(POWER)/bad/unnamed
+	sed '/^\*NAME_MAP/q' $(VIEWS)/fluorite_slow.spef > $(POWER)/bad/unnamed/fluorite_slow.spef
+	$(call power_refused,unnamed,$(call power_bad_analysis,unnamed,$(POWER)/bad/unnamed/fluorite_slow.spef),\
+	    ^FAIL parasitics: no extraction known for .*unnamed/fluorite_slow.spef)

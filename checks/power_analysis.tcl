@@ -1,4 +1,43 @@
 # Power of one testbench window on the routed layout, at the corner of the libraries given
+set report_dir $::env(POWER_OUT)
+
+# The extraction that the parasitics come from, which the judge names in every report: the views' SPEF
+# of this corner, whose capacitance unit carries the corner's scale, or the flow's own, whose unit is 1 pF
+set spef $::env(POWER_SPEF)
+set extraction $::env(POWER_EXTRACTION)
+switch -- [lindex $extraction 0] {
+    views {
+        lassign $extraction - spef_corner scale
+        if {$spef_corner ne $::env(POWER_CORNER)} {
+            puts "FAIL parasitics: the $::env(POWER_CORNER) corner was given the $spef_corner corner's parasitics, $spef"
+            exit 1
+        }
+    }
+    flow {
+        set scale 1
+    }
+    default {
+        puts "FAIL parasitics: no extraction known for $spef, so the reports could not name it"
+        exit 1
+    }
+}
+if {![file readable $spef]} {
+    puts "FAIL parasitics: missing file $spef"
+    exit 1
+}
+set header [open $spef]
+set unit ""
+for {set count 0} {$count < 40 && [gets $header line] >= 0} {incr count} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+PF\s*$} $line -> unit]} break
+}
+close $header
+if {![string is double -strict $unit] || abs($unit - $scale) > 1e-6} {
+    puts "FAIL parasitics: $spef has a capacitance unit of '$unit' pF, where its extraction gives $scale"
+    exit 1
+}
+set record [open $report_dir/extraction.txt w]
+puts $record "$spef\t$extraction"
+close $record
 
 # Cells, memories and the routed layout
 foreach lef $::env(POWER_LEFS) {
@@ -8,7 +47,6 @@ foreach lib $::env(POWER_LIBS) {
     read_liberty $lib
 }
 read_def $::env(POWER_DEF)
-set report_dir $::env(POWER_OUT)
 
 # Voltage and temperature of every library read, which name the corner in the reports
 set libraries [open $report_dir/libraries.txt w]

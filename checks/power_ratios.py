@@ -110,6 +110,25 @@ def read_libraries(path):
     return conditions.pop()
 
 
+# The SPEF that an analysis read and its extraction: the views' SPEF of a corner with its capacitance
+# scale, or the flow's own
+def read_extraction(path):
+    lines = read_lines(path)
+    fields = lines[0].split("\t") if len(lines) == 1 else []
+    words = fields[1].split() if len(fields) == 2 else []
+    if words != ["flow"] and (len(words) != 3 or words[0] != "views"):
+        raise Failure(f"{path}: no extraction named")
+    return fields[0], tuple(words)
+
+
+def extraction_text(extraction):
+    spef, words = extraction
+    if words[0] == "flow":
+        return f"{spef}, the flow's own extraction (vias at a tenth of the technology LEF's resistance, no corner scaling)"
+    return (f"{spef}, the views' extraction of the {corner_name(words[1])} corner with sign-off's RC scaling "
+            f"(capacitance x{words[2]}, vias at the technology LEF's resistance)")
+
+
 def unit_of(name):
     first = name.split(".")[0]
     if first.startswith("g_core[") or first in UNITS:
@@ -239,7 +258,8 @@ def breakdown(run, corner, result):
     owner = owners(instances)
     total = result["cells"]
     lines = [f"Power breakdown of the {run} run, window {result['window'][0]} to {result['window'][1]} ns, "
-             f"{corner_label(corner, result['conditions'])}", ""]
+             f"{corner_label(corner, result['conditions'])}",
+             f"Parasitics: {extraction_text(result['extraction'])}", ""]
 
     lines.append("Power group      Internal (mW)  Switching (mW)  Leakage (mW)  Total (mW)")
     for group in GROUPS:
@@ -323,10 +343,14 @@ def measure(run, folder, corner):
         if cells <= 0:
             raise Failure("no standard-cell power")
         window = read_window(f"{folder}/window.txt")
+        extraction = read_extraction(f"{folder}/{corner}/extraction.txt")
+        if extraction[1][0] == "views" and extraction[1][1] != corner:
+            raise Failure(f"parasitics of the {corner_name(extraction[1][1])} corner, {extraction[0]}")
     except Failure as failure:
         raise Failure(f"{label}: {failure}")
     return {"window": window, "groups": groups, "cells": cells, "macro": groups["macro"][3],
-            "pins": (annotated, pins), "instances": instances, "conditions": conditions}
+            "pins": (annotated, pins), "instances": instances, "conditions": conditions,
+            "extraction": extraction}
 
 
 # Internal, switching and leakage power of the standard cells and of the memories
@@ -355,6 +379,8 @@ def main():
             found = {results[corner][run]["conditions"] for run in TARGETS}
             if len(found) > 1:
                 raise Failure(f"the runs at the {corner_name(corner)} corner read libraries of different corners")
+            if len({results[corner][run]["extraction"] for run in TARGETS}) > 1:
+                raise Failure(f"the runs at the {corner_name(corner)} corner read different parasitics")
         if len({results[corner]["workload"]["conditions"] for corner in corners}) < len(corners):
             raise Failure("two corners read libraries of the same voltage and temperature")
     except Failure as failure:
@@ -363,11 +389,13 @@ def main():
 
     labels = {corner: corner_label(corner, results[corner]["workload"]["conditions"]) for corner in corners}
     misses = []
-    lines = ["Ratio of standard-cell power to full load",
-             "",
-             f"{'':<8}  {'':<23}  {'':<12}" + "".join(f"    {labels[corner]:<34}" for corner in corners),
-             f"{'Run':<8}  {'Window (ns)':<23}  {'Target':<12}" + "    Cells (mW)  Memories (mW)  Ratio" * len(corners),
-             f"{'-' * 8}  {'-' * 23}  {'-' * 12}" + f"    {'-' * 10}  {'-' * 13}  {'-' * 5}" * len(corners)]
+    lines = ["Ratio of standard-cell power to full load", ""]
+    lines += [f"Parasitics, {corner_name(corner)} corner: {extraction_text(results[corner]['workload']['extraction'])}"
+              for corner in corners]
+    lines += ["",
+              f"{'':<8}  {'':<23}  {'':<12}" + "".join(f"    {labels[corner]:<34}" for corner in corners),
+              f"{'Run':<8}  {'Window (ns)':<23}  {'Target':<12}" + "    Cells (mW)  Memories (mW)  Ratio" * len(corners),
+              f"{'-' * 8}  {'-' * 23}  {'-' * 12}" + f"    {'-' * 10}  {'-' * 13}  {'-' * 5}" * len(corners)]
     for run, target in TARGETS.items():
         window = results[corners[0]][run]["window"]
         goal = "full load" if target is None else f"at most {target:.2f}"

@@ -11,8 +11,8 @@ layer keeps its bounding box, grown by KEEP_OUT, free of fill. The squares
 follow the kit's fill rules: 1 to 5 um wide (AFil.a1, AFil.a), 0.42 um apart
 (AFil.b), 0.42 um from Activ (AFil.c1), 1.1 um from Cont and GatPoly (AFil.c)
 and 1.0 um from NWell (AFil.d); a cell's bounding box holds all its shapes, so
-KEEP_OUT covers the last three. The die edge keeps EDGE free, so that the
-chip's fill outside meets the spacing too.
+KEEP_OUT covers the last three. The die edge keeps EDGE free, at least half
+the Activ spacing (Act.b), so that the chip's Activ outside can come as close.
 
 The report gives the squares placed and their area, and the script fails
 where the GDS has no single top cell or no fill finds room.
@@ -25,7 +25,9 @@ FILL_LAYER = (1, 22)
 # Front-end layers: Activ, Activ:filler, GatPoly, GatPoly:filler, Cont, nSD, pSD, NWell, ThickGateOx
 FRONT_END = [(1, 0), (1, 22), (5, 0), (5, 22), (6, 0), (7, 0), (14, 0), (31, 0), (44, 0)]
 KEEP_OUT = 1.2
+# Die edge kept free, and the Activ spacing (Act.b) of which it must keep half
 EDGE = 0.5
+ACTIV_SPACING = 0.21
 # Passes, larger squares first: (size, space between squares), in um
 PASSES = [(5.0, 1.0), (3.0, 1.0), (1.6, 0.6)]
 
@@ -45,6 +47,8 @@ def grid_boxes(area, size, pitch, dbu):
 def main():
     if len(sys.argv) != 4:
         sys.exit(__doc__.splitlines()[2])
+    if EDGE < ACTIV_SPACING / 2:
+        sys.exit(f"activ_fill: {EDGE} um at the die edge is under half of Act.b ({ACTIV_SPACING} um)")
     source, target, report_path = sys.argv[1:]
     layout = db.Layout()
     layout.read(source)
@@ -96,6 +100,8 @@ def main():
 
     die_area = die.area() * dbu * dbu
     fill_area = fill.area() * dbu * dbu
+    bounds = fill.bbox()
+    closest = min(bounds.left - die.left, bounds.bottom - die.bottom, die.right - bounds.right, die.top - bounds.top)
     with open(report_path, "w") as report:
         report.write(f"top cell {top.name}, die {die.width() * dbu:.2f} x {die.height() * dbu:.2f} um\n")
         report.write(f"instances with front-end layers kept out: {counted}, grown by {KEEP_OUT} um\n")
@@ -104,6 +110,7 @@ def main():
             report.write(line + "\n")
         report.write(f"Activ:filler {fill.count()} squares, {fill_area:.1f} um2, "
                      f"{100 * fill_area / die_area:.3f}% of the die\n")
+        report.write(f"closest to the die edge: {closest * dbu:.3f} um, at least {EDGE} um\n")
     print(open(report_path).read(), end="")
 
 

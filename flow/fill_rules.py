@@ -10,6 +10,10 @@ review, case F2). Here Metal1 to Metal5 take shapes from 5 x 5 um down to
 other fill and to other metal. The kit's bounds are 1 um of width, 5 um at most
 (MFil.a1, MFil.a2) and 0.42 um of space (MFil.c). TopMetal1 keeps the kit's
 rules, and TopMetal2 gets no fill: it is the chip's layer over the block.
+
+Every filled layer keeps half its least spacing from the outline, where the
+kit's rules give none, so that a chip wire or a neighbour's fill can come as
+close from outside.
 """
 import json
 import sys
@@ -22,6 +26,14 @@ MIN_WIDTH = 1.0
 MAX_WIDTH = 5.0
 MIN_SPACE = 0.42
 
+# Least spacing of each filled layer in um (M1.b, M2.b to M5.b, TM1.b), half of which stays free at the
+# outline. The density fill ignores space_to_outline and fills the core area alone, which the outline
+# script sets 4.32 um (east and west) and 7.56 um (north and south) inside the die, so that margin is
+# what holds the fill in. The value is written all the same, and the views' GDS check holds the final
+# layout to it.
+OUTLINE_SPACING = {"Metal1": 0.18, "Metal2": 0.21, "Metal3": 0.21, "Metal4": 0.21, "Metal5": 0.21,
+                   "TopMetal1": 1.64}
+
 
 def main():
     if len(sys.argv) != 3:
@@ -32,6 +44,8 @@ def main():
         if name not in layers or "non-opc" not in layers[name]:
             sys.exit(f"fill_rules: the kit's fill rules have no non-opc entry for {name}")
     del layers["TopMetal2"]
+    for name, spacing in OUTLINE_SPACING.items():
+        layers[name]["space_to_outline"] = spacing / 2
     for name in LAYERS:
         shape = layers[name]["non-opc"]
         if len(shape["width"]) != 1 or len(shape["height"]) != 1:

@@ -15,8 +15,8 @@ VIEWS_LIBS_fast := $(subst slow_1p08V_125C,fast_1p32V_m40C,$(CELL_SLOW_LIB)) $(M
 VIEWS_LIBS_typ := $(subst slow_1p08V_125C,typ_1p20V_25C,$(CELL_SLOW_LIB)) $(MEMORY_TYP_LIBS)
 
 # Sessions run one at a time, since each of them takes all of THREADS
-.NOTPARALLEL: views views-bad views-models views-models-bad
-.PHONY: views views-bad views-models views-models-bad
+.NOTPARALLEL: views views-bad views-models views-models-bad views-layout views-layout-bad views-parasitics
+.PHONY: views views-bad views-models views-models-bad views-layout views-layout-bad views-parasitics
 
 views: $(VIEWS_FILES) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/models/block_$(corner).txt)
 	@$(call views_present,$(VIEWS_FILES))
@@ -60,9 +60,25 @@ views_constraints_read = CHECK_DEF=$(VIEWS)/fluorite.def CHECK_LEFS="$(LEFS)" CH
     { grep -q '^END CONSTRAINTS' $(2)_$(3).log || { echo "FAIL $(1) was not read to its end"; false; }; }
 
 # The GDS read back as the chip's merge reads it: one top cell named fluorite with the abstract's outline,
-# every cell placed in it drawn, every pin of the abstract labelled, and nothing on TopMetal2 (layer 134).
+# every cell placed in it drawn, every pin of the abstract labelled, nothing on TopMetal2 (layer 134), and
+# the metal and Activ fill at least half its layer's spacing inside the outline.
 # $(call views_layout,GDS,LEF)
 views_layout = python3 flow/check_gds.py $(1) $(2)
+
+# The GDS read back alone, without the models
+views-layout: $(VIEWS)/fluorite.gds $(VIEWS)/fluorite.lef
+	@$(call views_layout,$(VIEWS)/fluorite.gds,$(VIEWS)/fluorite.lef)
+
+# Failing case of the fill at the outline: a copy of the GDS with the Metal3 fill shape nearest the west
+# edge moved onto it
+views-layout-bad: $(VIEWS)/fluorite.gds $(VIEWS)/fluorite.lef tests/cases/fill_at_outline.py
+	mkdir -p $(VIEWS_WORK)/bad
+	python3 tests/cases/fill_at_outline.py $(VIEWS)/fluorite.gds $(VIEWS_WORK)/bad/fill_at_outline.gds
+	@( $(call views_layout,$(VIEWS_WORK)/bad/fill_at_outline.gds,$(VIEWS)/fluorite.lef) ) \
+	    > $(VIEWS_WORK)/bad/fill_at_outline.out 2>&1; \
+	    status=$$?; cat $(VIEWS_WORK)/bad/fill_at_outline.out; \
+	    test $$status -ne 0 && grep -q '^FAIL .*fill_at_outline.gds: Metal3 fill 0.000 um from the outline, under half of M3.b (0.105 um)' \
+	        $(VIEWS_WORK)/bad/fill_at_outline.out
 
 # A copy of the final layout, taken again only when its content changes. The flow may be writing
 # its results while they are copied, so the copy is refused when a file changed meanwhile, or when
@@ -123,6 +139,17 @@ $(VIEWS)/fluorite_%.spef: $(VIEWS_WORK)/fluorite_nominal.spef
 	    || { echo "FAIL no capacitance unit scaled for the $* corner"; rm -f $@.tmp; exit 1; }
 	@grep -m1 '^\*C_UNIT' $@.tmp | sed 's/^/$* /'
 	mv $@.tmp $@
+
+# The SPEF of each corner alone, for the clock tree and power checks, which take these by default
+views-parasitics: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/fluorite_$(corner).spef)
+
+# What a SPEF file is, for the clock tree and power checks to name in their reports: "views CORNER SCALE"
+# for the views' SPEF of a corner, "flow" for the final stage's own (its vias at a tenth of the
+# technology LEF's resistance), "none", or nothing for any other file, which those checks refuse.
+# $(call views_extraction,FILE)
+views_extraction = $(strip $(if $(filter none,$(1)),none,$(if $(filter $(abspath $(RESULTS)/6_final.spef),$(abspath $(1))),flow,\
+    $(foreach corner,$(VIEWS_CORNERS),$(if $(filter $(abspath $(VIEWS)/fluorite_$(corner).spef),$(abspath $(1))),\
+    views $(corner) $(VIEWS_CAPACITANCE_$(corner)))))))
 
 # Timing models, one corner a session, each from its own parasitics. The model is written from the
 # functional constraints less their set_driving_cell line, because the driving cell would be counted into
