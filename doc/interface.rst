@@ -269,11 +269,53 @@ Bits     Status word field
 2        ``sb_halt_req``
 7:4      full state of X0, X1, Y0, Y1 (bit 4 is X0)
 15:8     error flags: 8 RUNNING, 9 HALTED, 10 LENGTH, 11 RANGE, 12 LOOP
-31:16    zero
+24:16    program counter, the fetch address when the status word is taken
+31:25    zero
 =======  =====================================================================
 
 ``sb_error`` is high while any core has an error flag set. A core's flags are
 cleared by its clear errors command or by ``core_rst_n``.
+
+Program counter
+~~~~~~~~~~~~~~~
+
+Bits 24:16 of the status word hold the core's fetch address, which is the
+address of the next control word to be fetched (stage F1, section Pipeline and
+latencies). It is the one program counter that this specification defines:
+START_PC loads it, the loops compare it with their end words, and a run goes on
+fetching from it. Software can therefore compare it with its own addresses. It
+is not the address of the oldest word in flight, since that would need nine
+more flip-flops for every stage of every core.
+
+===================================  ==========================================================
+Core                                 Program counter
+===================================  ==========================================================
+running                              The fetch address in the cycle that the status word is
+                                     taken, so it depends on timing. In a one-word loop at b
+                                     that still has passes to go, fetch reads b in every cycle,
+                                     and the field reads b.
+stopped by a halt word at h          The second word after h in program order: h + 2 in
+                                     straight-line code, with the branch of a loop end word
+                                     taken where it applies. A decoded halt word holds F1 and
+                                     F2, so the first word after h waits in F2. The fifth loop
+                                     word, which acts as a halt word, reads the same.
+halt command or ``sb_halt_req``      The next word to fetch. The words before it in program
+                                     order that are in flight (F2 to W) complete after the
+                                     next run.
+restarted                            START_PC until the core's first fetch. A restart while
+                                     ``sb_halt_req`` is high leaves the core halted with START_PC
+                                     in the field.
+after ``core_rst_n``                 0, where a run without a restart starts fetching.
+program written while halted         unchanged
+===================================  ==========================================================
+
+The rule for a halt word is fixed, so bring-up software can find the halt word
+that stopped a core. For example, a core that stops on a halt word at 40 in
+straight-line code reads 42. One that stops on a halt word at 23, which ends a
+loop body from 20 to 23 with passes to go, reads 21, and on the last pass it
+reads 25.
+
+Release 1.1 has zero in bits 31:16 of the status word.
 
 Control word
 ------------
