@@ -799,3 +799,60 @@ sign-off's RTL check could not map the unpacked array with sixteen gated write
 clocks (run record signoff-gated). Every later change to rtl/ needs a reason
 from a report, a review or a failing test, and is listed here with that reason.
 The closure of the 62% floorplan and the release changed no RTL.
+
+ECO 1: program counter in the status word
+-----------------------------------------
+
+Release 1.2 adds the core's program counter to bits 24:16 of its status word
+(interface specification, section Program counter) as a functional ECO on
+release 1.1, since the chip already holds that layout. The frozen RTL, the
+testbench, the model and the flow's scripts stay as they are, and
+``make final`` still builds release 1.1. The ECO's changes to the RTL, the
+model, the test cases, the testbench and its vectors are patches in
+eco/pc_status/, which ``make eco-sources`` applies to a copy of the sources in
+build/eco/src/. A patch that needs fuzz or an offset stops the copy.
+
+In the release, status bits 31:16 are zero, so synthesis folded the status word
+out of bits 16 to 24 of each core's output word. There each bit is the queue
+head's data, gated off while the core offers its status packet. The patched
+RTL gives ``offer_status ? status_word : queue data``, so each of those bits
+only needs ``offer_status & pc[k]`` ORed in where the core drives it. That
+difference is written as a small module, eco/pc_status/patch.sv, and synthesized
+with the release's library and barred cells into nine ``sg13g2_a21o_1`` and two
+inverters.
+
+The ECO is a stage on release 1.1's routed database (5_route.odb), in a flow
+variant of its own (``make eco``):
+
+1. eco/pc_status/layout.tcl finds the points in the layout. It traces each bit
+   from the output merge's skid register back through the merge to the net
+   that each core's gate drives, and takes that gate onto a net of its own,
+   which becomes the patch's input. The program counter and ``offer_status``
+   are found by their register names.
+2. flow/eco_functional.tcl inserts one copy of the patch for each core. Each
+   input that a release net feeds goes through an ``sg13g2_buf_4`` beside that
+   net's driver, so that the release's paths see one more pin and the new wire,
+   up to 1.3 mm from the sequencer to the output queue, hangs on the buffer.
+   Each new cell starts at the median of the centres of the nets it joins and
+   is legalized with every release cell locked. Fillers are taken out and put
+   back around the new cells, and only the nets whose pins changed lose their
+   wires and are routed again, with antenna repair as in the flow.
+3. The flow's post-route repair (flow/eco.tcl), fill and GDS follow as for the
+   release.
+
+No flip-flop is added, so the scan chains and the clock tree are the release's.
+A first insertion without the buffers loaded each program counter flop with
+its long new wire (a slew of 1.76 ns), missed setup by 62 ps on the loop stack
+and broke five fanout and capacitance limits. The post-route repair then added
+170 cells, 159 of them hold pads far from the change, and resized and moved a
+release flop (run record eco1).
+
+The ECO has its own sign-off configuration, signoff/fluorite-eco1.toml, with
+the same locked limits and a [frozen] table against release 1.1's final DEF
+that keeps the ports, pins, pin order, outline, clock tree and the placement of
+every cell. Its goals are the ECO's own: at most 200 cells added, no release
+cell moved, and the nets routed again counted. Its design is the patched copy,
+so the testbench, coverage and mutants run on the patched RTL, and sign-off's
+gate simulation on the ECO's netlist. ``make eco-equivalence`` proves the ECO's
+final netlist equal to the patched RTL, and ``make eco-equivalence-bad`` proves
+it different from the release's RTL, at ``m_axis_tdata[17]``.

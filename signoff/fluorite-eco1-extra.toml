@@ -1,0 +1,7 @@
+include = ["signoff/fluorite.limits.toml", "signoff/power_sources.toml", "signoff/fluorite-eco1-design.toml"]
+
+# The kit's extra DRC rules on the ECO's GDS, which sign-off leaves out of a release over 10,000 cells.
+# Run with --only drc (make drc-extra); the density rules run in the ECO's sign-off.
+[decks]
+extra_rules = true
+density = false
