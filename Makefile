@@ -16,7 +16,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 LEFS := $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(MEMORY_LEFS)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: ci-function ci-layout ci-netlist ci-clocks ci-eco synth floorplan place cts grt route final early check check-bad constraints constraints-bad check-route check-route-bad eco-bad picture fill-pictures density-report ci power-sources signoff
+.PHONY: ci-function ci-eco-function ci-layout ci-netlist ci-clocks ci-eco synth floorplan place cts grt route final early check check-bad constraints constraints-bad check-route check-route-bad eco-bad picture fill-pictures density-report ci power-sources signoff
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.def
@@ -338,24 +338,28 @@ density-report: $(RESULTS)/6_final.gds flow/density_report.py
 	python3 flow/density_report.py $< $(REPORTS)/6_density.rpt
 
 # What CI runs on every landing: the model's self-test, the same for ECO 1's patched model, sign-off's
-# source checks with the mutants and coverage beside the flow at full size through detailed routing and
-# the DEFs that the checks read, then four chains side by side: the placement, constraint and route
-# checks with their failing cases and sign-off's early run; the equivalence of the final netlist with
-# the RTL and the port registers; the scan shift and four-state reset runs, the views' parasitics with
+# source checks with the mutants and coverage, and ECO 1's testbench and coverage on the patched RTL,
+# beside the flow at full size through detailed routing and the DEFs that the checks read, then four
+# chains side by side: the placement, constraint and route checks with their failing cases and
+# sign-off's early run; the equivalence of the final netlist with the RTL and the port registers; the scan shift and four-state reset runs, the views' parasitics with
 # the clock tree on them, and the views' GDS check with its failing case; and the post-route ECO's
-# failing case, then ECO 1 on the routed layout with its equivalence proof and failing
-# case, and its testbench and coverage on the patched RTL. The chains
-# share no files.
+# failing case, then ECO 1 on the routed layout with its equivalence proof and failing case. The
+# chains share no files.
 CI_CHAINS := ci-layout ci-netlist ci-clocks ci-eco
 
 ci:
 	$(MAKE) -C model test
 	$(MAKE) --no-print-directory eco-model-test
-	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-function final $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
+	$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci-function ci-eco-function final \
+	    $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
 	$(MAKE) --no-print-directory -j 4 --output-sync=recurse $(CI_CHAINS)
 
 ci-function:
 	signoff run signoff/fluorite.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j $(THREADS)
+
+ci-eco-function:
+	signoff run signoff/fluorite-eco1.toml --only lock,design,bench,coverage --out build/signoff/ci-eco-function \
+	    -j $(THREADS)
 
 ci-layout:
 	$(MAKE) check
@@ -386,8 +390,6 @@ ci-eco:
 	$(MAKE) eco
 	$(MAKE) eco-equivalence
 	$(MAKE) eco-equivalence-bad
-	signoff run signoff/fluorite-eco1.toml --only lock,design,bench,coverage --out build/signoff/ci-eco-function \
-	    -j $(THREADS)
 
 # Feed points for the IR drop, from the final layout's TopMetal1 straps; the committed copy must match
 $(BUILD)/power_sources.toml: $(RESULTS)/6_final.def flow/power_sources.py
