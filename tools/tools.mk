@@ -7,8 +7,9 @@ TOOL_VERSIONS := $(shell $(GATESYN) --version 2>/dev/null; $(LAYPNR) -version 2>
 SYNTH = $(GATESYN) tools/synth.tcl
 
 # Flow stages, each run as the flow's do- target. The flow takes its thread count as NUM_CORES,
-# which has nothing to do with the cluster's NUM_CORES.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+# which has nothing to do with the cluster's NUM_CORES. Its steps run one at a time (-j 1): the flow
+# gives its do- targets no order among themselves, and under CI's parallel make two of them ran at once.
+ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
        WORK_HOME=$(abspath $(BUILD)) FLOW_VARIANT=base NUM_CORES=$(THREADS) \
        OPENROAD_EXE=$(shell command -v $(LAYPNR))
 
