@@ -34,8 +34,9 @@ equivalence-bad:
 # ECO 1's final netlist against the patched RTL, and its failing case: the same netlist against the
 # release's RTL, where eqcheck must find bits 24:16 of the status word to differ. The difference lies
 # deep, since a core must be loaded and run before its status word holds anything but a zero program
-# counter: the search took 448 s on a quiet machine and ran out of 900 s beside CI's other chains.
-EQ_DIFFERENCE_BUDGET = 1800
+# counter: the search took 448 s on a quiet machine, ran out of 900 s beside CI's other chains, and took
+# 1509 s in a CI run that shared the machine with a whole sign-off.
+EQ_DIFFERENCE_BUDGET = 3600
 .PHONY: eco-equivalence eco-equivalence-bad
 eco-equivalence:
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(ECO_RESULTS)/6_final.v RTL="$(ECO_RTL)" \
