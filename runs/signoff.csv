@@ -19,3 +19,23 @@ fluorite,setup_slack_ns,0.441519
 fluorite,synth_cells,74609
 fluorite,timed_endpoints,67234
 fluorite,wire_length_um,4.96523e+06
+fluorite-eco1,bench_fir_cycles_per_sample,32
+fluorite-eco1,bench_idle_end_ns,46602
+fluorite-eco1,bench_idle_start_ns,26602.8
+fluorite-eco1,bench_partial_end_ns,163736
+fluorite-eco1,bench_partial_start_ns,35856.3
+fluorite-eco1,bench_steady_end_ns,547113
+fluorite-eco1,bench_steady_start_ns,169036
+fluorite-eco1,cell_area_um2,1.42845e+06
+fluorite-eco1,core_area_um2,5.00757e+06
+fluorite-eco1,die_area_um2,5.08504e+06
+fluorite-eco1,excepted_endpoints,200
+fluorite-eco1,exceptions,26
+fluorite-eco1,hold_slack_ns,0.04249
+fluorite-eco1,max_delays_ns,7.692
+fluorite-eco1,period_ns,7.692
+fluorite-eco1,power_mw,85.462
+fluorite-eco1,setup_slack_ns,0.441495
+fluorite-eco1,synth_cells,75111
+fluorite-eco1,timed_endpoints,67234
+fluorite-eco1,wire_length_um,5.0126e+06
