@@ -385,11 +385,12 @@ ci-clocks:
 	$(MAKE) views-layout
 	$(MAKE) views-layout-bad
 
+# ECO 1 after the base flow, with its equivalence proof. Its failing case runs in make signoff only: its
+# search must load and run a core, and took from 7 to 43 minutes, against CI's 30 minutes for the whole run.
 ci-eco:
 	$(MAKE) eco-bad
 	$(MAKE) eco
 	$(MAKE) eco-equivalence
-	$(MAKE) eco-equivalence-bad
 
 # Feed points for the IR drop, from the final layout's TopMetal1 straps; the committed copy must match
 $(BUILD)/power_sources.toml: $(RESULTS)/6_final.def flow/power_sources.py
