@@ -29,15 +29,20 @@ release-1.0      c33fc97    release     +0.442     0         +0.041  0         0
 density-trial    c33fc97 +  GDS         --         --        --      --        --   5.085
 density-1        88757bd    GDS, parts  +0.442     0         +0.041  0         1    5.085 (1.427)
 release-1.1      88757bd    sign-off    +0.442     0         +0.041  0         1    5.085 (1.427)
+eco1             6f6a345 +  GDS         +0.346 f   0         +0.036  0         0    5.085
+release-1.2      2b3b6df    sign-off    +0.441     0         +0.042  0         1    5.085 (1.428)
 ===============  =========  ==========  =========  ========  ======  ========  ===  =============
 
 "26cbab9 +" and "9ccc6e8 +" are those commits with the work tree's
 uncommitted RTL and flow, "c33fc97 +" that commit with other fill rules, and "est" is synthesis's estimate of the layout.
-From signoff-4-cores on, every run but density-trial is of a commit as it stands. The DRC column counts the router's markers up to
+From signoff-4-cores on, every run but density-trial and eco1 is of a commit as it stands. The DRC column counts the router's markers up to
 route-4-cores and the kit's DRC deck's markers in the sign-off runs; from
 density-1 on the deck includes the density rules, whose one marker is TM2.c.
 "GDS, parts" is a GDS with sign-off's drc, lvs, timing and layout checks run
-on it apart. The
+on it apart. "6f6a345 +" is that commit with the run record's first
+insertion, and "f" marks the figures of the ECO stage's own extraction.
+Release-1.2's ``make signoff`` ran on 46e67a3, which differs from 2b3b6df
+only in the rows that it added to runs/signoff.csv. The
 power-gated figures are the flow's own.
 From grid-metal5 on, the runs are at four cores; place-gated and later use
 the RTL with explicit clock gates.
@@ -79,3 +84,10 @@ Records
   which is the chip's.
 - ``release-1.1.rst``: ``make signoff`` from a clean checkout with the density
   rules on, SIGNOFF OPEN with TopMetal2's density rule as the one open item.
+- ``eco1.rst``: ECO 1 on release 1.1's routed database; the first insertion,
+  which loaded the program counter flops with long wires and moved a release
+  flop in its repair, and the isolation buffers that left nothing to repair.
+- ``release-1.2.rst``: ``make signoff`` from a clean checkout, release 1.1
+  again and ECO 1 with its own sign-off, then the ``--release`` run on ECO 1,
+  and the kit's extra DRC rules on its GDS, whose largest part ran past
+  sign-off's time-out.
