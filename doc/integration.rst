@@ -5,7 +5,37 @@ Fluorite-DSP is delivered as one hard macro, ``fluorite``, of 4484.16 x 1134.00
 um in IHP SG13G2, with four cores. This note gives what the chip needs to place,
 power, clock, time and test it. The ports and their behaviour are in the
 interface specification, and the design in the specification. Every figure
-below is from the layout of release 1.1, and names the run that gave it.
+below names the run that gave it: release-1.2 for the present layout, and
+release-1.1 where ECO 1 left the figure as it was.
+
+Release 1.2
+-----------
+
+Release 1.2 is ECO 1 on release 1.1: bits 24:16 of each core's status word now
+give its program counter. It was made on release 1.1's routed database with
+every cell of that release locked, so the outline, the pins and their order,
+the clock tree and the place of every release cell are the same, and sign-off's
+[frozen] check holds the layout to that (run record release-1.2).
+
+================================  ===============================================================
+View                              Release 1.2
+================================  ===============================================================
+``fluorite.lef``                  stays: equal to release 1.1's byte for byte
+Pins, outline, supply straps      stay
+``constraints/fluorite_*.sdc``    stay: the committed constraints did not change
+``fluorite.gds``                  take again: 84 new cells, 160 nets routed again, and the
+                                  fill made again by the final stage
+``fluorite.v``, ``fluorite.def``  take again
+``fluorite_*.spef``               take again, all three corners
+``fluorite_*.lib``                take again, all three corners, each from its own SPEF
+``fluorite_func.sdc``,            take again: the budgets are the same, but the register
+``fluorite_shift.sdc``            that they count from is chosen again on each layout
+                                  (``g_core[3].u_core.u_operand_regs.y1[29]`` where release
+                                  1.1 named ``g_core[0].u_bus_slice.skid_data[5]``)
+================================  ===============================================================
+
+Software that reads the status word must allow for the new field: bits 31:16
+were zero in release 1.1.
 
 Placement and pins
 ------------------
@@ -68,29 +98,30 @@ chip joins them from TopMetal2 straps that cross them, with
 
 The block's own static IR drop was judged with the supply fed where such
 TopMetal2 straps would cross, one row every 200 um (five rows), and is 0.118% on
-VDD and 0.125% on VSS at full load (run record release-1.1). The 3% of the
+VDD and 0.125% on VSS at full load (run records release-1.1 and release-1.2). The 3% of the
 specification then leaves the rest for the chip's grid, as long as the chip
 feeds at least as densely.
 
 The power of the three testbench runs, on the routed netlist with each
-corner's parasitics (run record release-1.1), in mW:
+corner's parasitics (run record release-1.2, ECO 1's layout), in mW:
 
 ========  =========================  =============  ===============  ===============
 Run       What runs                  Corner         Cells            Memories
 ========  =========================  =============  ===============  ===============
-Full      all cores on a 64-tap FIR  slow           38.984           37.053
-load                                 typical        47.457           45.659
-Partial   core 0 on an 8-bit         slow           11.172 (0.287)   13.769
-          search, the others halted  typical        13.639 (0.287)   16.956
-Idle      all cores halted, clocks   slow           5.371 (0.138)    0.026
-          running                    typical        6.633 (0.140)    0.004
+Full      all cores on a 64-tap FIR  slow           39.061           37.053
+load                                 typical        47.544           45.659
+Partial   core 0 on an 8-bit         slow           11.216 (0.287)   13.769
+          search, the others halted  typical        13.689 (0.288)   16.956
+Idle      all cores halted, clocks   slow           5.376 (0.138)    0.026
+          running                    typical        6.638 (0.140)    0.004
 ========  =========================  =============  ===============  ===============
 
 The ratios to full load are in brackets. The slow corner is 1.08 V and 125 C,
 the typical 1.2 V and 25 C. At full load and the slow corner the block draws
 70.4 mA from VDD, which returns through VSS: 36.1 mA for the standard cells,
-of which 9.2 mA for the clock network, and 34.3 mA for the memories. These
-are averages over the run, power over the supply voltage. Peaks within a
+of which 9.2 mA for the clock network, and 34.3 mA for the memories (run
+record release-1.1; ECO 1 adds 0.08 mW at full load). These are averages over
+the run, power over the supply voltage. Peaks within a
 cycle were not analysed.
 
 Clocks and resets

@@ -1,6 +1,84 @@
 Fluorite-DSP release notes
 ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 of the ``fluorite`` hard macro is ECO 1 on release 1.1: each
+core's status word now gives the core's program counter in bits 24:16
+(interface specification, section Program counter). The change is a stage on
+release 1.1's routed database, so the chip keeps the release's abstract, pins
+and placement (specification, section ECO 1). From a clean checkout of commit
+46e67a3, beside the lock, ``make signoff SIGNOFF_ARGS=--record`` built
+release 1.1 again to the same final DEF, signed it off, built ECO 1 on it and
+signed that off with its own configuration, signoff/fluorite-eco1.toml, and
+passed every check of the project's own on both layouts (run record
+release-1.2).
+
+ECO 1's sign-off gives release 1.1's verdict, SIGNOFF OPEN: 29 checks pass,
+among them frozen, which finds no change to release 1.1's ports, pins, pin
+order, outline, clock tree or placement, and goals, and drc fails only on
+TopMetal2's global density (TM2.c), as in release 1.1. Its figures are in
+runs/signoff.csv as ``fluorite-eco1``, commit 2b3b6df. ``signoff run
+signoff/fluorite-eco1.toml --release`` on that commit and build gave SIGNOFF
+FAIL, as for release 1.1: 30 checks pass, the lock, the frozen layout, the
+goals and the 22 recorded figures among them, and drc fails on TM2.c alone,
+since the release bars allow no open item. Release 1.2 is commit 2b3b6df.
+
+=========================  ==========================  ==============================
+Figure                     Target                      Release 1.2
+=========================  ==========================  ==============================
+Setup, slow corner         7.692 ns (130 MHz)          +0.441 ns (func), +5.263 ns (shift)
+Hold, every corner         at least 0                  +0.042 ns, fast corner
+FIR throughput             at most 32 cycles a sample  32.0 on every core
+Cells added                under 200 (goal)            84
+Release cells moved        none (goal)                 none; none resized or removed
+Nets routed again          counted (goal)              183 by sign-off's count
+Static IR drop             at most 3% a rail           0.118% on VDD, 0.125% on VSS
+Power, typical, workload   --                          85.46 mW (release 1.1: 85.38)
+Idle / partial power       at most 0.15 / 0.40         0.138 / 0.287 at the slow corner
+=========================  ==========================  ==============================
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Status word bits 24:16 give the core's program counter, the address of the
+  next word to fetch. Nothing else at the ports, in the registers or in the
+  packet format changes. Release 1.1 reads zero there.
+- The RTL, model, testbench and vector changes are patches in eco/pc_status/
+  on the frozen sources. The testbench gains the run ``status_pc``, which stops
+  each core in each way the interface specification lists and checks the field.
+- In the layout, 84 cells were added, 11 of the patch's and 10 buffers for each
+  core, with no cell of release 1.1 moved, resized or removed and no flip-flop
+  added. 160 nets were routed again by the ECO stage (183 by sign-off's count,
+  with the router's moves around them).
+- The fill keeps at least half of each layer's least spacing from the outline,
+  and the views' GDS check fails on fill that comes closer. The fill rules are
+  those of release 1.1, and the ECO's final stage fills by them.
+- The clock tree and power checks take the views' SPEF of each corner in CI as
+  well, and every report names the extraction it read.
+- ``make drc-extra`` runs the kit's extra DRC rules, which sign-off leaves out
+  of a release of this size, with a committed configuration
+  (signoff/fluorite-eco1-extra.toml).
+
+What the chip takes again and what stays is in the integration notes, section
+Release 1.2.
+
+Open items
+~~~~~~~~~~
+
+- TM2.c: the chip must bring TopMetal2 to its global density of 25% with its
+  own straps and fill, over the block too. Tried again with signoff 1.6d on
+  both layouts; it still fails.
+- The kit's extra DRC rules on release 1.2's GDS: seven of their eight parts
+  found no marker, and the largest part of the extra rules ran past sign-off's
+  time-out of 180 minutes. The configuration now allows six hours; that run has
+  not been made again (run record release-1.2).
+- Hold at the fast corner has 42 ps, on a program memory's data input.
+- The timing models leave out the 5% on-chip variation of the clock-to-output
+  arcs and the inputs' driving cell, which the chip adds.
+- Not run: dynamic IR drop and electromigration.
+
 Release 1.1
 -----------
 

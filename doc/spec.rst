@@ -853,6 +853,19 @@ that keeps the ports, pins, pin order, outline, clock tree and the placement of
 every cell. Its goals are the ECO's own: at most 200 cells added, no release
 cell moved, and the nets routed again counted. Its design is the patched copy,
 so the testbench, coverage and mutants run on the patched RTL, and sign-off's
-gate simulation on the ECO's netlist. ``make eco-equivalence`` proves the ECO's
+gate simulation on the ECO's netlist. The testbench gains the run
+``status_pc``, which stops each core at its own addresses by a halt word in
+straight-line code and at a loop's end word, by a halt command, by
+``sb_halt_req`` and by a restart held by it, and reads the field after reset
+and in a running one-word loop. Sign-off takes at most twelve runs, so the
+patched design.json runs it after ``startup`` in one entry
+(``+test=startup,status_pc``), each from reset. The testbench reads the
+patched vectors through the define ``FLUORITE_VECTORS``. The project's power
+check builds the testbench itself without that define, and so reads the
+release's vectors, which for its three runs (workload, partial, idle) ECO 1
+leaves as they were. ``make eco-equivalence`` proves the ECO's
 final netlist equal to the patched RTL, and ``make eco-equivalence-bad`` proves
-it different from the release's RTL, at ``m_axis_tdata[17]``.
+it different from the release's RTL, at a bit of ``m_axis_tdata`` between 16
+and 24. That search has to load and run a core before the field can differ, so
+it took 7 to 43 minutes in the runs so far, against under a minute for the
+proof; ``make signoff`` runs it, and CI runs the proof alone.
