@@ -2,8 +2,11 @@
 # and vector patches applied, in a copy that the ECO's bench, model and synthesis read
 ECO_SOURCES := build/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/pc_status/*.patch))
+# In a git checkout only the tracked files are copied, so that untracked files in a working tree don't
+# reach the copy; outside one (an exported tree), every file but Python's caches
 ECO_FROZEN_SOURCES := design.json \
-    $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*' | sort)
+    $(shell if git rev-parse --is-inside-work-tree > /dev/null 2>&1; then git ls-files rtl tb model tests; \
+            else find rtl tb model tests -type f -not -path '*/__pycache__/*'; fi | sort)
 ECO_MODEL_BUILD := build/eco/model
 
 .PHONY: eco-sources eco-model-test
