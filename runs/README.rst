@@ -89,5 +89,6 @@ Records
   flop in its repair, and the isolation buffers that left nothing to repair.
 - ``release-1.2.rst``: ``make signoff`` from a clean checkout, release 1.1
   again and ECO 1 with its own sign-off, then the ``--release`` run on ECO 1,
-  and the kit's extra DRC rules on its GDS, whose largest part ran past
-  sign-off's time-out.
+  and the kit's extra DRC rules on its GDS: a first run whose largest part ran
+  past sign-off's time-out, and a second with six hours allowed, which found
+  no marker.

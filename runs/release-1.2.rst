@@ -186,12 +186,12 @@ frozen layout and the goals among them, and the 22 figures match the rows of
 The kit's extra rules
 ---------------------
 
-``make drc-extra THREADS=4`` on ECO 1's GDS, built in a working tree of commit
-46e67a3 to the same final DEF (SHA-256 61e239ce...), beside the runs above,
-did not finish. Seven of the eight parts of the decks (front end, back end,
-wells and five of the six parts of the extra rules) ended with no marker; the
-largest part of the extra rules had not finished after sign-off's time-out of
-180 minutes, so the check ended in an error::
+The first ``make drc-extra THREADS=4`` on ECO 1's GDS, built in a working tree
+of commit 46e67a3 to the same final DEF (SHA-256 61e239ce...) and run beside
+the runs above, did not finish. Eight of the nine parts of the decks (front
+end, back end, wells and five of the six parts of the extra rules) ended with
+no marker; the largest part of the extra rules had not finished after
+sign-off's time-out of 180 minutes, so the check ended in an error::
 
     ERROR drc          2 of 3 items passed, 11625 s
             error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out); see .../drc/extra0.log
@@ -199,11 +199,31 @@ largest part of the extra rules had not finished after sign-off's time-out of
 
 On release 1.1's layout the whole run had taken 10,730 s (run record
 release-1.1), just inside the same time-out. signoff/fluorite-eco1-extra.toml
-now sets ``patience = 6``. That run has not been made again, so the extra rules
-are unchecked on release 1.2's GDS in the part that timed out.
+now sets ``patience = 6``, and the run was made again from commit d12c208 on a
+machine with an empty build folder: ``make eco THREADS=8`` built release 1.1's
+routed database and ECO 1 on it to the same final DEF (SHA-256 61e239ce...),
+then ``make drc-extra THREADS=4`` ran the kit's main and extra rules on its
+GDS; the TM2.c run below shared the machine for its first 27 minutes. Every
+part ended with no marker (the klayout reports of all nine parts hold no
+item), and the largest part took 104 minutes on one thread::
+
+    PASS  drc          3 of 3 items passed, 6640 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    SIGNOFF PARTIAL fluorite-eco1-extra (not signed off): 1 passed; not run: lock, design, ...
+
+The deck item reads "ran 862 KLayout rules", and the GDS held all the
+database's shapes and cells. The density rules are left out of this run
+because ECO 1's sign-off runs them (above). The first run had shared the
+machine with the ``--release`` run; the cause of the difference in time was
+not looked into further.
+
+TM2.c on ECO 1's GDS, tried once more with signoff 1.6d from the same build
+(``signoff run signoff/fluorite-eco1.toml --only drc``, 1602 s), still fails
+alone, as above.
 
 What stays open
 ---------------
 
-TM2.c, as above. The extra rules' largest part on release 1.2's GDS. Hold at
-the fast corner has 42 ps. Dynamic IR drop and electromigration were not run.
+TM2.c, as above. Hold at the fast corner has 42 ps. Dynamic IR drop and
+electromigration were not run.
