@@ -76,7 +76,9 @@ in for the block's part. It was tried again with signoff 1.6d and still
 fails. Since a release allows no open item, `signoff run --release` on ECO 1
 gave SIGNOFF FAIL on that rule alone, with 30 checks passing and the recorded
 figures matched. Every other DRC and density rule of the kit's main deck
-passes (run record release-1.2). The project's own checks pass on both
+passes, and the kit's extra rules, which sign-off leaves out of a release of
+this size, found no marker on ECO 1's GDS in a run of their own (run record
+release-1.2). The project's own checks pass on both
 layouts, and ECO 1's final netlist is proved equal to the patched RTL and
 different from the release's.
 
@@ -86,9 +88,8 @@ described in the release notes.
 
 Open: the chip must bring TopMetal2 to its density over the block. The hold
 margin at the fast corner is 42 ps, on a program memory's data input, and
-the idle ratio has 0.012 to spare at the slow corner. The largest part of the
-kit's extra DRC rules is unchecked on release 1.2's GDS (see Test). Dynamic IR
-drop and electromigration were not run.
+the idle ratio has 0.012 to spare at the slow corner. Dynamic IR drop and
+electromigration were not run.
 
 ## Test
 
@@ -130,9 +131,10 @@ minutes from a clean checkout of commit 46e67a3 on a machine with an empty
 build folder, 43 of them in ECO 1's failing equivalence case (run record
 release-1.2).
 `make drc-extra` runs the kit's extra DRC rules on ECO 1's GDS, which sign-off
-leaves out of a release of this size. Their largest part ran past sign-off's
-default time-out of 180 minutes on release 1.2's GDS, so the configuration now
-allows six hours a tool.
+leaves out of a release of this size. On release 1.2's GDS they found no
+marker in 6640 s at 4 threads, with 104 minutes in their largest part, which
+runs on one thread (run record release-1.2). Its first run ran past sign-off's
+default time-out of 180 minutes, so the configuration allows six hours a tool.
 
 The project needs the `signoff` command (the sign-off checks), OpenROAD,
 OpenSTA, OpenROAD-flow-scripts with the IHP SG13G2 platform, the IHP SG13G2
