@@ -16,7 +16,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 LEFS := $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(MEMORY_LEFS)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: ci-function ci-eco-function ci-layout ci-netlist ci-clocks ci-eco synth floorplan place cts grt route final early check check-bad constraints constraints-bad check-route check-route-bad eco-bad picture fill-pictures density-report ci power-sources signoff
+.PHONY: ci-function ci-layout ci-netlist ci-clocks ci-eco synth floorplan place cts grt route final early check check-bad constraints constraints-bad check-route check-route-bad eco-bad picture fill-pictures density-report ci power-sources signoff
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.def
@@ -130,105 +130,11 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/activ_fill.py
 	    $(REPORTS)/6_activ_fill.rpt
 	mv $(RESULTS)/6_final_filling.gds $@
 
-# ECO 1, the program counter in the status word, as stages on release 1.1's routed database in a flow
-# variant of its own. The patch's cells come from a synthesis of eco/$(ECO)/patch.sv and go where
-# eco/$(ECO)/layout.tcl says, with every cell of the release locked. The flow's post-route repair,
-# fill and GDS then follow as for the release.
-ECO := pc_status
-include eco/eco.mk
-ECO_RESULTS := $(BUILD)/results/ihp-sg13g2/fluorite/eco
-ECO_REPORTS := $(BUILD)/reports/ihp-sg13g2/fluorite/eco
-ECO_LOGS := $(BUILD)/logs/ihp-sg13g2/fluorite/eco
-ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
-
-# The buffer between a release net and the patch's wires; the program counter runs up to 1.3 mm
-# from the sequencer to the output queue
-ECO_ISOLATION_BUFFER := sg13g2_buf_4
-
-.PHONY: eco eco-final drc-extra eco-picture
-eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yosys.v
-eco-final: $(ECO_RESULTS)/6_final.def
-
-$(STAMPS)/eco_patch.hash: FORCE
-	@STAMP_SETTINGS="$(SYNTH_PATCH) $(TOOL_VERSIONS)" flow/stamp.sh $@ eco/$(ECO)/patch.sv flow/kit.mk \
-	    $(firstword $(SYNTH_PATCH_SCRIPT))
-
-$(STAMPS)/eco_insert.hash: $(RESULTS)/5_route.odb $(ECO_RESULTS)/patch.v FORCE
-	@STAMP_SETTINGS="$(ECO_ISOLATION_BUFFER)" flow/stamp.sh $@ $(STAMPS)/eco.hash $(ECO_RESULTS)/patch.v \
-	    flow/eco_functional.tcl eco/$(ECO)/layout.tcl
-
-$(STAMPS)/eco_repair.hash: $(ECO_RESULTS)/5_3_fillcell.odb FORCE
-	@flow/stamp.sh $@ $(STAMPS)/eco_insert.hash flow/eco.tcl flow/eco_timing.tcl $(ECO_SDCS)
-
-$(ECO_RESULTS)/patch.v: $(STAMPS)/eco_patch.hash
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	SYNTH_LIBS="$(CELL_SLOW_LIB)" SYNTH_LEFS="$(TECH_LEF_FILE) $(CELL_LEF_FILE)" PATCH_TOP=$(ECO)_patch \
-	PATCH_RTL=eco/$(ECO)/patch.sv PATCH_NETLIST=$@.tmp $(SYNTH_PATCH) > $(ECO_LOGS)/5_3_eco_patch.log 2>&1 || { \
-	    tail -20 $(ECO_LOGS)/5_3_eco_patch.log; exit 1; }
-	mv $@.tmp.cells $(ECO_REPORTS)/patch_cells.txt
-	mv $@.tmp $@
-
-# The patched RTL synthesized as the release was, for sign-off's equivalence with the final netlist
-ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCES)/design.json"))["files"]))')
-
-$(STAMPS)/eco_synth.hash: $(ECO_SOURCES)/design.json FORCE
-	@STAMP_SETTINGS="cores=$(CORES) $(SYNTH) $(TOOL_VERSIONS)" flow/stamp.sh $@ $(ECO_SOURCES)/design.json \
-	    $(ECO_RTL) constraints/fluorite_func.sdc tools/synth.tcl flow/kit.mk
-
-$(ECO_RESULTS)/1_2_yosys.v: $(STAMPS)/eco_synth.hash
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	SYNTH_THREADS=$(THREADS) SYNTH_TOP=fluorite SYNTH_CORES="$(CORES)" SYNTH_RTL="$(ECO_RTL)" \
-	SYNTH_SDC=constraints/fluorite_func.sdc SYNTH_LIBS="$(CELL_SLOW_LIB) $(MEMORY_SLOW_LIBS)" \
-	SYNTH_LEFS="$(TECH_LEF_FILE) $(CELL_LEF_FILE)" SYNTH_NETLIST=$@.tmp \
-	SYNTH_REPORTS=$(ECO_REPORTS) $(SYNTH) > $(ECO_LOGS)/1_2_synth.log 2>&1 || { tail -20 $(ECO_LOGS)/1_2_synth.log; exit 1; }
-	mv $@.tmp $@
-
-# The patch inserted on the release's routed database, with the touched nets routed again
-$(ECO_RESULTS)/5_3_fillcell.odb: $(STAMPS)/eco_insert.hash
-	rm -f $@
-	ECO_INPUT=$(abspath $(RESULTS)/5_route.odb) ECO_OUTPUT=$(abspath $@) ECO_WORK=$(abspath $(BUILD)/eco-insert) \
-	ECO_REPORT=$(abspath $(ECO_REPORTS)/5_3_eco_insert.rpt) ECO_DRC=$(abspath $(ECO_REPORTS)/5_3_eco_insert_drc.rpt) \
-	ECO_PATCH_NETLIST=$(abspath $(ECO_RESULTS)/patch.v) ECO_CHANGE=$(abspath eco/$(ECO)/layout.tcl) \
-	ECO_ISOLATION_BUFFER=$(ECO_ISOLATION_BUFFER) \
-	    $(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco_functional.tcl) RUN_LOG_NAME_STEM=5_3_eco_insert
-
-# The flow's post-route repair, then the final stage and the GDS with its Activ fill
-$(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco_repair.hash
-	rm -f $@.tmp
-	ECO_INPUT=$(abspath $(ECO_RESULTS)/5_3_fillcell.odb) ECO_OUTPUT=$(abspath $@) ECO_WORK=$(abspath $(BUILD)/eco-repair) \
-	ECO_REPORT=$(abspath $(ECO_REPORTS)/5_4_eco.rpt) ECO_DRC=$(abspath $(ECO_REPORTS)/5_4_eco_drc.rpt) \
-	ECO_SDCS="$(abspath $(ECO_SDCS))" $(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-
-$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/5_route.odb $(BUILD)/fill.json
-	$(ORFS_ECO) FILL_CONFIG=$(abspath $(BUILD)/fill.json) do-final
-
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def flow/activ_fill.py
-	rm -f $@ $(ECO_RESULTS)/6_final_unfilled.gds
-	$(ORFS_ECO) do-gds
-	mv $@ $(ECO_RESULTS)/6_final_unfilled.gds
-	python3 flow/activ_fill.py $(ECO_RESULTS)/6_final_unfilled.gds $(ECO_RESULTS)/6_final_filling.gds \
-	    $(ECO_REPORTS)/6_activ_fill.rpt
-	mv $(ECO_RESULTS)/6_final_filling.gds $@
-
-# The ECO's cells and the wires of the nets they join, over the die and its memories, and the layout
-# picture of the ECO as for the release
-eco-picture: $(BUILD)/pictures/eco1.png $(BUILD)/pictures/eco1_route.png
-$(BUILD)/pictures/eco1.png: $(ECO_RESULTS)/6_final.def flow/eco_picture.py
-	mkdir -p $(@D)
-	python3 flow/eco_picture.py $< eco1_ $(@D)/eco1_full.png $(MEMORY_LEFS)
-	convert $(@D)/eco1_full.png -resize 900x -colors 16 -strip PNG8:$@
-
-$(BUILD)/pictures/eco1_route.png: $(ECO_RESULTS)/6_final.def flow/picture.tcl
-	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(@D)/eco1_route_full.png PICTURE_LEFS="$(LEFS)" \
-	    $(OPENROAD) flow/picture.tcl
-	convert $(@D)/eco1_route_full.png -resize 900x -colors 16 -strip PNG8:$@
-
-# The kit's extra DRC rules on the ECO's GDS, in a run of its own: sign-off leaves them out over 10,000
-# cells, and they take about three hours here
-drc-extra: $(ECO_RESULTS)/6_final.gds $(ECO_SOURCES)/design.json
-	signoff run signoff/fluorite-eco1-extra.toml --only drc --out build/signoff/fluorite-eco1-extra -j $(THREADS)
+# The kit's extra DRC rules on the GDS, in a run of their own: sign-off leaves them out over 10,000
+# cells, and their largest part runs on one thread for close to two hours
+.PHONY: drc-extra
+drc-extra: $(RESULTS)/6_final.gds
+	signoff run signoff/fluorite-extra.toml --only drc --out build/signoff/fluorite-extra -j 4
 
 # Sign-off's constraint and tap checks on the placed layout
 early: $(RESULTS)/3_place.def
@@ -337,29 +243,24 @@ fill-pictures: $(RESULTS)/6_final.gds flow/fill_picture.py
 density-report: $(RESULTS)/6_final.gds flow/density_report.py
 	python3 flow/density_report.py $< $(REPORTS)/6_density.rpt
 
-# What CI runs on every landing: the model's self-test, the same for ECO 1's patched model, sign-off's
-# source checks with the mutants and coverage, and ECO 1's testbench and coverage on the patched RTL,
-# beside the flow at full size through detailed routing and the DEFs that the checks read, then four
-# chains side by side: the placement, constraint and route checks with their failing cases and
-# sign-off's early run; the equivalence of the final netlist with the RTL and the port registers; the scan shift and four-state reset runs, the views' parasitics with
-# the clock tree on them, and the views' GDS check with its failing case; and the post-route ECO's
-# failing case, then ECO 1 on the routed layout with its equivalence proof and failing case. The
+# What CI runs on every landing: the model's self-test and sign-off's source checks with the mutants and
+# coverage, beside the flow at full size through detailed routing and the DEFs that the checks read,
+# then four chains side by side: the placement, constraint and route checks, each with its failing
+# case, and sign-off's early run; the equivalence of the final netlist with the RTL and the port
+# registers; the scan shift and four-state reset runs, the views' parasitics with the clock tree on
+# them, and the views' GDS check with its failing case; and the post-route ECO's failing case. The
 # chains share no files.
 CI_CHAINS := ci-layout ci-netlist ci-clocks ci-eco
 
 ci:
 	$(MAKE) -C model test
-	$(MAKE) --no-print-directory eco-model-test
-	$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci-function ci-eco-function final \
+	$(MAKE) -C model check-vectors
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-function final \
 	    $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
 	$(MAKE) --no-print-directory -j 4 --output-sync=recurse $(CI_CHAINS)
 
 ci-function:
 	signoff run signoff/fluorite.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j $(THREADS)
-
-ci-eco-function:
-	signoff run signoff/fluorite-eco1.toml --only lock,design,bench,coverage --out build/signoff/ci-eco-function \
-	    -j $(THREADS)
 
 ci-layout:
 	$(MAKE) check
@@ -385,12 +286,8 @@ ci-clocks:
 	$(MAKE) views-layout
 	$(MAKE) views-layout-bad
 
-# ECO 1 after the base flow, with its equivalence proof. Its failing case runs in make signoff only: its
-# search must load and run a core, and took from 7 to 43 minutes, against CI's 30 minutes for the whole run.
 ci-eco:
 	$(MAKE) eco-bad
-	$(MAKE) eco
-	$(MAKE) eco-equivalence
 
 # Feed points for the IR drop, from the final layout's TopMetal1 straps; the committed copy must match
 $(BUILD)/power_sources.toml: $(RESULTS)/6_final.def flow/power_sources.py
@@ -415,43 +312,7 @@ signoff: final
 	             clock-check port-registers power-ratios; do \
 	    $(MAKE) --no-print-directory $$check $(CORNER_PARASITICS) || { echo "FAILED: $$check"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
-
-# The same for ECO 1, on its layout: its own sign-off configuration, its views (whose LEF must equal
-# the release's), the equivalence with the patched RTL and its failing case, and the project's checks
-# with the patched RTL and testbench. Each check writes to a folder of its own.
-ECO_VIEWS := build/views-eco
-ECO_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCES)/design.json"))["bench"]["files"]))')
-ECO_VIEWS_SETTINGS = RESULTS=$(ECO_RESULTS) VIEWS=$(ECO_VIEWS) VIEWS_WORK=build/views-eco-work
-ECO_CHECK_SETTINGS = VIEWS=$(ECO_VIEWS) SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_WORK=build/checks-scan/eco \
-    XPROP_NETLIST=$(ECO_RESULTS)/6_final.v XPROP_BUILD=build/checks-scan/xprop-eco RTL="$(ECO_RTL)" \
-    CLOCKS_DEF=$(ECO_RESULTS)/6_final.def CLOCKS_OUT=build/checks-clocks/eco \
-    PORTS_NETLIST=$(ECO_RESULTS)/6_final.v PORTS_OUT=build/checks-ports/eco
-ECO_POWER_SETTINGS = RESULTS=$(ECO_RESULTS) VIEWS=$(ECO_VIEWS) POWER=build/checks-power-eco RTL="$(ECO_RTL)" \
-    POWER_BENCH="$(ECO_BENCH)"
-
-.PHONY: signoff-eco eco-lef
-signoff-eco: eco
-	@status=0; \
-	signoff run signoff/fluorite-eco1.toml --out build/signoff/fluorite-eco1 -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	for check in views views-models; do \
-	    $(MAKE) --no-print-directory $$check $(ECO_VIEWS_SETTINGS) || { echo "FAILED: $$check (ECO)"; status=1; }; \
-	done; \
-	for check in eco-lef eco-equivalence eco-equivalence-bad; do \
-	    $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
-	done; \
-	for check in scan-check xprop-check clock-check port-registers; do \
-	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_SETTINGS) || { echo "FAILED: $$check (ECO)"; status=1; }; \
-	done; \
-	$(MAKE) --no-print-directory power-ratios $(ECO_POWER_SETTINGS) || { echo "FAILED: power-ratios (ECO)"; status=1; }; \
-	exit $$status
-
-# The ECO's abstract is the release's, so that the chip keeps its LEF
-eco-lef:
-	@test -s $(ECO_VIEWS)/fluorite.lef && test -s $(VIEWS)/fluorite.lef || { \
-	    echo "FAIL eco-lef: $(ECO_VIEWS)/fluorite.lef or $(VIEWS)/fluorite.lef is missing"; exit 1; }
-	@cmp $(ECO_VIEWS)/fluorite.lef $(VIEWS)/fluorite.lef && echo "ok   $(ECO_VIEWS)/fluorite.lef equals $(VIEWS)/fluorite.lef"
 
 # The project's own checks on the final layout, and the hand-off views
 include $(wildcard checks/*.mk)

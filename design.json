@@ -66,7 +66,7 @@
       "+test=partial",
       "+test=idle",
       "+test=units",
-      "+test=startup",
+      "+test=startup,status_pc",
       "+test=halts",
       "+test=stalls",
       "+test=halves",

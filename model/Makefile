@@ -7,7 +7,7 @@ CORES ?= 4
 MODEL := $(BUILD)/fluorite_model
 SOURCES := fluorite_model.c units.c unit_test.c
 
-.PHONY: all test vectors clean
+.PHONY: all test vectors check-vectors clean
 
 all: $(MODEL)
 
@@ -21,6 +21,14 @@ test: $(MODEL)
 
 vectors: $(MODEL)
 	python3 -B make_vectors.py --model $(MODEL) --cores $(CORES)
+
+# Vectors made again from the cases must equal the checked-in ones, so a stale vector fails here
+check-vectors: $(MODEL)
+	rm -rf $(BUILD)/check
+	python3 -B make_vectors.py --model $(MODEL) --cores $(CORES) --out $(BUILD)/check/vectors \
+	    --scratch $(BUILD)/check/scratch
+	diff -r $(BUILD)/check/vectors ../tb/vectors \
+	    || { echo "FAIL tb/vectors differ from the vectors that the model makes from tests/cases"; exit 1; }
 
 clean:
 	rm -rf $(BUILD)

@@ -107,6 +107,7 @@ typedef struct {
   int depth;
   unsigned fetch_pc;
   int fetch_held;
+  unsigned fetch_address;
   word_t pipe[8];
 
   int stopped;
@@ -218,6 +219,7 @@ static uint32_t status_word(const core_t *core)
     if (core->half[n] == HALF_FULL)
       word |= 1u << (4 + n);
   word |= (core->errors & 0xff) << 8;
+  word |= (core->fetch_address & 511) << 16;
   return word;
 }
 
@@ -373,6 +375,16 @@ static int is_end_word(const core_t *core, unsigned pc)
     if (core->loops[n].end == pc)
       return 1;
   return 0;
+}
+
+/* the address that fetch reads after pc, with the loop stack left as it is */
+static unsigned following(const core_t *core, unsigned pc)
+{
+  int n;
+  for (n = core->depth - 1; n >= 0 && core->loops[n].end == pc; n--)
+    if (core->loops[n].remaining > 1)
+      return core->loops[n].start;
+  return (pc + 1) & 511;
 }
 
 static word_t fetch(core_t *core)
@@ -600,10 +612,18 @@ static void core_cycle(core_t *core)
   } else {
     for (n = 7; n > 0; n--)
       core->pipe[n] = core->pipe[n - 1];
-    if (core->fetch_held)
+    if (core->fetch_held) {
       memset(&core->pipe[0], 0, sizeof(word_t));
-    else
+      /* The hardware fetches on until the halt word is decoded, so its fetch address stops
+         at the second word after the halt word in program order. */
+      if (core->pipe[1].halts)
+        core->fetch_address = core->fetch_pc;
+      else if (core->pipe[2].halts)
+        core->fetch_address = following(core, core->fetch_pc);
+    } else {
       core->pipe[0] = fetch(core);
+      core->fetch_address = core->pipe[0].pc;
+    }
   }
 
   if (halt_now) {
@@ -621,6 +641,7 @@ static void core_restart(core_t *core)
   core->depth = 0;
   core->fetch_pc = core->start_pc & 511;
   core->fetch_held = 0;
+  core->fetch_address = core->fetch_pc;
   for (n = 0; n < 4; n++) {
     core->xar[n] = core->xagu_a[n] & 511;
     core->yar[n] = core->yagu_a[n] & 511;

@@ -120,6 +120,66 @@ class Refusals(unittest.TestCase):
         self.assertRegex(error, "depends on timing|differ")
 
 
+class StatusWord(unittest.TestCase):
+    """The fetch address in bits 24:16 of a halted core's status word. Each status packet here
+    is taken from a halted core in every schedule, so none is don't-care."""
+
+    # halted, X0 full, error HALTED
+    HALTED = 0x212
+
+    def statuses(self, stream):
+        with tempfile.TemporaryDirectory() as folder:
+            path = os.path.join(folder, "stream.hex")
+            stream.write(path, "test_model.py")
+            result = subprocess.run([MODEL, "--cores", "1", "--schedules", "4", path,
+                                     os.path.join(folder, "expect.hex")],
+                                    capture_output=True, text=True)
+            self.assertEqual(result.returncode, 0, result.stderr)
+            packets = streamlib.read_expect(os.path.join(folder, "expect.hex"))[0]
+        return [(kind, body, dontcare) for kind, body, dontcare in packets
+                if kind == streamlib.OUT_STATUS]
+
+    def halted_status(self, source, start_pc=0):
+        """A second packet for the full X0 waits while the core runs and is dropped once it
+        has halted, with error HALTED."""
+        words, _ = fasm.assemble(source)
+        stream = streamlib.Stream(1)
+        stream.data(1, "x", 0, [1])
+        stream.program(1, words)
+        stream.regs(1, streamlib.REG_START_PC, [start_pc])
+        stream.cmd(1, streamlib.RUN | streamlib.RESTART)
+        stream.data(1, "x", 0, [2])
+        (_, body, dontcare), = self.statuses(stream)
+        self.assertFalse(dontcare)
+        return body[0]
+
+    def test_after_reset(self):
+        stream = streamlib.Stream(1)
+        stream.cmd(1, streamlib.STATUS)
+        self.assertEqual(self.statuses(stream), [(streamlib.OUT_STATUS, [0x00000002], False)])
+
+    def test_halt_word(self):
+        self.assertEqual(self.halted_status(".org 100\nnop\nnop\nhalt\nnop\nnop\nnop", 100),
+                         (104 << 16) | self.HALTED)
+
+    def test_halt_word_ending_a_body(self):
+        self.assertEqual(self.halted_status("loop 4, 3\nnop\nnop\nnop\nhalt\nnop\nnop"),
+                         (3 << 16) | self.HALTED)
+
+    def test_halt_word_as_a_one_word_body(self):
+        self.assertEqual(self.halted_status("loop 2, 3\nnop\nhalt\nnop\nnop"),
+                         (2 << 16) | self.HALTED)
+
+    def test_fifth_loop_word(self):
+        # error LOOP gives the status packet as the core halts
+        words, _ = fasm.assemble("".join("loop 10, 2\nnop\n" for _ in range(5)) + "nop\nhalt")
+        stream = streamlib.Stream(1)
+        stream.program(1, words)
+        stream.cmd(1, streamlib.RUN | streamlib.RESTART)
+        self.assertEqual(self.statuses(stream),
+                         [(streamlib.OUT_STATUS, [(10 << 16) | 0x1002], False)])
+
+
 if __name__ == "__main__":
     result = unittest.main(exit=False, verbosity=1).result
     sys.exit(0 if result.wasSuccessful() else 1)

@@ -23,6 +23,7 @@ module core_regs
   input  logic            halt_req,
   input  logic            halt_done,
   input  logic [3:0]      half_full,
+  input  logic [8:0]      fetch_pc,
 
   // configuration
   output logic [8:0]      start_pc,
@@ -240,6 +241,6 @@ module core_regs
   end
 
   // status word
-  assign status_word = {16'd0, 3'd0, error_flags, half_full, 1'b0, halt_req, halted, !stopped};
+  assign status_word = {7'd0, fetch_pc, 3'd0, error_flags, half_full, 1'b0, halt_req, halted, !stopped};
 
 endmodule

@@ -461,6 +461,7 @@ module dsp_core
     .halt_req       (halt_req),
     .halt_done      (halt_done),
     .half_full      (half_full),
+    .fetch_pc       (fetch_addr),
     .start_pc       (start_pc),
     .mode           (mode),
     .xagu_start     (xagu_start),

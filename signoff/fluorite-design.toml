@@ -1,14 +1,11 @@
-# ECO 1 on release 1.1: the patched sources, the ECO's layout, and what the release's sign-off
-# states of the design, for the ECO's sign-off and its run of the kit's extra DRC rules
-design = "$eco_sources/design.json"
-
-[vars]
-eco_sources = "build/eco/src"
+# The release's sources, layout files, modes and what sign-off is told of the design, for the release's
+# sign-off and the run of the kit's extra DRC rules
+design = "design.json"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/fluorite/eco/1_2_yosys.v"
-def = "build/flow/results/ihp-sg13g2/fluorite/eco/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/fluorite/eco/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/fluorite/base/1_2_yosys.v"
+def = "build/flow/results/ihp-sg13g2/fluorite/base/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/fluorite/base/6_final.gds"
 
 [[mode]]
 name = "func"
