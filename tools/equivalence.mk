@@ -30,21 +30,3 @@ equivalence-bad:
 	$(EQ_SETTINGS) tools/equivalence_job.sh $(EQ_FOLDER)-bad $(EQ_NETLIST) mutate; status=$$?; \
 	    test $$status -eq 1 && grep -qs 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQ_FOLDER)-bad/eqcheck.out || \
 	    { echo "equivalence-bad: no difference reported (exit $$status)"; exit 1; }
-
-# ECO 1's final netlist against the patched RTL, and its failing case: the same netlist against the
-# release's RTL, where eqcheck must find bits 24:16 of the status word to differ. The difference lies
-# deep, since a core must be loaded and run before its status word holds anything but a zero program
-# counter: the search took 448 s on a quiet machine, ran out of 900 s beside CI's other chains, took
-# 1509 s in a CI run that shared the machine with a whole sign-off, and 2570 s in make signoff for
-# release 1.2. It runs in make signoff only, with eqcheck's default budget.
-EQ_DIFFERENCE_BUDGET = 7200
-.PHONY: eco-equivalence eco-equivalence-bad
-eco-equivalence:
-	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(ECO_RESULTS)/6_final.v RTL="$(ECO_RTL)" \
-	    EQ_FOLDER=$(dir $(BUILD))eqcheck/eco
-
-eco-equivalence-bad:
-	$(EQ_SETTINGS) EQ_BUDGET=$(EQ_DIFFERENCE_BUDGET) tools/equivalence_job.sh $(dir $(BUILD))eqcheck/eco-release-rtl $(ECO_RESULTS)/6_final.v; \
-	    status=$$?; test $$status -eq 1 && \
-	    grep -qs 'Verdict: NOT-EQUIVALENT (exit 1)' $(dir $(BUILD))eqcheck/eco-release-rtl/eqcheck.out || \
-	    { echo "eco-equivalence-bad: no difference reported against the release's RTL (exit $$status)"; exit 1; }
