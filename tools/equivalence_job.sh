@@ -75,4 +75,25 @@ status=0
 "$EQCHECK" --config job.yaml > eqcheck.out 2>&1 || status=$?
 grep -h -E 'Verdict:|Found difference for|diagnosis: suspect' eqcheck.out || tail -5 eqcheck.out
 echo "eqcheck: exit $status after $((SECONDS - start)) s, in $work"
+
+# Spare cells drive nothing, so they reach no compared point; their flops are the only registers that
+# the netlist has beyond the reference's
+if [ $status -eq 0 ]; then
+    python3 - in/netlist.v report.json <<'PYTHON' || status=1
+import json
+import re
+import sys
+
+netlist, report = sys.argv[1:]
+with open(netlist) as source:
+    cells = re.findall(r"^\s*(sg13g2_\w+)\s+\\?(spare_\S+)", source.read(), re.MULTILINE)
+flops = sum(1 for master, name in cells if re.match(r"sg13g2_s?df", master))
+with open(report) as source:
+    reference, candidate = json.load(source)["counted"]["stores"]
+print(f"spare cells: {len(cells)} in the netlist, {flops} of them flops, reaching no compared point;"
+      f" registers {candidate} in the netlist against {reference} in the reference")
+if candidate - reference != flops:
+    sys.exit("FAIL the netlist's registers beyond the reference's are not its spare flops")
+PYTHON
+fi
 exit $status
