@@ -16,7 +16,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 LEFS := $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(MEMORY_LEFS)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: ci-function ci-layout ci-netlist ci-clocks ci-eco synth floorplan place cts grt route final early check check-bad constraints constraints-bad check-route check-route-bad eco-bad picture fill-pictures density-report ci power-sources signoff
+.PHONY: ci-function ci-layout ci-netlist ci-clocks ci-eco ci-power synth floorplan place cts grt route final early check check-final check-bad lef-check lef-check-bad constraints constraints-bad check-route check-route-bad eco-bad picture fill-pictures density-report ci power-sources signoff
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.def
@@ -37,8 +37,8 @@ $(STAMPS)/floorplan.hash: $(RESULTS)/1_synth.odb FORCE
 	    flow/pdn.tcl
 
 $(STAMPS)/place.hash: $(RESULTS)/2_floorplan.odb FORCE
-	@flow/stamp.sh $@ $(STAMPS)/floorplan.hash flow/scan_stitch.tcl flow/place_timing.tcl \
-	    flow/write_def.tcl
+	@flow/stamp.sh $@ $(STAMPS)/floorplan.hash flow/scan_stitch.tcl flow/spare_cells.tcl \
+	    flow/place_timing.tcl flow/write_def.tcl
 
 $(STAMPS)/cts.hash: $(RESULTS)/3_place.odb FORCE
 	@flow/stamp.sh $@ $(STAMPS)/place.hash flow/memory_clock_off.tcl flow/cts_timing.tcl
@@ -145,6 +145,11 @@ check: $(RESULTS)/3_place.def $(RESULTS)/2_floorplan.def
 	CHECK_DEF=$< CHECK_FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def CHECK_PENDING=signoff/pending CHECK_CONFIG=flow/config.mk \
 	    CHECK_LEFS="$(LEFS)" $(OPENROAD) flow/check_placement.tcl
 
+# The same check on the final layout, which the spare cells must have come through unchanged
+check-final: $(RESULTS)/6_final.def $(RESULTS)/2_floorplan.def
+	CHECK_DEF=$< CHECK_FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def CHECK_PENDING=signoff/pending CHECK_CONFIG=flow/config.mk \
+	    CHECK_LEFS="$(LEFS)" $(OPENROAD) flow/check_placement.tcl
+
 # The same check on a copy with a memory moved into the north pin window, and on a floorplan with a
 # twentieth of its cells taken out, each of which must fail there
 check-bad: $(RESULTS)/3_place.def $(RESULTS)/2_floorplan.def
@@ -161,6 +166,13 @@ check-bad: $(RESULTS)/3_place.def $(RESULTS)/2_floorplan.def
 	    CHECK_LEFS="$(LEFS)" $(OPENROAD) flow/check_placement.tcl > $(BUILD)/check/outline_short_of_cells.log 2>&1; \
 	    status=$$?; grep -E '^FAIL|CHECK' $(BUILD)/check/outline_short_of_cells.log; \
 	    test $$status -ne 0 && grep -q '^FAIL outline at .* utilization' $(BUILD)/check/outline_short_of_cells.log
+	CASE_DEF=$< CASE_OUT=$(BUILD)/check/spare_faults.def CASE_LEFS="$(LEFS)" $(OPENROAD) tests/cases/spare_faults.tcl
+	CHECK_DEF=$(BUILD)/check/spare_faults.def CHECK_FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def CHECK_CONFIG=flow/config.mk \
+	    CHECK_LEFS="$(LEFS)" $(OPENROAD) flow/check_placement.tcl > $(BUILD)/check/spare_faults.log 2>&1; \
+	    status=$$?; grep -E '^FAIL|CHECK' $(BUILD)/check/spare_faults.log; \
+	    test $$status -ne 0 && grep -q '^FAIL spare groups present, 71 of 72' $(BUILD)/check/spare_faults.log \
+	    && grep -q '^FAIL spare cells fixed (1 not)' $(BUILD)/check/spare_faults.log \
+	    && grep -q '^FAIL spare inputs on their group.s tie cell (1 not)' $(BUILD)/check/spare_faults.log
 
 # Constraints of both modes on the placed layout. Reading them may give no warning, since a warning
 # there is mostly a name that matches nothing.
@@ -245,25 +257,28 @@ density-report: $(RESULTS)/6_final.gds flow/density_report.py
 
 # What CI runs on every landing: the model's self-test and sign-off's source checks with the mutants and
 # coverage, beside the flow at full size through detailed routing and the DEFs that the checks read,
-# then four chains side by side: the placement, constraint and route checks, each with its failing
-# case, and sign-off's early run; the equivalence of the final netlist with the RTL and the port
-# registers; the scan shift and four-state reset runs, the views' parasitics with the clock tree on
-# them, and the views' GDS check with its failing case; and the post-route ECO's failing case. The
-# chains share no files.
-CI_CHAINS := ci-layout ci-netlist ci-clocks ci-eco
+# then four chains side by side: the placement checks of the placed and the final layout, the
+# constraint and route checks, each with its failing case, and sign-off's early run; the equivalence
+# of the final netlist with the RTL and the port registers; the scan shift and four-state reset runs,
+# the views' parasitics with the clock tree on them, the views' GDS check and the abstract's comparison
+# with release 1.1's, each with its failing case; the post-route ECO's failing case; and sign-off's
+# static IR analysis with the electromigration check on its currents and that check's failing cases.
+# The chains share no files.
+CI_CHAINS := ci-layout ci-netlist ci-clocks ci-eco ci-power
 
 ci:
 	$(MAKE) -C model test
 	$(MAKE) -C model check-vectors
 	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-function final \
 	    $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
-	$(MAKE) --no-print-directory -j 4 --output-sync=recurse $(CI_CHAINS)
+	$(MAKE) --no-print-directory -j 5 --output-sync=recurse $(CI_CHAINS)
 
 ci-function:
 	signoff run signoff/fluorite.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j $(THREADS)
 
 ci-layout:
 	$(MAKE) check
+	$(MAKE) check-final
 	$(MAKE) check-bad
 	$(MAKE) constraints
 	$(MAKE) constraints-bad
@@ -285,9 +300,29 @@ ci-clocks:
 	$(MAKE) clock-check-bad
 	$(MAKE) views-layout
 	$(MAKE) views-layout-bad
+	$(MAKE) lef-check
+	$(MAKE) lef-check-bad
 
 ci-eco:
 	$(MAKE) eco-bad
+
+ci-power:
+	signoff run signoff/fluorite.toml --only ir --out build/signoff/ci-ir -j $(THREADS)
+	$(MAKE) em-check EM_IR=build/signoff/ci-ir/ir
+	$(MAKE) em-check-bad EM_IR=build/signoff/ci-ir/ir
+
+# The abstract is release 1.1's, which the chip holds: the views' LEF must hash as the LEF built from
+# release 1.1's commit, whose SHA-256 flow/abstract.sha256 keeps
+lef-check:
+	@python3 flow/same_abstract.py flow/abstract.sha256 $(VIEWS)/fluorite.lef signoff/pending
+
+# The same on a copy of the LEF with one pin's shape moved by a track, which must fail
+lef-check-bad:
+	mkdir -p $(BUILD)/check
+	python3 tests/cases/pin_moved.py $(VIEWS)/fluorite.lef $(BUILD)/check/pin_moved.lef
+	python3 flow/same_abstract.py flow/abstract.sha256 $(BUILD)/check/pin_moved.lef signoff/pending \
+	    > $(BUILD)/check/pin_moved.log 2>&1; status=$$?; cat $(BUILD)/check/pin_moved.log; \
+	    test $$status -ne 0 && grep -q '^FAIL .*outline, pins, layers or obstructions differ' $(BUILD)/check/pin_moved.log
 
 # Feed points for the IR drop, from the final layout's TopMetal1 straps; the committed copy must match
 $(BUILD)/power_sources.toml: $(RESULTS)/6_final.def flow/power_sources.py
@@ -308,8 +343,8 @@ signoff: final
 	@status=0; \
 	$(MAKE) --no-print-directory power-sources || status=1; \
 	signoff run signoff/fluorite.toml --out build/signoff/fluorite -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	for check in views views-models check constraints check-route equivalence scan-check xprop-check \
-	             clock-check port-registers power-ratios; do \
+	for check in views views-models lef-check check check-final constraints check-route equivalence \
+	             scan-check xprop-check clock-check port-registers power-ratios em-check em-check-bad; do \
 	    $(MAKE) --no-print-directory $$check $(CORNER_PARASITICS) || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status

@@ -45,10 +45,11 @@ define scan_bad_case
 	    test $$status -ne 0 && grep -Eq '$(3)' $(SCAN_BUILD)/$(1)/check.log
 endef
 
-# Failing cases: a chain broken and a stream_clk flop on a core_clk chain, which the trace must
-# find, and a flop whose scan enable is tied low, which traces as a whole chain and must fail in
-# the shift itself
+# Failing cases: a chain broken, a stream_clk flop on a core_clk chain and a spare flop clocked by
+# core_clk, which the trace must find, and a flop whose scan enable is tied low, which traces as a
+# whole chain and must fail in the shift itself
 scan-check-bad:
 	$(call scan_bad_case,broken,--break-chain 5,^SCAN FAIL: chain 5 breaks after)
+	$(call scan_bad_case,spare,--tie '^spare_1_07_.*_sdfrbp_1$$' CLK core_clk,^SCAN FAIL: spare flop spare_1_07_.* has CLK on a signal)
 	$(call scan_bad_case,mixed,--move-clock 2 stream_clk,^SCAN FAIL: chain 2 mixes clocks: core_clk$(comma) stream_clk)
 	$(call scan_bad_case,held,--hold-flop 9,^SCAN chain 9 on core_clk: .* FAIL$$)

@@ -295,9 +295,19 @@ def trace(netlist, first_stage=FIRST_STAGE):
     if chains == 0 or netlist.widths.get("scan_out") != chains:
         raise NetlistError("scan_in and scan_out are missing or differ in width")
 
-    flops = [instance for instance in netlist.instances if instance.cell.is_scan_flop]
+    # spare flops belong to no chain, with every input tied off
+    spares = [instance for instance in netlist.instances
+              if instance.cell.is_sequential and instance.name.startswith("spare_")]
+    for spare in spares:
+        for pin in ("CLK", "D", "SCD", "SCE", "RESET_B"):
+            origin, _ = source(netlist, spare.pins.get(pin), 64, clock_gates=False)
+            if origin[0] != "constant":
+                failures.append(f"spare flop {spare.name} has {pin} on a signal, not tied off")
+    flops = [instance for instance in netlist.instances
+             if instance.cell.is_scan_flop and not instance.name.startswith("spare_")]
     plain = [instance for instance in netlist.instances
-             if instance.cell.is_sequential and not instance.cell.is_scan_flop]
+             if instance.cell.is_sequential and not instance.cell.is_scan_flop
+             and not instance.name.startswith("spare_")]
     for instance in plain[:5]:
         failures.append(f"{instance.name} ({instance.cell.name}) is not a scan flop")
     if len(plain) > 5:
@@ -389,7 +399,7 @@ def trace(netlist, first_stage=FIRST_STAGE):
     left = [flop.name for flop in flops if flop.name not in chain_of]
     if left:
         failures.append(f"{len(left)} scan flops are on no chain, for example {left[0]}")
-    return results, failures, len(flops)
+    return results, failures, len(flops), len(spares)
 
 
 def read_periods(sdc):
@@ -436,7 +446,7 @@ def main():
         cells = read_cells(arguments.models)
         netlist = read_netlist(arguments.netlist, cells)
         periods = read_periods(arguments.sdc)
-        results, failures, flops = trace(netlist, arguments.first_stage)
+        results, failures, flops, spares = trace(netlist, arguments.first_stage)
     except (NetlistError, OSError) as error:
         print(f"SCAN FAIL: {error}")
         return 1
@@ -448,7 +458,8 @@ def main():
                          f"{'inverting' if item['inverted'] else 'not inverting'}  last {item['last']}\n")
     lengths = [item["length"] for item in results]
     print(f"SCAN traced {len(results)} chains through {sum(lengths)} of {flops} scan flops, "
-          f"{min(lengths)} to {max(lengths)} flops a chain ({arguments.report})")
+          f"{min(lengths)} to {max(lengths)} flops a chain ({arguments.report}); {spares} spare flops tied off"
+          " and on no chain")
     for failure in failures:
         print(f"SCAN FAIL: {failure}")
     if failures:

@@ -34,7 +34,7 @@ def reconnect(text, instance, pin, value):
 
 
 def middle_of_chain(netlist, chain):
-    results, failures, _ = scan_chains.trace(netlist)
+    results, failures, _, _ = scan_chains.trace(netlist)
     if failures:
         raise SystemExit("the netlist fails the chain trace already: " + failures[0])
     members = results[chain]["members"]

@@ -280,6 +280,9 @@ dict for {side tally} $sides {
 # Nothing on TopMetal2, and signal wires no higher than the highest signal layer
 set top_level [[[$block getTech] findLayer [setting MAX_ROUTING_LAYER]] getRoutingLevel]
 set high 0
+set decoder [odb::dbWireDecoder]
+set path_ops [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+    $odb::dbWireDecoder_VWIRE]
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
@@ -296,14 +299,157 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+        $decoder begin $wire
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op in $path_ops && [[$decoder getLayer] getRoutingLevel] > $top_level} {
                 incr high
             }
         }
     }
 }
 expect {$high == 0} "no wire on TopMetal2 or above [setting MAX_ROUTING_LAYER] ($high)"
+
+# Spare cells: every group of the grid complete and fixed near its grid point, every input on the
+# group's own tie cell, and no output used
+set spare_list [setting SPARE_CELLS]
+set spare_tie [setting SPARE_TIE]
+set spare_columns [number SPARE_COLUMNS]
+set spare_lines [number SPARE_LINES]
+set spare_pitch [expr {($core_ux - $core_lx) / $spare_columns}]
+set groups {}
+set function_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {[regexp {^spare_(\d+)_(\d+)_} $name -> line column]} {
+        dict lappend groups [format "%d %d" $line [scan $column %d]] $inst
+    } elseif {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}} {
+        incr function_cells
+    }
+}
+# Where each group lies: in the rows facing the memories' pins, or by the cells around it in a core
+# or in the cluster logic between the cores
+set tile 50.0
+set owners {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}} continue
+    if {[string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set key [list [expr {int([microns [$box xMin]] / $tile)}] [expr {int([microns [$box yMin]] / $tile)}]]
+    set owner [expr {[regexp {^g_core\\?\[(\d+)\\?\]} [$inst getName] -> index] ? "core $index" : "cluster"}]
+    dict incr owners "$key $owner"
+}
+proc region_of {owners tile x y} {
+    set counts {}
+    foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+            set kx [expr {int($x / $tile) + $dx}]
+            set ky [expr {int($y / $tile) + $dy}]
+            foreach owner {"core 0" "core 1" "core 2" "core 3" "core 4" "core 5" cluster} {
+                if {[dict exists $owners "$kx $ky $owner"]} {
+                    dict incr counts $owner [dict get $owners "$kx $ky $owner"]
+                }
+            }
+        }
+    }
+    set best cluster
+    set most -1
+    dict for {owner count} $counts {
+        if {$count > $most} {
+            set best $owner
+            set most $count
+        }
+    }
+    return $best
+}
+set regions {}
+
+set spare_cells 0
+set missing {}
+set incomplete {}
+set loose {}
+set floating {}
+set driving {}
+set astray {}
+dict for {key members} $groups {
+    lassign $key line column
+    if {$line >= $spare_lines || $column >= $spare_columns} {
+        lappend astray "spare_${line}_$column"
+    }
+}
+for {set line 0} {$line < $spare_lines} {incr line} {
+    for {set column 0} {$column < $spare_columns} {incr column} {
+        set group [format "spare_%d_%02d" $line $column]
+        if {![dict exists $groups "$line $column"]} {
+            lappend missing $group
+            continue
+        }
+        set members [dict get $groups "$line $column"]
+        incr spare_cells [llength $members]
+        set masters [lsort [lmap inst $members {[$inst getMaster] getName}]]
+        if {$masters ne [lsort [concat $spare_list [list $spare_tie]]]} {
+            lappend incomplete $group
+        }
+        set tie [$block findInst ${group}_tie]
+        set tie_net NULL
+        if {$tie ne "NULL"} {
+            set tie_net [[$tie getFirstOutput] getNet]
+        }
+        set lx Inf
+        set ux -Inf
+        set ly Inf
+        foreach inst $members {
+            if {[$inst getPlacementStatus] ni {FIXED FIRM LOCKED}} {
+                lappend loose [$inst getName]
+            }
+            set box [$inst getBBox]
+            set lx [expr {min($lx, [microns [$box xMin]])}]
+            set ux [expr {max($ux, [microns [$box xMax]])}]
+            set ly [expr {min($ly, [microns [$box yMin]])}]
+            if {$inst eq $tie} continue
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] in {POWER GROUND}} continue
+                if {[$iterm isInputSignal]} {
+                    if {$tie_net eq "NULL" || [$iterm getNet] ne $tie_net} {
+                        lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+                    }
+                } elseif {[$iterm getNet] ne "NULL"} {
+                    lappend driving "[$inst getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+        dict incr regions [region_of $owners $tile [expr {($lx + $ux) / 2}] $ly]
+        if {$line == 0 || $line == $spare_lines - 1} {
+            dict incr regions "pin bands"
+        }
+        set grid_x [expr {$core_lx + ($column + 0.5) * $spare_pitch}]
+        if {abs(($lx + $ux) / 2 - $grid_x) > $spare_pitch / 4} {
+            lappend astray $group
+        }
+    }
+}
+proc listing {items} {
+    expr {[llength $items] ? ": [join [lrange $items 0 4] {, }][expr {[llength $items] > 5 ? ", ..." : ""}]" : ""}
+}
+set expected [expr {$spare_lines * $spare_columns}]
+expect {[llength $missing] == 0} "spare groups present, [expr {$expected - [llength $missing]}] of $expected[listing $missing]"
+expect {[llength $incomplete] == 0} "spare groups hold [llength $spare_list] cells and a tie cell each[listing $incomplete]"
+expect {[llength $astray] == 0} [format "spare groups within a quarter pitch of their grid points (%.1f um)%s" \
+    $spare_pitch [listing $astray]]
+expect {[llength $loose] == 0} "spare cells fixed ([llength $loose] not)[listing $loose]"
+expect {[llength $floating] == 0} "spare inputs on their group's tie cell ([llength $floating] not)[listing $floating]"
+expect {[llength $driving] == 0} "spare outputs open ([llength $driving] used)[listing $driving]"
+set spread [join [lmap {region count} [lsort -stride 2 -index 0 $regions] {string cat "$count in $region"}] {, }]
+set unserved {}
+foreach region [lsort -unique [lmap key [dict keys $owners] {lrange $key 2 end}]] {
+    if {![dict exists $regions $region]} {
+        lappend unserved $region
+    }
+}
+expect {[llength $unserved] == 0 && [dict exists $regions "pin bands"]} "spare groups by region: $spread[listing $unserved]"
+pass [format "%d function cells and %d spare cells (%.2f%%)" $function_cells $spare_cells \
+    [expr {100.0 * $spare_cells / $function_cells}]]
 
 # Scan chains, traced from each scan input through buffers to its scan output
 set scan_masters [dict values [setting SCAN_FLOP_MAP]]
@@ -356,14 +502,21 @@ proc successors {net} {
     return $found
 }
 
+# Spare flops stay off the chains, with every input on their group's tie cell
 set scan_flops 0
 set plain_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+        if {$master in $scan_masters} { incr spare_flops }
+        continue
+    }
     if {$master in $scan_masters} { incr scan_flops }
     if {$master in $plain_masters} { incr plain_flops }
 }
 expect {$plain_flops == 0} "every flop a scan flop ($plain_flops plain)"
+pass "$spare_flops spare scan flops are counted apart and belong to no chain"
 
 set chain 0
 set chained 0

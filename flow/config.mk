@@ -21,6 +21,8 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export OUTLINE_UTILIZATION = 62
 export OUTLINE_ASPECT = 4
 export OUTLINE_MARGIN = 4
+# Release 1.1's core, which the chip holds as the block's abstract
+export OUTLINE_CORE_SIZE = 4475.52 1118.88
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/routing.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -59,6 +61,17 @@ export SCAN_CHAINS = core_clk 14 stream_clk 2
 export SCAN_SYNC_FIRST_STAGE = \.stage1\W
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_timing.tcl
 
+# Spare cells for metal-only changes: a group of each list on a grid of 18 columns and 4 lines over the
+# middle band, the outer lines in the rows that face the memories' pins. Every input of a group is
+# tied to its own tie cell.
+export SPARE_COLUMNS = 18
+export SPARE_LINES = 4
+export SPARE_TIE = sg13g2_tielo
+export SPARE_CELLS = sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nand3_1 sg13g2_nor2_1 sg13g2_nor3_1 \
+                     sg13g2_and2_1 sg13g2_and3_1 sg13g2_or2_1 sg13g2_or3_1 sg13g2_a21o_1 sg13g2_a21o_1 \
+                     sg13g2_mux2_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 \
+                     sg13g2_sdfrbp_1
+
 # Clock tree: leaf clusters within the kit's fanout limit of 8, memory clock pins off the tree until
 # it stands, then hung back ahead of their registers before setup and hold repair
 export CTS_CLUSTER_SIZE = 8
@@ -79,9 +92,12 @@ export HOLD_SLACK_MARGIN = 0.1
 # and the kit holds the die to 35% of Activ (AFil.g).
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
-# Post-route ECO: hold repaired to 0.02 ns on the ECO's own extraction, which read hold 7 ps under
-# sign-off's on the same layout
-export ECO_HOLD_SLACK_MARGIN = 0.02
+# Post-route ECO on its own extraction, which reads setup 0.04 to 0.09 ns and hold 7 to 8 ps under
+# sign-off's on the same layout (release 1.1: 0.349 against 0.442 ns; a program memory's read path here:
+# 0.371 against 0.409). Its targets hold release 1.1's slack at sign-off, +0.442 ns of setup at the slow
+# corner and +0.041 ns of hold at the fast one.
+export ECO_SETUP_TARGET = 0.42
+export ECO_HOLD_SLACK_MARGIN = 0.04
 
 # Metal fill, with rules that the Makefile derives from the kit's
 export USE_FILL = 1

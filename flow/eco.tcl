@@ -58,8 +58,9 @@ foreach net [$block getNets] {
     dict set nets [$net getName] [net_pins $net]
 }
 
-# Repair with the flow's setup margin. Hold is repaired to a margin of its own: after routing some
-# 140 endpoints lie within the flow's 0.1 ns, and one miss would have every one of them padded.
+# Repair to the ECO's own targets. Hold has a margin of its own: after routing some 140 endpoints lie
+# within the flow's 0.1 ns, and one miss would have every one of them padded.
+set ::env(SETUP_SLACK_MARGIN) [eco_target ECO_SETUP_TARGET]
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
 global_route -start_incremental
 repair_design_helper
@@ -188,10 +189,14 @@ foreach line [eco_table $after] {
 }
 note
 set left 0
+set short 0
 dict for {scene row} $after {
-    lassign $row setup_wns setup_fails hold_wns hold_fails limit_fails
+    lassign $row setup_wns setup_fails hold_wns hold_fails limit_fails setup_short hold_short
     incr left [expr {$setup_fails + $hold_fails + $limit_fails}]
+    incr short [expr {$setup_short + $hold_short}]
 }
+note [format "targets: setup %.3f ns, hold %.3f ns, %d endpoints short of them" [eco_target ECO_SETUP_TARGET] \
+          [eco_target ECO_HOLD_SLACK_MARGIN] $short]
 file rename -force $output.tmp $output
 note "result: repaired, $left failing endpoints and limits left"
 close $report

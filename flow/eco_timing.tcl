@@ -56,27 +56,37 @@ proc eco_constrain {sdcs} {
 }
 
 # Worst slack and failing endpoints of setup and hold, and the slew, capacitance and fanout limits
-# that fail, for each scene: {scene {setup_wns setup_fails hold_wns hold_fails limit_fails}}
+# that fail, for each scene: {scene {setup_wns setup_fails hold_wns hold_fails limit_fails setup_short
+# hold_short}}, where short counts the endpoints under the ECO's targets
 proc eco_figures {modes work} {
     set figures {}
+    set targets [list max [eco_target ECO_SETUP_TARGET] min [eco_target ECO_HOLD_SLACK_MARGIN]]
     foreach mode $modes {
         foreach corner {slow fast} {
             set scene ${mode}_$corner
             set row {}
+            set short {}
             foreach side {max min} {
                 set fails 0
-                foreach end [find_timing_paths -path_delay $side -scenes $scene -slack_max 0 \
-                                 -group_path_count 1000000 -endpoint_path_count 1] {
-                    if {[get_property $end slack] < 0} {
+                set under 0
+                foreach end [find_timing_paths -path_delay $side -scenes $scene \
+                                 -slack_max [dict get $targets $side] -group_path_count 1000000 \
+                                 -endpoint_path_count 1] {
+                    set slack [get_property $end slack]
+                    if {$slack < 0} {
                         incr fails
+                    }
+                    if {$slack < [dict get $targets $side]} {
+                        incr under
                     }
                 }
                 lappend row [worst_slack -$side -scene $scene] $fails
+                lappend short $under
             }
             set listing $work/limits_$scene.rpt
             report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes $scene > $listing
             set input [open $listing]
-            lappend row [regexp -all -line {\(VIOLATED\)\s*$} [read $input]]
+            lappend row [regexp -all -line {\(VIOLATED\)\s*$} [read $input]] {*}$short
             close $input
             dict set figures $scene $row
         }
@@ -84,11 +94,16 @@ proc eco_figures {modes work} {
     return $figures
 }
 
-# Whether any scene fails a check
+# A target slack from the settings, 0 where none is set
+proc eco_target {name} {
+    expr {[info exists ::env($name)] ? $::env($name) : 0.0}
+}
+
+# Whether any scene fails a check or falls short of a target
 proc eco_failing {figures} {
     dict for {scene row} $figures {
-        lassign $row setup_wns setup_fails hold_wns hold_fails limit_fails
-        if {$setup_fails + $hold_fails + $limit_fails > 0} {
+        lassign $row setup_wns setup_fails hold_wns hold_fails limit_fails setup_short hold_short
+        if {$setup_fails + $hold_fails + $limit_fails + $setup_short + $hold_short > 0} {
             return 1
         }
     }
@@ -97,11 +112,12 @@ proc eco_failing {figures} {
 
 # Table of the figures, one line a scene
 proc eco_table {figures} {
-    set lines [list [format "%-12s %10s %6s %10s %6s %7s" scene "setup WNS" fails "hold WNS" fails limits]]
+    set lines [list [format "%-12s %10s %6s %6s %10s %6s %6s %7s" scene "setup WNS" fails short "hold WNS" fails \
+                         short limits]]
     dict for {scene row} $figures {
-        lassign $row setup_wns setup_fails hold_wns hold_fails limit_fails
-        lappend lines [format "%-12s %10.3f %6d %10.3f %6d %7d" $scene $setup_wns $setup_fails $hold_wns $hold_fails \
-                           $limit_fails]
+        lassign $row setup_wns setup_fails hold_wns hold_fails limit_fails setup_short hold_short
+        lappend lines [format "%-12s %10.3f %6d %6d %10.3f %6d %6d %7d" $scene $setup_wns $setup_fails $setup_short \
+                           $hold_wns $hold_fails $hold_short $limit_fails]
     }
     return $lines
 }

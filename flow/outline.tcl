@@ -40,6 +40,18 @@ if {$width < $least} {
     set height [expr {ceil($width / $::env(OUTLINE_ASPECT) / $row_height) * $row_height}]
 }
 
+puts [format "Outline: cells with scan %.0f um2, memories %.0f um2 give a core of %.2f x %.2f um" \
+    $cell_area $memory_area $width $height]
+
+# A held outline keeps the released abstract, whatever the netlist's area
+if {[info exists ::env(OUTLINE_CORE_SIZE)]} {
+    lassign $::env(OUTLINE_CORE_SIZE) width height
+    puts [format "Outline: held at a core of %.2f x %.2f um" $width $height]
+    if {$width < $least} {
+        error [format "held core of %.2f um is shorter than the memory rows need (%.2f um)" $width $least]
+    }
+}
+
 set margin_x [expr {ceil($::env(OUTLINE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(OUTLINE_MARGIN) / $row_height) * $row_height}]
 
@@ -48,5 +60,5 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
 set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 \
     [expr {$width + 2 * $margin_x}] [expr {$height + 2 * $margin_y}]]
 
-puts [format "Outline: cells with scan %.0f um2, memories %.0f um2, core %.2f x %.2f um, %.1f%% utilization" \
-    $cell_area $memory_area $width $height [expr {100 * ($cell_area + $memory_area) / ($width * $height)}]]
+puts [format "Outline: core %.2f x %.2f um, %.2f%% utilization" \
+    $width $height [expr {100 * ($cell_area + $memory_area) / ($width * $height)}]]

@@ -1,4 +1,4 @@
-# Scan chains stitched by location, one clock domain to a chain, then the port buffers
+# Scan chains stitched by location, one clock domain to a chain, then the port buffers and spare cells
 set block [ord::get_db_block]
 set scan_masters [dict values $::env(SCAN_FLOP_MAP)]
 set first_stage $::env(SCAN_SYNC_FIRST_STAGE)
@@ -131,3 +131,6 @@ foreach {clock count} $::env(SCAN_CHAINS) {
 
 # Port buffers, now that the scan ports have their chains
 buffer_ports
+
+# Spare cells, fixed before legalization
+source [file join [file dirname [info script]] spare_cells.tcl]
