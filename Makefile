@@ -16,7 +16,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 LEFS := $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(MEMORY_LEFS)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: ci-function ci-layout ci-netlist ci-clocks ci-eco ci-power synth floorplan place cts grt route final early check check-final check-bad lef-check lef-check-bad constraints constraints-bad check-route check-route-bad eco-bad picture fill-pictures density-report ci power-sources signoff
+.PHONY: ci-function ci-layout ci-netlist ci-clocks ci-eco ci-power synth floorplan place cts grt route final early check check-final check-bad lef-check lef-check-bad constraints constraints-bad check-route check-route-bad eco-bad picture spare-picture fill-pictures density-report ci power-sources signoff
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.def
@@ -189,12 +189,18 @@ constraints: $(RESULTS)/3_place.def
 	    grep -q '^END CONSTRAINTS' $$log || { echo "FAIL $$sdc was not read to its end"; exit 1; }; \
 	done
 
-# A copy of the functional constraints with an exception on a pin that does not exist, which must fail
+# A copy of the functional constraints with an exception on a pin that does not exist, and the layout
+# with a design flop clocked from a spare group's tie cell, each of which must fail
 constraints-bad: $(RESULTS)/3_place.def
 	mkdir -p $(BUILD)/check
 	cp constraints/fluorite_func.sdc $(BUILD)/check/unmatched.sdc
 	echo 'set_false_path -to [get_pins g_core[0].u_core.no_such_register/D]' >> $(BUILD)/check/unmatched.sdc
 	! $(MAKE) --no-print-directory constraints CONSTRAINT_SDCS=$(BUILD)/check/unmatched.sdc
+	CASE_DEF=$< CASE_OUT=$(BUILD)/check/flop_unclocked.def CASE_LEFS="$(LEFS)" $(OPENROAD) tests/cases/flop_unclocked.tcl
+	CHECK_DEF=$(BUILD)/check/flop_unclocked.def CHECK_LEFS="$(LEFS)" CHECK_LIBS="$(CELL_SLOW_LIB) $(MEMORY_SLOW_LIBS)" \
+	    CHECK_SDC=constraints/fluorite_func.sdc $(OPENROAD) flow/check_constraints.tcl > $(BUILD)/check/flop_unclocked.log 2>&1; \
+	    status=$$?; grep -E '^(FAIL|ok)' $(BUILD)/check/flop_unclocked.log; \
+	    test $$status -ne 0 && grep -q 'sequencer.word.3.*/CLK' $(BUILD)/check/flop_unclocked.log
 
 # Routed layout: open nets, supplies, macros, router markers and the final report's slack
 check-route: $(RESULTS)/6_final.def
@@ -239,6 +245,13 @@ $(BUILD)/pictures/route.png: $(RESULTS)/6_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(@D)/route_full.png PICTURE_LEFS="$(LEFS)" \
 	    $(OPENROAD) flow/picture.tcl
 	convert $(@D)/route_full.png -resize 900x -colors 16 -strip PNG8:$@
+
+# The spare groups over the die and its memories, for the run records
+spare-picture: $(BUILD)/pictures/spare.png
+$(BUILD)/pictures/spare.png: $(RESULTS)/6_final.def flow/eco_picture.py
+	mkdir -p $(@D)
+	python3 flow/eco_picture.py $< spare_ $(@D)/spare_full.png $(MEMORY_LEFS)
+	convert $(@D)/spare_full.png -resize 900x -colors 16 -strip PNG8:$@
 
 # Fill in two windows of the final GDS: the die's south-west corner, with Activ fill in the margin
 # beside a memory, and a part of the middle band, with the cells' Activ and the metal fill
