@@ -165,12 +165,27 @@ foreach clock [all_clocks] {
     }
     dict set registers $clock_name $pins
 }
+# Spare flops, whose clock is tied low on their group's tie cell until a change uses them, are the
+# only registers without a clock
+set spares 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
-    if {[role [$iterm getInst]] ne "memory" && ![dict exists $register_clock $iterm]} {
-        fail "clocks: [get_full_name $pin] has no clock"
+    if {[role [$iterm getInst]] eq "memory" || [dict exists $register_clock $iterm]} continue
+    if {[string match spare_* [[$iterm getInst] getName]]} {
+        set tied 0
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isOutputSignal] && [[[$load getInst] getMaster] getName] eq "sg13g2_tielo"} {
+                set tied 1
+            }
+        }
+        if {$tied} {
+            incr spares
+            continue
+        }
     }
+    fail "clocks: [get_full_name $pin] has no clock"
 }
+puts "clocks: $spares spare flops have their clock tied low"
 dict for {iterm clocks} $register_clock {
     if {[llength $clocks] > 1} {
         fail "clocks: [clean [$iterm getName]] is clocked by [join $clocks {, }]"

@@ -78,9 +78,9 @@ clock-check:
 # must fail at every corner; no parasitics exist for it, so its wires count as zero. A corner whose
 # parasitics are missing must fail although it writes no table, and so must the slow corner given a SPEF
 # that is neither the flow's nor the views' (the views' slow SPEF's header alone, in a folder of its own)
-# and given the views' fast SPEF.
+# and given the views' fast SPEF. A design flop clocked from a spare group's tie cell must fail too.
 clock-check-bad:
-	@mkdir -p $(CLOCKS)/placed $(CLOCKS)/missing $(CLOCKS)/unnamed $(CLOCKS)/fast_as_slow
+	@mkdir -p $(CLOCKS)/placed $(CLOCKS)/missing $(CLOCKS)/unnamed $(CLOCKS)/fast_as_slow $(CLOCKS)/unclocked
 	@$(MAKE) --no-print-directory clock-check CLOCKS_DEF=$(RESULTS)/3_place.def CLOCKS_SPEF=none \
 	    CLOCKS_OUT=$(CLOCKS)/placed > $(CLOCKS)/placed/check.log 2>&1; \
 	    status=$$?; grep -E '^(FAIL|CLOCKS)' $(CLOCKS)/placed/check.log; \
@@ -103,3 +103,10 @@ clock-check-bad:
 	    status=$$?; grep -E '^(FAIL|CLOCKS)' $(CLOCKS)/fast_as_slow/check.log; \
 	    test $$status -ne 0 && grep -q "^FAIL clocks: the slow corner was given the fast corner's parasitics" \
 	        $(CLOCKS)/fast_as_slow/clocks.txt
+	CASE_DEF=$(CLOCKS_DEF) CASE_OUT=$(CLOCKS)/unclocked/flop_unclocked.def CASE_LEFS="$(LEFS)" \
+	    $(OPENROAD) tests/cases/flop_unclocked.tcl > $(CLOCKS)/unclocked/case.log 2>&1
+	@$(MAKE) --no-print-directory clock-check CLOCKS_CORNERS=slow CLOCKS_DEF=$(CLOCKS)/unclocked/flop_unclocked.def \
+	    CLOCKS_OUT=$(CLOCKS)/unclocked > $(CLOCKS)/unclocked/check.log 2>&1; \
+	    status=$$?; grep -E '^(FAIL|CLOCKS)' $(CLOCKS)/unclocked/check.log; \
+	    test $$status -ne 0 && grep -q '^FAIL clocks: g_core.1..u_core.u_sequencer.word.3.*/CLK has no clock' \
+	        $(CLOCKS)/unclocked/clocks_slow.log
