@@ -108,6 +108,8 @@ typedef struct {
   unsigned fetch_pc;
   int fetch_held;
   unsigned fetch_address;
+  int word_waiting;
+  uint64_t waiting_cw;
   word_t pipe[8];
 
   int stopped;
@@ -391,8 +393,10 @@ static word_t fetch(core_t *core)
 {
   word_t word;
   unsigned pc = core->fetch_pc;
-  uint64_t cw = core->pmem[pc];
+  uint64_t cw = core->word_waiting ? core->waiting_cw : core->pmem[pc];
   unsigned next = (pc + 1) & 511;
+
+  core->word_waiting = 0;
 
   memset(&word, 0, sizeof word);
   word.valid = 1;
@@ -615,11 +619,16 @@ static void core_cycle(core_t *core)
     if (core->fetch_held) {
       memset(&core->pipe[0], 0, sizeof(word_t));
       /* The hardware fetches on until the halt word is decoded, so its fetch address stops
-         at the second word after the halt word in program order. */
-      if (core->pipe[1].halts)
+         at the second word after the halt word in program order. The first word after it has
+         been read by then and waits at the program memory's output, so a program write while
+         the core is stopped reaches the second word and misses the first. */
+      if (core->pipe[1].halts) {
         core->fetch_address = core->fetch_pc;
-      else if (core->pipe[2].halts)
+      } else if (core->pipe[2].halts) {
         core->fetch_address = following(core, core->fetch_pc);
+        core->waiting_cw = core->pmem[core->fetch_pc];
+        core->word_waiting = 1;
+      }
     } else {
       core->pipe[0] = fetch(core);
       core->fetch_address = core->pipe[0].pc;
@@ -641,6 +650,7 @@ static void core_restart(core_t *core)
   core->depth = 0;
   core->fetch_pc = core->start_pc & 511;
   core->fetch_held = 0;
+  core->word_waiting = 0;
   core->fetch_address = core->fetch_pc;
   for (n = 0; n < 4; n++) {
     core->xar[n] = core->xagu_a[n] & 511;
