@@ -1969,13 +1969,15 @@ module fluorite_tb;
 
   // The status_pc stream holds cues for the testbench in control packets for no core, which
   // the router drops. A cue's body is the cue word (mark, action and core), a status word and
-  // its compare mask. Cues are not sent.
+  // its compare mask. For CUE_ERRORS, bit 0 of the status word allows error flags from there on.
+  // Cues are not sent.
   localparam logic [15:0] CUE_MARK       = 16'h5E5C;
   localparam int          CUE_STATUS     = 1;
   localparam int          CUE_RUNNING    = 2;
   localparam int          CUE_HALTED     = 3;
   localparam int          CUE_HOLD       = 4;
   localparam int          CUE_FREE       = 5;
+  localparam int          CUE_ERRORS     = 6;
   localparam int          CUE_WAIT_EDGES = 5000;
 
   function automatic bit is_cue(stream_word_t packet [$]);
@@ -1989,6 +1991,7 @@ module fluorite_tb;
       case (action)
         CUE_STATUS: if (store_size(STORE_STATUS, core) == 0) return;
         CUE_RUNNING: if (!sb_halted[core]) return;
+        CUE_ERRORS: if (!sb_error) return;
         default: if (sb_halted[core]) return;
       endcase
     end
@@ -2022,6 +2025,16 @@ module fluorite_tb;
       CUE_FREE: begin
         @(posedge core_clk);
         cue_halt[core] <= 1'b0;
+      end
+      // The flag check comes back only once sb_error has fallen, since the clear that precedes
+      // this cue is taken at the input some cycles before it reaches the core.
+      CUE_ERRORS: begin
+        if (data[0]) begin
+          errors_forbidden = 1'b0;
+        end else begin
+          wait_for_cue(action, core);
+          errors_forbidden = 1'b1;
+        end
       end
       default: begin
         fail($sformatf("unknown cue %h", cue));

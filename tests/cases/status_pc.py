@@ -1,8 +1,10 @@
 """The program counter in the status word, at known addresses on every core. Each core
-runs status_pc.fasm from its own origin and is stopped by a halt word, by a halt word
+runs status_pc.fasm from its own origins and is stopped by a halt word, by a halt word
 that ends a loop body, by a halt command, by the sideband and by a restart held by the
 sideband, and reports once while it waits on a half and once in a one-word loop that is
-running.
+running. Later stops cover a program write to the words held behind a halt word, a fifth
+loop word, a halt word as a one-word loop body, a halt word at 511, and a status and a
+halt in one command.
 
 The testbench drives the sideband, so the stream carries cues for it: control packets
 that name no core, which the router drops. A cue's body is the cue word with its action
@@ -12,20 +14,23 @@ packet that it expects has come out."""
 
 import os
 
-from streamlib import (HALT, KIND_CONTROL, REG_START_PC, RESTART, RUN, STATUS, Stream, agu_a,
-                       load_program)
+from streamlib import (CLEAR_ERRORS, HALT, KIND_CONTROL, REG_START_PC, RESTART, RUN, STATUS, Stream,
+                       agu_a, load_program)
 
 RESULTS_ONLY = True
 
-# one origin for each core, so that every bit of the field is seen high and low
+# one origin for each core, so that every bit of the field is seen high and low, and one for
+# the loop stops, clear of the main program and of the words around address 0
 ORIGINS = [3, 166, 301, 468]
+NESTS = [67, 230, 365, 20]
 
 CUE_WORD = 0x5E5C0000
-CUE_STATUS, CUE_RUNNING, CUE_HALTED, CUE_HOLD, CUE_FREE = range(1, 6)
+CUE_STATUS, CUE_RUNNING, CUE_HALTED, CUE_HOLD, CUE_FREE, CUE_ERRORS = range(1, 7)
 
 # status word fields
 RUNNING, HALTED, HALT_REQUESTED = 1, 2, 4
 X1_FULL, Y0_FULL = 1 << 5, 1 << 6
+LOOP_ERROR = 1 << 12
 
 
 def build(cores, folder):
@@ -41,7 +46,8 @@ def build(cores, folder):
     programs = []
     labels = []
     for core in range(cores):
-        words, table = load_program(os.path.join(folder, "status_pc.fasm"), ORIGIN=ORIGINS[core])
+        words, table = load_program(os.path.join(folder, "status_pc.fasm"), ORIGIN=ORIGINS[core],
+                                    NEST=NESTS[core])
         programs.append(words)
         labels.append(table)
 
@@ -95,6 +101,11 @@ def build(cores, folder):
         stream.regs(mask, REG_START_PC, [labels[core]["again"]])
         stream.cmd(mask, RUN | RESTART)
         status(core, held, labels[core]["again"])
+        # START_PC written while the sideband still holds the restarted core moves neither the
+        # field nor the start, which the status at stalled below shows. The model has no
+        # sideband, so it drops this write as one to a running core, which changes no result.
+        stream.regs(mask, REG_START_PC, [labels[core]["wrap"]])
+        status(core, held, labels[core]["again"])
 
     # Status while the core waits on Y0, then while it runs its second one-word loop, and at
     # its last halt word. Fetch reaches spin_again only past the wait, so the second status
@@ -104,8 +115,64 @@ def build(cores, folder):
         cue(CUE_FREE, core)
         cue(CUE_RUNNING, core)
         status(core, RUNNING | X1_FULL, labels[core]["stalled"])
+        # status and halt in one command: the word is taken when the packet is sent, after the
+        # halt has acted
+        stream.cmd(mask, STATUS | HALT)
+        cue(CUE_STATUS, core, HALTED | X1_FULL | (labels[core]["stalled"] << 16), 0xFFFFFFFF)
+        stream.cmd(mask, RUN)
+        cue(CUE_RUNNING, core)
         stream.data(mask, "y", 0, [0x5E5E0200 | core])
         status(core, RUNNING | X1_FULL | Y0_FULL, labels[core]["spin_again"])
         cue(CUE_HALTED, core)
         status(core, HALTED | X1_FULL | Y0_FULL, labels[core]["last"] + 2)
+
+    # Program write to the two words behind the halt word at last. The word in F2 was read
+    # before the write and the word at the fetch address is read after it, so only the second
+    # new halt word runs.
+    both = HALTED | X1_FULL | Y0_FULL
+    for core in range(cores):
+        mask = 1 << core
+        table = labels[core]
+        stream.program(mask, {table["last"] + 1: programs[core][table["patch"]],
+                              table["last"] + 2: programs[core][table["patch"] + 1]})
+        status(core, both, table["last"] + 2)
+        stream.cmd(mask, RUN)
+        cue(CUE_RUNNING, core)
+        cue(CUE_HALTED, core)
+        status(core, both, table["last"] + 4)
+
+    # fifth loop word, which sets error LOOP and reads like a halt word
+    for core in range(cores):
+        mask = 1 << core
+        table = labels[core]
+        stream.regs(mask, REG_START_PC, [table["nest"]])
+        cue(CUE_ERRORS, core, 1)
+        stream.cmd(mask, RUN | RESTART)
+        cue(CUE_STATUS, core, both | LOOP_ERROR | ((table["fifth"] + 2) << 16), 0xFFFFFFFF)
+        cue(CUE_HALTED, core)
+        stream.cmd(mask, CLEAR_ERRORS | STATUS)
+        cue(CUE_STATUS, core, both | ((table["fifth"] + 2) << 16), 0xFFFFFFFF)
+        cue(CUE_ERRORS, core, 0)
+
+    # halt word as the body of a one-word loop of three passes
+    for offset in (0, 1, 2):
+        for core in range(cores):
+            stream.cmd(1 << core, RUN)
+            cue(CUE_RUNNING, core)
+            cue(CUE_HALTED, core)
+            status(core, both, labels[core]["halt_body"] + offset)
+
+    # halt word at 511, then the run on from address 0
+    for core in range(cores):
+        mask = 1 << core
+        table = labels[core]
+        stream.regs(mask, REG_START_PC, [table["wrap"]])
+        stream.cmd(mask, RUN | RESTART)
+        cue(CUE_RUNNING, core)
+        cue(CUE_HALTED, core)
+        status(core, both, 1)
+        stream.cmd(mask, RUN)
+        cue(CUE_RUNNING, core)
+        cue(CUE_HALTED, core)
+        status(core, both, table["wrap_last"] + 2)
     return stream, []
