@@ -218,8 +218,8 @@ check-route-bad: $(RESULTS)/6_final.def
 	    status=$$?; grep -E '^FAIL|CHECK' $(BUILD)/check/open_net.log; \
 	    test $$status -ne 0 && grep -q '^FAIL 1 of .* signal nets unrouted' $(BUILD)/check/open_net.log
 
-# The ECO on a copy of the routed layout in which one setup path and one hold path were made to fail.
-# It must find both, repair them and report what it changed, with nothing left failing.
+# The ECO on a copy of the routed layout in which one setup path and at least one hold path were made
+# to fail. It must find both, repair them and report what it changed, with nothing left failing.
 eco-bad: $(RESULTS)/5_3_fillcell.odb
 	mkdir -p $(BUILD)/eco-bad
 	ECO_FLOW_DIR=$(abspath flow) ECO_SDCS="$(abspath $(ECO_SDCS))" CASE_INPUT=$(abspath $<) \

@@ -71,45 +71,48 @@ foreach name [concat [lmap change $slowed { lindex $change 0 }] $delays] {
 puts [format "setup: %d cells made smaller and %d delay cells before %s, func_slow setup WNS %.3f -> %.3f ns" \
     [llength $slowed] [llength $delays] $endpoint $before $after]
 
-# Hold: of the fast paths within the hold margin, the delay cell or buffer whose delay most exceeds its
-# path's slack is taken out and its loads joined to its input net
-set slowest ""
+# Hold: of the fast paths within the hold margin, the delay cells and buffers whose delay most exceeds
+# their path's slack are taken out, each with its loads joined to its input net, until hold fails. Wires
+# and loads shift as a cell goes, so one removal alone need not make its path fail.
+set candidates {}
 foreach path_end [find_timing_paths -path_delay min -scenes func_fast -slack_max $::env(HOLD_SLACK_MARGIN) \
                       -group_path_count 1000 -endpoint_path_count 1] {
     set slack [get_property $path_end slack]
     foreach cell [path_cells $path_end] {
         set inst [$block findInst [lindex $cell 0]]
         if {![regexp {^sg13g2_(dlygate|buf_)} [[$inst getMaster] getName]]} continue
-        set miss [expr {$slack - [lindex $cell 3]}]
-        if {$slowest eq "" || $miss < [lindex $slowest end]} {
-            set slowest [concat $cell $slack $miss]
-        }
+        lappend candidates [concat $cell $slack [expr {$slack - [lindex $cell 3]}]]
     }
 }
-if {$slowest eq ""} {
+if {![llength $candidates]} {
     error "no delay cell or buffer on the paths within the hold margin"
 }
-lassign $slowest name input_pin output_pin delay before
-set inst [$block findInst $name]
-set master [[$inst getMaster] getName]
-set input_net [[$inst findITerm A] getNet]
-set output_net [[$inst findITerm X] getNet]
-if {[llength [$output_net getBTerms]]} {
-    error "$name drives a port"
-}
-foreach iterm [$output_net getITerms] {
-    if {[$iterm getInst] eq $inst} continue
-    $iterm disconnect
-    $iterm connect $input_net
-}
-odb::dbInst_destroy $inst
-odb::dbNet_destroy $output_net
-dict set touched [$input_net getName] 1
+set taken {}
 set after [worst_slack -min -scene func_fast]
-puts [format "hold: %s (%s, %.3f ns) taken out of a path with %.3f ns of hold slack, func_fast hold WNS %.3f ns" \
-    $name $master $delay $before $after]
+foreach candidate [lsort -real -index end $candidates] {
+    if {$after < 0 || [llength $taken] == 5} break
+    lassign $candidate name input_pin output_pin delay before
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set master [[$inst getMaster] getName]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    if {[llength [$output_net getBTerms]]} continue
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    dict set touched [$input_net getName] 1
+    lappend taken $name
+    set after [worst_slack -min -scene func_fast]
+    puts [format "hold: %s (%s, %.3f ns) taken out of a path with %.3f ns of hold slack, func_fast hold WNS %.3f ns" \
+        $name $master $delay $before $after]
+}
 if {$after >= 0} {
-    error "taking $name out leaves hold met"
+    error "taking out [join $taken {, }] leaves hold met"
 }
 
 # The nets of both edits routed again
