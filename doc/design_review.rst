@@ -286,3 +286,130 @@ The cases that hold, with the review's figures from the routed layout:
 
 Not run in this review: the kit's extra DRC rules, dynamic IR drop and
 electromigration.
+
+Review of the spare cells and the program counter
+-------------------------------------------------
+
+Release 2.0 adds spare cells to the layout and carries the program counter of
+the status word in the RTL. Both plans were reviewed once more by working
+concrete cases from the requirements, the specification and the interface
+specification alone, without the RTL, the flow or the testbench. The cases
+that held: the halt word rules at 40, 23 and 22 (reads 42, 21 or 25, and 20),
+a halt word in a delay slot and as the fifth loop word, a halt command during
+a halt word's drain, the running one-word loop, the field after reset, the
+count of 1,368 spare cells, a group's 147 sites in its 153, the column pitch
+of 248.64 um, a cleared spare flop, a ``buf_4`` fix on a long bus hop, and the
+grown outline of 4490.88 x 1122.66 um that the held outline replaces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 36 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A metal-only hold fix with one spare delay cell, followed by the
+       post-route ECO stage as in a build: that stage adds and resizes cells,
+       so the base layers change, and antenna repair may add diodes.
+     - high
+     - A change after tape-out does not run the ECO stage. It closes timing
+       with spares alone, repairs antennas with jumpers only, and its own
+       sign-off configuration holds the layout with [frozen]
+       ``keep = ["base_layers", ...]`` (specification, section Changes after
+       tape-out).
+     - not run: no change has been made yet
+   * - V2
+     - The held outline with 2,177 um2 more cells than its margin reads 62.04%,
+       over the 62% start, and the spares add 0.38% on top.
+     - medium
+     - The specification gives both counts: 62.04% by the outline script, 61.96%
+       by the placement check without the floorplan's tie cells, and 63.9%
+       placed and 65.2% final with the spares.
+     - placement check (run record release-2.0)
+   * - V3
+     - One tie cell drives a group's 40 inputs, against the kit's default
+       fanout limit of 8.
+     - medium
+     - The tie net is dont_touch and carries no timing. Sign-off's electrical
+       check judges it.
+     - sign-off's electrical check (run record release-2.0)
+   * - V4
+     - The 72 spare flops have unclocked inputs and no chain, while the
+       specification said that every flop is on a chain and the final netlist
+       equals the RTL.
+     - medium
+     - The specification names the spares (``spare_LINE_COLUMN_*``) and says how
+       each check counts them. The equivalence job reports the spares and fails
+       unless the netlist's extra registers are exactly the spare flops. The
+       constraint and clock tree checks allow no other unclocked register; both
+       had failed on the spare flops in release 2.0's first ``make signoff``.
+     - placement check, scan-check, equivalence, constraints, clock-check, each
+       with a failing case; sign-off's constrained check
+   * - V5
+     - A new enable bit in core 2's sequencer built from a spare flop: which
+       clock branch, no enable pin, a new sink on a leaf, full scan.
+     - medium
+     - The specification gives the branch (the neighbours' gated leaf), the
+       multiplexer as enable, the core's reset, stitching into the nearest
+       chain, and the checks to run again. The flop is not dont_touch, so the
+       final placement check holds its master.
+     - not run: no trial change with a spare flop
+   * - V6
+     - ECO 1 done again with spares: every cell needs its own spare, and the
+       four merge clusters share the groups along the output merge.
+     - medium
+     - The specification gives the distances of a one-to-one assignment (AND-OR
+       bits a median 293 um and at most 560 um away, buffers at most 412 um) in
+       place of counts of nearby groups.
+     - analysis in run record release-2.0; no routed trial
+   * - V7
+     - A core stopped by a halt word at h has h + 1 waiting in F2. The host
+       writes new words at h + 1 and h + 2 and runs it: the table said only
+       "unchanged", not which version of each word runs.
+     - medium
+     - The interface specification says that the write reaches h + 2 and
+       later words, and that h + 1 runs as it was read.
+     - status_pc (program write behind a halt word)
+   * - V8
+     - A restart commanded while ``sb_halt_req`` is high, then START_PC written
+       again before the release: which START_PC the field shows and the core
+       starts from.
+     - medium
+     - START_PC is taken when the restart's CMD write acts. A later write
+       changes neither the field nor the start.
+     - status_pc (START_PC written while held)
+   * - V9
+     - A halt word at 511 reads h + 2 = 513, which has no meaning in nine bits.
+     - medium
+     - Fetch wraps from 511 to 0, so the field reads 1 and a run goes on from 0.
+     - status_pc (halt word at 511)
+   * - V10
+     - Status and halt in one CMD write: the running bit and the field could
+       come from different cycles.
+     - low
+     - Every field of one status word is taken in the same cycle, after the
+       halt has acted.
+     - status_pc (status and halt in one command)
+   * - V11
+     - A bus-wide hold fix at a data memory's edge: the 2 or 3 facing groups
+       hold 4 to 6 delay cells, one a bit at the fast corner.
+     - low
+     - The specification says that a change of more than a few dozen cells in
+       one spot needs new base layers.
+     - specification, section Spare cells
+   * - V12
+     - The inner lines' places are not given exactly enough to recompute.
+     - low
+     - The placement check holds every group within a quarter pitch of its
+       column and counts the groups of each region and line.
+     - placement check
+   * - V13
+     - status_pc left out rows of the table: the fifth loop word and a halt
+       word as the body of a one-word loop.
+     - low
+     - The interface specification works the one-word loop case (b, b + 1 on
+       the second-to-last pass, b + 2 on the last).
+     - status_pc (fifth loop word, halt word as a loop body)

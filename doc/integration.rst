@@ -5,37 +5,58 @@ Fluorite-DSP is delivered as one hard macro, ``fluorite``, of 4484.16 x 1134.00
 um in IHP SG13G2, with four cores. This note gives what the chip needs to place,
 power, clock, time and test it. The ports and their behaviour are in the
 interface specification, and the design in the specification. Every figure
-below names the run that gave it: release-1.2 for the present layout, and
-release-1.1 where ECO 1 left the figure as it was.
+below names the run that gave it, release-2.0 for the present layout.
 
-Release 1.2
+Release 2.0
 -----------
 
-Release 1.2 is ECO 1 on release 1.1: bits 24:16 of each core's status word now
-give its program counter. It was made on release 1.1's routed database with
-every cell of that release locked, so the outline, the pins and their order,
-the clock tree and the place of every release cell are the same, and sign-off's
-[frozen] check holds the layout to that (run record release-1.2).
+Release 2.0 is a full implementation of the RTL with the program counter in
+bits 24:16 of each core's status word, the function that the chip took with
+release 1.2. It keeps release 1.1's outline, pins, pin order, layers and supply
+straps, so the chip places and wires it as before. Every cell and wire inside
+is new, and the layout carries spare cells for changes after tape-out (section
+Changes after tape-out).
 
 ================================  ===============================================================
-View                              Release 1.2
+View                              Release 2.0
 ================================  ===============================================================
-``fluorite.lef``                  stays: equal to release 1.1's byte for byte
-Pins, outline, supply straps      stay
+Pins, outline, supply straps      stay: release 1.1's
+``fluorite.lef``                  take again: every line equals release 1.1's LEF but the pins'
+                                  antenna figures (``ANTENNA*``), which follow the new routing
+                                  to each pin, so the chip's antenna check needs this LEF
 ``constraints/fluorite_*.sdc``    stay: the committed constraints did not change
-``fluorite.gds``                  take again: 84 new cells, 160 nets routed again, and the
-                                  fill made again by the final stage
+``fluorite.gds``                  take again
 ``fluorite.v``, ``fluorite.def``  take again
 ``fluorite_*.spef``               take again, all three corners
 ``fluorite_*.lib``                take again, all three corners, each from its own SPEF
 ``fluorite_func.sdc``,            take again: the budgets are the same, but the register
 ``fluorite_shift.sdc``            that they count from is chosen again on each layout
-                                  (``g_core[3].u_core.u_operand_regs.y1[29]`` where release
-                                  1.1 named ``g_core[0].u_bus_slice.skid_data[5]``)
 ================================  ===============================================================
 
-Software that reads the status word must allow for the new field: bits 31:16
-were zero in release 1.1.
+Software sees what it saw in release 1.2. Bits 31:16 of the status word were
+zero in releases 1.0 and 1.1.
+
+Changes after tape-out
+----------------------
+
+A change after tape-out should use the spare cells and change only metal and
+via masks. The layout has 72 groups on a grid of 248.6 x about 220 um over the
+middle band, each with two inverters, NAND, NOR, AND and OR gates of two and
+three inputs, two AND-OR gates, a 2:1 multiplexer, buffers of two strengths,
+two delay cells and a scan flop, every input tied to the group's own
+``sg13g2_tielo`` (specification, section Spare cells). The groups are named
+``spare_LINE_COLUMN_*``, with line 0 along the south memories and line 3
+along the north ones. A spare flop's clock, data, scan and reset pins are all
+tied low, so it sits cleared, and it is on no scan chain.
+
+Such a change redraws only Metal1 to Metal5 and Via1 to Via4 with their pin,
+text and fill datatypes (GDS layers 8, 10, 30, 50 and 67, and 19, 29, 49 and
+66), and makes the metal fill again around the new wires. It must keep every
+other layer exactly as released: Activ (1/0) and its fill (1/22), GatPoly
+(5/0), Cont (6/0), pSD (14/0), NWell (31/0), the cells' DigiBnd (16/0), the
+memories' SRAM layer (25/0), the diode marker (99/31), TEXT (63/0), the
+boundary (189/4), and the supply grid on TopVia1 (125/0) and TopMetal1 (126).
+The pins stay where they are, so the abstract keeps its geometry.
 
 Placement and pins
 ------------------
@@ -85,7 +106,7 @@ Resets    ``core_rst_n``,                  0-1     own domain  all       reset s
 
 Levels counts the logic cells between the pin and the register, buffers aside.
 No path runs from an input straight to an output (``make port-registers``, run
-record release-1.1).
+record release-2.0).
 
 Power
 -----
@@ -97,32 +118,40 @@ chip joins them from TopMetal2 straps that cross them, with
 ``add_pdn_connect`` alone in a macro grid.
 
 The block's own static IR drop was judged with the supply fed where such
-TopMetal2 straps would cross, one row every 200 um (five rows), and is 0.118% on
-VDD and 0.125% on VSS at full load (run records release-1.1 and release-1.2). The 3% of the
+TopMetal2 straps would cross, one row every 200 um (five rows), and is 0.127% on
+VDD and 0.118% on VSS at full load (run record release-2.0). The 3% of the
 specification then leaves the rest for the chip's grid, as long as the chip
 feeds at least as densely.
 
 The power of the three testbench runs, on the routed netlist with each
-corner's parasitics (run record release-1.2, ECO 1's layout), in mW:
+corner's parasitics (run record release-2.0), in mW:
 
 ========  =========================  =============  ===============  ===============
 Run       What runs                  Corner         Cells            Memories
 ========  =========================  =============  ===============  ===============
-Full      all cores on a 64-tap FIR  slow           39.061           37.053
-load                                 typical        47.544           45.659
-Partial   core 0 on an 8-bit         slow           11.216 (0.287)   13.769
-          search, the others halted  typical        13.689 (0.288)   16.956
-Idle      all cores halted, clocks   slow           5.376 (0.138)    0.026
-          running                    typical        6.638 (0.140)    0.004
+Full      all cores on a 64-tap FIR  slow           40.166           37.053
+load                                 typical        48.948           45.659
+Partial   core 0 on an 8-bit         slow           11.695 (0.291)   13.769
+          search, the others halted  typical        14.317 (0.292)   16.956
+Idle      all cores halted, clocks   slow           5.904 (0.147)    0.026
+          running                    typical        7.315 (0.149)    0.004
 ========  =========================  =============  ===============  ===============
 
 The ratios to full load are in brackets. The slow corner is 1.08 V and 125 C,
 the typical 1.2 V and 25 C. At full load and the slow corner the block draws
-70.4 mA from VDD, which returns through VSS: 36.1 mA for the standard cells,
-of which 9.2 mA for the clock network, and 34.3 mA for the memories (run
-record release-1.1; ECO 1 adds 0.08 mW at full load). These are averages over
-the run, power over the supply voltage. Peaks within a
-cycle were not analysed.
+71.5 mA from VDD, which returns through VSS: 37.2 mA for the standard cells,
+of which 10.3 mA for the clock network, and 34.3 mA for the memories (run
+record release-2.0). These are averages over the run, power over the supply
+voltage. Peaks within a cycle were not analysed.
+
+The same static analysis gives the current of every segment and via of the
+grid, which ``make em-check`` holds to the technology LEF's DC current
+density limits. The worst element uses 28% of its limit, a cell's Metal1
+supply pin judged at the layer's least width. The rails use at most 10.6%,
+the via stacks from the rails 4.4%, the Metal5 straps 3.3%, TopVia1 2.9%, the
+memories' Metal4 pins 1.8% and the TopMetal1 straps 0.8% (run record
+release-2.0). The limits are the kit's averages at 105 C, and the margins
+leave room for their derating at 125 C.
 
 Clocks and resets
 -----------------
@@ -132,23 +161,24 @@ other, and each has its own tree inside the block. Both reach the registers
 through the block's tree, so the chip must time the block with propagated
 clocks. The insertion delay from the clock pin to the register clock pins, in
 ns with the functional constraints' 5% late derate, each corner with its own
-parasitics (run record release-1.1):
+parasitics (run record release-2.0):
 
 ==========  =========  =========  =====  =====  =====  =====
 Clock       Corner     Registers  Min    Mean   Max    Skew
 ==========  =========  =========  =====  =====  =====  =====
-core_clk    slow       10369      2.655  2.760  2.941  0.285
-core_clk    typical    10369      1.678  1.737  1.848  0.170
-core_clk    fast       10369      1.129  1.175  1.241  0.112
-stream_clk  slow       561        0.779  0.803  0.832  0.053
-stream_clk  typical    561        0.499  0.518  0.532  0.034
-stream_clk  fast       561        0.344  0.359  0.369  0.025
+core_clk    slow       10369      2.672  2.773  2.955  0.283
+core_clk    typical    10369      1.701  1.771  1.869  0.168
+core_clk    fast       10369      1.154  1.215  1.278  0.125
+stream_clk  slow       561        0.778  0.795  0.811  0.033
+stream_clk  typical    561        0.501  0.511  0.520  0.019
+stream_clk  fast       561        0.344  0.354  0.363  0.019
 ==========  =========  =========  =====  =====  =====  =====
 
-The memories' clock pins are reached earlier on purpose, 2.170 to 2.391 ns at
-the slow corner and 0.938 to 0.999 ns at the fast one. The registers on the
-port paths lie within 0.152 ns of their mean at the slow corner, and within
-0.037 ns at the fast one (sign-off's port skew).
+The memories' clock pins are reached earlier on purpose, 2.157 to 2.404 ns at
+the slow corner and 0.950 to 1.076 ns at the fast one. The registers on the
+port paths lie within 0.165 ns of their mean at the slow corner, and within
+0.038 ns at the fast one (sign-off's port skew). The 72 spare flops have their
+clocks tied low and are not counted.
 
 Both resets are asserted asynchronously and released through a synchronizer
 in their own domain. Inside the block they need no timing beyond a bounded
@@ -189,8 +219,8 @@ delay off every arc, so the block must be timed with propagated clocks.
 ``make views-models`` times a wrapper that holds the block through its model,
 with the specification's port budgets, and compares every port's setup and hold
 slack with the block's own timing on the routed netlist and the same corner's
-SPEF. At the slow corner the two differ by at most 8.2 ps and at the fast corner
-by 3.1 ps, against a bound of 10 ps (run record release-1.1). A model written from
+SPEF. At the slow corner the two differ by at most 6.1 ps and at the fast corner
+by 1.5 ps, against a bound of 10 ps (run record release-2.0). A model written from
 the wrong corner's SPEF differs by 60 to 240 ps and fails. The reset ports are
 not compared, since their bound is a maximum delay without clock latency, which
 a model arc can't hold.
@@ -215,7 +245,8 @@ views.
 Test
 ----
 
-Every flop is a scan flop on one of 16 chains, 14 on ``core_clk`` (740 or 741
+Every flop of the design is a scan flop on one of 16 chains (the 72 spare flops
+are on none), 14 on ``core_clk`` (740 or 741
 flops) and 2 on ``stream_clk`` (280 and 281 flops). Each chain runs from
 ``scan_in[N]`` to ``scan_out[N]`` and keeps to one clock, so no lockup latch is
 needed. For shift, hold ``scan_mode`` and ``scan_en`` high and run both clocks

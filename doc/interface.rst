@@ -302,9 +302,11 @@ stopped by a halt word at h          The second word after h in program order: h
 halt command or ``sb_halt_req``      The next word to fetch. The words before it in program
                                      order that are in flight (F2 to W) complete after the
                                      next run.
-restarted                            START_PC until the core's first fetch. A restart while
-                                     ``sb_halt_req`` is high leaves the core halted with START_PC
-                                     in the field.
+restarted                            START_PC as it stood when the restart's CMD write acted,
+                                     until the core's first fetch. A restart while
+                                     ``sb_halt_req`` is high leaves the core halted with that
+                                     START_PC in the field, and a later write to START_PC
+                                     changes neither the field nor the word it starts from.
 after ``core_rst_n``                 0, where a run without a restart starts fetching.
 program written while halted         unchanged
 ===================================  ==========================================================
@@ -313,9 +315,19 @@ The rule for a halt word is fixed, so bring-up software can find the halt word
 that stopped a core. For example, a core that stops on a halt word at 40 in
 straight-line code reads 42. One that stops on a halt word at 23, which ends a
 loop body from 20 to 23 with passes to go, reads 21, and on the last pass it
-reads 25.
+reads 25. A halt word that is the body of a one-word loop at b reads b while
+two or more passes follow it, b + 1 on the second-to-last pass and b + 2 on the
+last. Fetch wraps from 511 to 0, so a halt word at 511 in straight-line code
+reads 1, and a run goes on from address 0.
 
-Release 1.1 has zero in bits 31:16 of the status word.
+A program write while a core is stopped by a halt word at h reaches the second
+word after h and later ones, but not the first word after h, which was read
+before the stop, waits in F2 and runs as it was read. With status and halt in
+one CMD write, the status word is taken after the halt has acted, so it shows
+running 0, halted 1 and the next word to fetch. Every field of one status word
+is taken in the same cycle.
+
+Releases 1.0 and 1.1 have zero in bits 31:16 of the status word.
 
 Control word
 ------------

@@ -1,6 +1,119 @@
 Fluorite-DSP release notes
 ==========================
 
+Release 2.0
+-----------
+
+Release 2.0 of the ``fluorite`` hard macro is the block of the chip's next
+revision: a full implementation of the RTL with release 1.2's function, the
+program counter in bits 24:16 of each core's status word, now in the sources
+(RTL frozen again at commit c259a6d). It keeps release 1.1's outline, pins, pin
+order, layers and supply straps, so the chip drops it in where release 1.1 and
+1.2 stood, and it carries 72 groups of spare cells for metal-only changes after
+tape-out.
+
+From a clean checkout of commit 547df17, beside the lock, ``make signoff
+SIGNOFF_ARGS=--record`` built the layout, ran the whole sign-off, built the
+views and ran the project's own checks, in 66 minutes (run record release-2.0).
+The verdict is SIGNOFF OPEN: 28 checks pass, and drc fails only on TopMetal2's
+global density (TM2.c), the chip's layer, as since release 1.1. ``signoff run
+signoff/fluorite.toml --release`` on the same build gave SIGNOFF FAIL on that
+rule alone, with 29 checks passing, the lock and the 22 recorded figures among
+them. The kit's extra DRC rules found no marker on the GDS. Three of the
+project's own checks failed on the spare flops, whose clocks are tied low, and
+passed on the same build once commits e6537c4 and ea9c4f9 let them count the
+spare flops apart. Release 2.0 is commit f45260e: the commits after 547df17
+change checks, test cases, the model and the testbench, and no file that the
+layout reads, and CI on f45260e built the same final DEF (SHA-256
+241e72de...). Its figures are in runs/signoff.csv.
+
+=========================  ==========================  ==============================
+Figure                     Target                      Release 2.0
+=========================  ==========================  ==============================
+Setup, slow corner         7.692 ns (130 MHz)          +0.408 ns (func), +5.427 ns (shift)
+Hold, every corner         at least 0                  +0.076 ns, fast corner
+FIR throughput             at most 32 cycles a sample  32.0 on every core
+Cells                      about 100,000               75,111 from synthesis; 91,697 and
+                                                       1,368 spares in the layout
+Static IR drop             at most 3% a rail           0.127% on VDD, 0.118% on VSS
+Electromigration           the technology LEF's        at most 28% of a limit
+                           DC limits
+Power, typical, workload   --                          86.84 mW (release 1.1: 85.38)
+Idle / partial power       at most 0.15 / 0.40         0.147 / 0.291 at the slow corner,
+                                                       0.149 / 0.292 at typical
+=========================  ==========================  ==============================
+
+What the chip takes again and what stays is in the integration notes, section
+Release 2.0.
+
+Open items
+~~~~~~~~~~
+
+- TM2.c, as since release 1.1: the chip must bring TopMetal2 to its global
+  density over the block.
+- The pins' antenna figures in the LEF differ from release 1.1's, since they
+  follow the new routing (``abstract_antenna`` in signoff/pending). The chip
+  takes release 2.0's LEF for its antenna check.
+- Setup at the slow corner is 34 ps under release 1.1's, on core 2's program
+  memory read path, whose clock the tree stage hung only 0.349 ns ahead of its
+  registers.
+- The idle ratio has 0.001 to spare at the typical corner.
+- Not run: dynamic IR drop, and a routed trial of a change with the spares.
+
+Changes since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The program counter is in the RTL, model, test cases, testbench and vectors
+  (specification, section RTL freeze). ECO 1's patches, stage, configurations
+  and make rules left the project's main line; the functional ECO's patch
+  synthesis and insertion script stay for a change that needs new cells.
+- The outline is held at release 1.1's, although the RTL has 3,868 um2 more of
+  cells (specification, section Floorplan).
+- 72 spare groups of 19 cells (1,368 cells, 1.5% of the function's cells) on
+  a grid of 248.6 x about 220 um over the middle band (specification, section
+  Spare cells). The placement check fails on a missing group, a spare input off
+  its tie cell or a spare cell not fixed, on the placed and on the final layout.
+- The post-route ECO repairs setup to 0.42 ns and hold to 0.04 ns on its own
+  extraction, so that sign-off keeps release 1.1's margins.
+- The power grid's electromigration is analysed on sign-off's IR currents
+  (``make em-check``), and the abstract is compared with release 1.1's
+  (``make lef-check``).
+- The testbench's status_pc run also reads the field while the core waits on
+  a half, so that its running one-word loop case can't pass on a stalled core,
+  and covers a program write behind a halt word, a halt word at 511, the fifth
+  loop word, a halt word as a one-word loop body, START_PC written while the
+  sideband holds a restart, and status with halt in one command (design
+  review, cases V7 to V13). The interface specification states each outcome,
+  and the model reads the word after a halt word as the RTL does.
+- The placement, scan, constraint, clock tree and equivalence checks count
+  the spare cells apart, each with a failing case, and the post-route ECO's
+  failing case takes out hold cells until hold fails.
+
+Rebuilding the releases
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each release rebuilds from its own commit, beside the lock, with an empty
+build folder. ``make signoff`` builds the layout and runs the whole sign-off
+and the project's own checks, and ``signoff run CONFIGURATION --release`` then
+gives the release bars.
+
+=======  =========  =====================================================  ====================
+Release  Commit     Commands                                               Last rebuilt by run
+=======  =========  =====================================================  ====================
+2.0      f45260e    ``make signoff``, then ``signoff run                   release-2.0
+                    signoff/fluorite.toml --release``
+1.2      2b3b6df    ``make signoff`` (builds release 1.1 and ECO 1 on      release-1.2
+                    it), then ``signoff run signoff/fluorite-eco1.toml
+                    --release``
+1.1      88757bd    ``make signoff``, then ``signoff run                   release-1.2 (as the
+                    signoff/fluorite.toml --release``                      base of ECO 1), and
+                                                                           release-2.0 (layout
+                                                                           and views)
+1.0      c33fc97    ``make signoff`` at 01158d0, which c33fc97 only adds   release-1.0
+                    the recorded figures to
+=======  =========  =====================================================  ====================
+
+
 Release 1.2
 -----------
 

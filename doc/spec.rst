@@ -570,6 +570,111 @@ cells needs a new outline and goal. The macro script computes
 positions from the macros' lengths, the window and the channels, and not from
 the width divided by ``NUM_CORES``.
 
+Release 2.0 keeps that outline although its RTL has more cells. The program
+counter in the status word (interface specification, section Program counter)
+added 502 cells and 3,868 um2 with scan flops, 2,177 um2 more than the margin,
+and the script would have grown the core to 4490.88 x 1122.66 um. The chip holds
+the block's abstract, so ``OUTLINE_CORE_SIZE`` holds the core at release 1.1's
+4475.52 x 1118.88 um, and the script still reports what the netlist alone would
+give. The outline script counts every cell of the netlist with its scan flop,
+and puts the start at 62.04%, 0.04 points over the target. The placement check
+leaves out the tie cells that the floorplan adds for the netlist's constants,
+as it has since release 1.0, and reads 61.96%, within its band of 61.78 to 62%.
+The spare cells come on top, 19,204 um2 or 0.38% of the core. The placed
+layout fills 63.9% of it (release 1.1: 63.4%), and the final one 65.2% (run
+record release-2.0).
+
+Spare cells
+~~~~~~~~~~~
+
+A change after tape-out should need new metal and via masks only. The layout
+therefore carries groups of unused cells that such a change can wire in. Each
+group has eighteen cells and a tie cell:
+
+========================  =====  =================================================
+Cell                      Count  Typical use
+========================  =====  =================================================
+``sg13g2_inv_2``          2      inversion, a local buffer pair
+``sg13g2_nand2_1``        1      logic fix, AND-OR built from NANDs
+``sg13g2_nand3_1``        1      logic fix
+``sg13g2_nor2_1``         1      logic fix
+``sg13g2_nor3_1``         1      logic fix
+``sg13g2_and2_1``         1      a gating term, like ECO 1's ``offer_status & pc``
+``sg13g2_and3_1``         1      a gating term
+``sg13g2_or2_1``          1      a merge term
+``sg13g2_or3_1``          1      a merge term
+``sg13g2_a21o_1``         2      AND-OR, the cell of each bit of ECO 1
+``sg13g2_mux2_1``         1      a select
+``sg13g2_buf_2``          1      a buffer
+``sg13g2_buf_4``          1      a long-wire buffer, as ECO 1 put on each input
+``sg13g2_dlygate4sd3_1``  2      hold fix
+``sg13g2_sdfrbp_1``       1      a register, the design's own scan flop
+``sg13g2_tielo``          1      ties every input of the group
+========================  =====  =================================================
+
+Every input of a group is tied to the group's ``sg13g2_tielo``, the flop's
+clock, data, scan data, scan enable and reset included, and every output is
+open. With its reset held low the flop stays cleared, so its output is a known
+0 and it never toggles. A change that uses it moves the clock and reset pins
+onto the nets it needs, and it can then be stitched into a chain or left off
+them. The spare flops are on no scan chain: the placement check counts them
+apart from the design's flops, and the scan shift check traces only the chains.
+
+The groups sit on a grid of 18 columns and 4 lines over the middle band.
+Columns are 4475.52 / 18 = 248.6 um apart. The outer lines take the three rows
+nearest each memory row, where the memories' pins come in and where the
+memories' hold pads and enable logic sit, and the inner lines lie at a third
+and at two thirds of the band, so the lines are 217 to 219 um apart. A group is
+24.48 x 11.34 um, three rows of cells. The flow adds the groups after global
+placement (flow/spare_cells.tcl), before the cells are legalized around them.
+Each group is fixed, and each cell but the flop is marked dont_touch, so that
+repair and resizing leave them as they are. The flop is only fixed, because a
+dont_touch flop stops the clock tree builder.
+
+The pitch follows from where the logic lies and where ECO 1 needed its cells.
+The cores' logic fills the middle band evenly, so a regular grid serves every
+core, the cluster logic between the cores and both pin bands alike (the
+placement check counts the groups of each). ECO 1's 84 cells fell into eight
+clusters: for each core nine buffers within 70 x 30 um beside the program
+counter's registers, and nine AND-OR gates, two inverters and a buffer spread
+up to 410 um along the output merge. At 248.6 x 220 um no point of the band is
+more than about 235 um from a group's centre (Manhattan). Laid over release
+2.0's groups, every cell of ECO 1 has a group within 229 um (median 152 um).
+ECO 1 done again with spares is the harder case, because each of its cells needs
+a spare of its own and the four cores' merge clusters share the groups along the
+output merge. Giving each of its 84 cells the nearest free spare of its
+function, an AND-OR gate or else an AND and an OR, puts the AND-OR bits a median
+293 um and at most 560 um from where ECO 1 placed them, the buffers a median
+221 um and at most 412 um, and the inverters within 180 um (run record
+release-2.0). Such a change therefore fits the spares, with wires of a few
+hundred microns that its timing must allow for, and a change of more than a few
+dozen cells in one spot needs new base layers. A finer grid would buy shorter
+wires with more cells: halving both pitches quadruples the spares to 6% of the
+cells. The 72 groups make 1,368 cells, 1.5% of the 91,697 function cells of
+the final layout (run record release-2.0).
+
+A group's ``sg13g2_tielo`` drives the group's 40 inputs. The net carries no
+signal and no timing, sign-off's electrical check passes it, and the net is
+marked dont_touch so that repair does not buffer it.
+
+Every spare cell is named ``spare_LINE_COLUMN_NUMBER_CELL``, and its tie cell
+``spare_LINE_COLUMN_tie``. The checks tell the spares apart by that name: the
+placement check counts them and their flops apart from the design's cells and
+flops, the scan checks trace only the sixteen chains, and the equivalence proof
+finds that the spares reach no compared point and that the netlist's registers
+beyond the RTL's are exactly the 72 spare flops. A spare flop's clock is tied
+low, so its inputs are timed by no clock, and the constraint and clock tree
+checks allow a register without a clock only where it is a spare flop on its
+group's tie cell.
+
+A change that uses a spare flop as a register moves its clock pin to a leaf of
+the branch that the register's neighbours use, so that it is gated with them,
+and its reset pin to the core's reset net. The kit's flops have no enable, so
+an enabled register takes the group's multiplexer as well. The change then
+stitches the flop into the nearest chain (scan data from the chain, scan enable
+from ``scan_en``), and the scan, clock tree and hold checks run again, since the
+new sink moves its leaf's arrival and the chain's length.
+
 Clocks, gating and test
 -----------------------
 
@@ -621,7 +726,8 @@ multiplier inputs still whenever a MAC is idle. An idle core or an ALU-only
 program thus burns no multiplier power. The memories are deselected whenever
 they are not read or written.
 
-Every flop is a scan flop (``sg13g2_sdfrbp_*``) on one of 16 chains. Chains 0 to
+Every flop of the design is a scan flop (``sg13g2_sdfrbp_*``) on one of 16
+chains, and the layout's 72 spare flops are on none (section Spare cells). Chains 0 to
 13 hold core_clk flops and chains 14 and 15 hold stream_clk flops. No chain
 mixes clocks or needs a lockup latch. No chain ends on the first stage of a
 synchronizer. In ``scan_mode`` each reset synchronizer is bypassed by its reset
@@ -692,9 +798,11 @@ delay words and the shadow rule) and rejects a program that breaks one. Test
 inputs that the project writes itself are in tests/cases/.
 
 The testbench ``fluorite_tb`` is written from this specification and the
-interface specification by someone other than the RTL's author. It has twelve
+interface specification by someone other than the RTL's author. It has thirteen
 runs, each selected by ``+test=NAME``, all under 40 seconds of RTL simulation
-together, and each with a watchdog.
+together, and each with a watchdog. Sign-off takes at most twelve runs, so
+design.json gives ``+test=startup,status_pc``, which runs both from reset one
+after the other.
 
 ================  ==============================================================================
 Run               Covers
@@ -714,6 +822,14 @@ units             directed programs for every unit: MAC modes, ALU operations an
                   limits in plain, q15 and lane modes
 startup           all cores loaded and started straight after reset, and a broadcast of
                   program, data and control to halted cores
+status_pc         the program counter in the status word of every core, each from its own
+                  origin: after reset, at a halt word in straight-line code and at a loop's
+                  end word with a pass to go and on the last pass, by a halt command, by
+                  ``sb_halt_req`` and a restart that it holds with START_PC written again
+                  while it holds, while the core waits on a half, in a running one-word loop
+                  with passes to go, after a program write behind a halt word, at a halt
+                  word at 511, at the fifth loop word, at a halt word that is a one-word
+                  loop's body, and with status and halt in one command
 halts             halts of a core waiting on an empty half and of a core stalled on a full
                   queue, halt then program back to back, sideband halt and release at many
                   points of a looping program with results equal to the uninterrupted run,
@@ -792,80 +908,45 @@ is known why no sequence at the ports can show it:
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3546986. Its last two changes came from reports:
-the data registers outside the cores were gated for the idle power target (run
-record power-gated), and the FIFO words were declared as a packed array, since
-sign-off's RTL check could not map the unpacked array with sixteen gated write
-clocks (run record signoff-gated). Every later change to rtl/ needs a reason
-from a report, a review or a failing test, and is listed here with that reason.
-The closure of the 62% floorplan and the release changed no RTL.
+The RTL was first frozen at commit 3546986. Its last two changes then came from
+reports: the data registers outside the cores were gated for the idle power
+target (run record power-gated), and the FIFO words were declared as a packed
+array, since sign-off's RTL check could not map the unpacked array with sixteen
+gated write clocks (run record signoff-gated). The closure of the 62% floorplan
+and releases 1.0 and 1.1 changed no RTL.
 
-ECO 1: program counter in the status word
------------------------------------------
+Release 2.0 changes it once more: each core's program counter goes to bits
+24:16 of its status word (interface specification, section Program counter).
+Release 1.2 had added that field by a functional ECO on release 1.1's layout,
+and the chip now holds that function, so the next revision's block must carry
+it in its sources. The change is ``core_regs``' status word and the fetch
+address that ``dsp_core`` passes to it, with the model, the status_pc case and
+its vectors, and the testbench's masks of a running core's field. The RTL is
+frozen again at commit c259a6d. Every later change to rtl/ needs a reason from
+a report, a review or a failing test, and is listed here with that reason.
 
-Release 1.2 adds the core's program counter to bits 24:16 of its status word
-(interface specification, section Program counter) as a functional ECO on
-release 1.1, since the chip already holds that layout. The frozen RTL, the
-testbench, the model and the flow's scripts stay as they are, and
-``make final`` still builds release 1.1. The ECO's changes to the RTL, the
-model, the test cases, the testbench and its vectors are patches in
-eco/pc_status/, which ``make eco-sources`` applies to a copy of the sources in
-build/eco/src/. A patch that needs fuzz or an offset stops the copy.
+Changes after tape-out
+----------------------
 
-In the release, status bits 31:16 are zero, so synthesis folded the status word
-out of bits 16 to 24 of each core's output word. There each bit is the queue
-head's data, gated off while the core offers its status packet. The patched
-RTL gives ``offer_status ? status_word : queue data``, so each of those bits
-only needs ``offer_status & pc[k]`` ORed in where the core drives it. That
-difference is written as a small module, eco/pc_status/patch.sv, and synthesized
-with the release's library and barred cells into nine ``sg13g2_a21o_1`` and two
-inverters.
+A change after tape-out should touch the metal and via masks only, and use the
+spare cells (section Spare cells). Such a change wires the spare cells it needs
+into the routed database, takes their inputs off the tie net, routes the
+changed nets again, and keeps every base layer, so that the GDS's FEOL layers
+and every cell in its place are unchanged (the integration notes list the
+layers). It must therefore not run the post-route ECO stage (flow/eco.tcl) as
+a build does, since that stage adds and resizes cells. Its timing is closed
+with spares alone, by swapping a spare for a stronger one or adding a spare
+delay cell, and antenna repair may only add metal jumpers, not diodes. Its
+sign-off configuration holds the layout to the release's with sign-off's
+[frozen] check and ``keep = ["base_layers", "pins", "pin_order", "outline"]``,
+which fails on any cell added, moved or resized.
 
-The ECO is a stage on release 1.1's routed database (5_route.odb), in a flow
-variant of its own (``make eco``):
-
-1. eco/pc_status/layout.tcl finds the points in the layout. It traces each bit
-   from the output merge's skid register back through the merge to the net
-   that each core's gate drives, and takes that gate onto a net of its own,
-   which becomes the patch's input. The program counter and ``offer_status``
-   are found by their register names.
-2. flow/eco_functional.tcl inserts one copy of the patch for each core. Each
-   input that a release net feeds goes through an ``sg13g2_buf_4`` beside that
-   net's driver, so that the release's paths see one more pin and the new wire,
-   up to 1.3 mm from the sequencer to the output queue, hangs on the buffer.
-   Each new cell starts at the median of the centres of the nets it joins and
-   is legalized with every release cell locked. Fillers are taken out and put
-   back around the new cells, and only the nets whose pins changed lose their
-   wires and are routed again, with antenna repair as in the flow.
-3. The flow's post-route repair (flow/eco.tcl), fill and GDS follow as for the
-   release.
-
-No flip-flop is added, so the scan chains and the clock tree are the release's.
-A first insertion without the buffers loaded each program counter flop with
-its long new wire (a slew of 1.76 ns), missed setup by 62 ps on the loop stack
-and broke five fanout and capacitance limits. The post-route repair then added
-170 cells, 159 of them hold pads far from the change, and resized and moved a
-release flop (run record eco1).
-
-The ECO has its own sign-off configuration, signoff/fluorite-eco1.toml, with
-the same locked limits and a [frozen] table against release 1.1's final DEF
-that keeps the ports, pins, pin order, outline, clock tree and the placement of
-every cell. Its goals are the ECO's own: at most 200 cells added, no release
-cell moved, and the nets routed again counted. Its design is the patched copy,
-so the testbench, coverage and mutants run on the patched RTL, and sign-off's
-gate simulation on the ECO's netlist. The testbench gains the run
-``status_pc``, which stops each core at its own addresses by a halt word in
-straight-line code and at a loop's end word, by a halt command, by
-``sb_halt_req`` and by a restart held by it, and reads the field after reset
-and in a running one-word loop. Sign-off takes at most twelve runs, so the
-patched design.json runs it after ``startup`` in one entry
-(``+test=startup,status_pc``), each from reset. The testbench reads the
-patched vectors through the define ``FLUORITE_VECTORS``. The project's power
-check builds the testbench itself without that define, and so reads the
-release's vectors, which for its three runs (workload, partial, idle) ECO 1
-leaves as they were. ``make eco-equivalence`` proves the ECO's
-final netlist equal to the patched RTL, and ``make eco-equivalence-bad`` proves
-it different from the release's RTL, at a bit of ``m_axis_tdata`` between 16
-and 24. That search has to load and run a core before the field can differ, so
-it took 7 to 43 minutes in the runs so far, against under a minute for the
-proof; ``make signoff`` runs it, and CI runs the proof alone.
+Release 1.2 was made the other way, before the layout had spare cells. ECO 1
+added the program counter as a stage on release 1.1's routed database: a small
+synthesized patch of nine ``sg13g2_a21o_1`` and two inverters for each core,
+placed in free sites beside the nets it joined, with an ``sg13g2_buf_4`` on
+each input from a release net, 84 cells in all, and no release cell moved
+(run record eco1). Its patch synthesis (tools/) and insertion script
+(flow/eco_functional.tcl) stay for a change that needs new cells; its make
+rules, patches and sign-off configuration are at release 1.2's commit 2b3b6df,
+which the release notes name with the commands that rebuild it.

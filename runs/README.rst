@@ -31,6 +31,7 @@ density-1        88757bd    GDS, parts  +0.442     0         +0.041  0         1
 release-1.1      88757bd    sign-off    +0.442     0         +0.041  0         1    5.085 (1.427)
 eco1             6f6a345 +  GDS         +0.346 f   0         +0.036  0         0    5.085
 release-1.2      2b3b6df    sign-off    +0.441     0         +0.042  0         1    5.085 (1.428)
+release-2.0      547df17    sign-off    +0.408     0         +0.076  0         1    5.085 (1.459)
 ===============  =========  ==========  =========  ========  ======  ========  ===  =============
 
 "26cbab9 +" and "9ccc6e8 +" are those commits with the work tree's
@@ -92,3 +93,9 @@ Records
   and the kit's extra DRC rules on its GDS: a first run whose largest part ran
   past sign-off's time-out, and a second with six hours allowed, which found
   no marker.
+- ``release-2.0.rst``: ``make signoff`` from a clean checkout of the RTL with
+  the program counter, with release 1.1's outline held and 72 spare groups:
+  SIGNOFF OPEN with TM2.c, the three checks that the spare flops failed and
+  their fix, the LEF against release 1.1's, the electromigration of the grid,
+  the timing group run twice, and why the typical and fast setup figures of
+  release 1.1 differed between two records.

@@ -9,7 +9,7 @@ generators and two-port X and Y data memories that the input stream fills in
 ping-pong halves. A 64-tap FIR runs at 32 cycles per output sample on every
 core.
 
-![Routed layout at four cores: memory rows along the long edges, pin windows at the middle](runs/release-1.2.png)
+![Routed layout at four cores: memory rows along the long edges, pin windows at the middle](runs/release-2.0.png)
 
 The design is described in [the specification](doc/spec.rst), what is seen at
 its ports in [the interface specification](doc/interface.rst), and the review
@@ -27,69 +27,62 @@ Timing is sign-off's, on the routed layout with its own extraction, at the
 slow corner (1.08 V, 125 C) for setup and every corner for hold, with 5% OCV
 and the specification's uncertainties, in both modes. Power is the standard
 cells' on the routed netlist with extracted parasitics. Every figure is from
-the layout of release 1.2, ECO 1 on release 1.1, built and signed off from a
-clean checkout of commit 46e67a3 (run record release-1.2), unless the row
-names release-1.1. The ECO's own goals: 84 cells added (at most 200), no cell
-of release 1.1 moved, resized or removed, and 183 nets routed again by
-sign-off's count.
+the layout of release 2.0, built and signed off from a clean checkout of
+commit 547df17 (run record release-2.0).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| FIR throughput | at most 32 cycles per output sample | 32.0 on every core | release-1.2 |
-| Core clock, setup | 130 MHz (7.692 ns) | +0.441 ns (func), +5.263 ns (shift) | release-1.2 |
-| Hold | met at every corner | +0.042 ns, fast corner | release-1.2 |
-| Stream clock | 54 MHz | met | release-1.2 |
-| Scan shift | 25 MHz on both clocks | met; 16 chains shift 12,880 bits unchanged | release-1.2 |
-| Cell count | about 100,000 | 74,609 cells of release 1.1's synthesis and 84 added by ECO 1, and 12 memories, at four cores | release-1.2 |
-| Outline | 4:1, at most 5,090,000 um2 | 4484.16 x 1134.00 um, 5,085,037 um2 | release-1.2 |
-| Utilization | 62% at the start | 61.9% at the floorplan, 63.4% placed | release-1.1 |
-| Signal layers | Metal1 to Metal5 | nothing above Metal5, TopMetal2 empty | release-1.2 |
-| Static IR drop | 3% per rail | 0.118% on VDD, 0.125% on VSS | release-1.2 |
-| Idle power | at most 15% of full load | 0.138 at the slow corner, 0.140 at typical | release-1.2 |
-| Partial-load power | at most 40% of full load | 0.287 at the slow corner, 0.288 at typical | release-1.2 |
-| Density | the kit's rules | every density rule met but TopMetal2's (release-1.2); Activ 36.2%, Metal1 to Metal5 36.5 to 52.0% (release-1.1) | release-1.2, release-1.1 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, the frozen layout and the ECO's goals among them, and drc fails only TopMetal2's density (TM2.c), the chip's layer | release-1.2 |
+| FIR throughput | at most 32 cycles per output sample | 32.0 on every core | release-2.0 |
+| Core clock, setup | 130 MHz (7.692 ns) | +0.408 ns (func), +5.427 ns (shift) | release-2.0 |
+| Hold | met at every corner | +0.076 ns, fast corner | release-2.0 |
+| Stream clock | 54 MHz | met | release-2.0 |
+| Scan shift | 25 MHz on both clocks | met; 16 chains shift 12,880 bits unchanged | release-2.0 |
+| Cell count | about 100,000 | 75,111 cells from synthesis, 91,697 in the final layout and 1,368 spare cells, and 12 memories, at four cores | release-2.0 |
+| Outline | 4:1, at most 5,090,000 um2 | 4484.16 x 1134.00 um, 5,085,037 um2, release 1.1's | release-2.0 |
+| Utilization | 62% at the start | 61.96% at the floorplan (62.04% with the tie cells), 63.9% placed | release-2.0 |
+| Signal layers | Metal1 to Metal5 | nothing above Metal5, TopMetal2 empty | release-2.0 |
+| Static IR drop | 3% per rail | 0.127% on VDD, 0.118% on VSS | release-2.0 |
+| Electromigration | the technology LEF's DC limits | at most 28% of a limit (a cell's Metal1 pin), straps and vias at most 4.4% | release-2.0 |
+| Idle power | at most 15% of full load | 0.147 at the slow corner, 0.149 at typical | release-2.0 |
+| Partial-load power | at most 40% of full load | 0.291 at the slow corner, 0.292 at typical | release-2.0 |
+| Density | the kit's rules | every density rule met but TopMetal2's | release-2.0 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, and drc fails only TopMetal2's density (TM2.c), the chip's layer | release-2.0 |
 
 ## Status
 
-Release 1.2 is ECO 1 on release 1.1, commit 2b3b6df: each core's status word
-now gives its program counter in bits 24:16 (interface specification, section
-Program counter). The frozen RTL, model, testbench and flow stay as they are,
-and `make final` still builds release 1.1 to the same final DEF. The ECO's
-RTL, model, test and vector changes are patches in eco/pc_status/, applied by
-make to a copy of the sources, and the ECO itself is a stage on release 1.1's
-routed database that adds 84 cells and moves none (specification, section
-ECO 1). Its own sign-off configuration, signoff/fluorite-eco1.toml, holds the
-layout to release 1.1's ports, pins, outline, clock tree and placement, and
-its LEF equals release 1.1's.
+Release 2.0 is the block of the chip's next revision: a full implementation
+of the RTL with each core's program counter in bits 24:16 of its status word
+(interface specification, section Program counter), the function that the
+chip took with release 1.2's ECO, and is commit f45260e. The RTL is frozen
+again at commit c259a6d,
+which brought that change into the sources. Release 2.0 keeps release 1.1's
+outline, pins, pin order, layers and supply straps, so the chip drops it in
+as before. Its LEF equals release 1.1's but for the pins' antenna figures,
+which follow the new routing (`make lef-check`, pending as
+`abstract_antenna`). The layout carries 72 groups of spare cells for
+metal-only changes after tape-out (specification, section Spare cells).
 
-From a clean checkout, `make signoff` built release 1.1 again to the same
-final DEF and signed it off as before, then built ECO 1 and signed it off with
-its own configuration. Sign-off gives release 1.1's verdict, SIGNOFF OPEN: 29
-checks pass, the frozen layout and the ECO's goals among them, and the only
-open item is the density rule of TopMetal2 (TM2.c, at least 25% over the die).
-The specification gives TopMetal2 to the chip, so the block leaves it empty
-and can't meet that rule itself. The sign-off command holds a block to it all
-the same, so the item stands in signoff/pending with a reason starting
-'tool:', and the views' GDS check, which fails on any TopMetal2 shape, stands
-in for the block's part. It was tried again with signoff 1.6d and still
-fails. Since a release allows no open item, `signoff run --release` on ECO 1
-gave SIGNOFF FAIL on that rule alone, with 30 checks passing and the recorded
-figures matched. Every other DRC and density rule of the kit's main deck
+From a clean checkout, `make signoff` built it and signed it off: SIGNOFF
+OPEN, with TopMetal2's global density (TM2.c, at least 25% over the die) as
+the only open item. The specification gives TopMetal2 to the chip, so the
+block leaves it empty and can't meet that rule itself. The sign-off command
+holds a block to it all the same, so the item stands in signoff/pending with
+a reason starting 'tool:', and the views' GDS check, which fails on any
+TopMetal2 shape, stands in for the block's part. `signoff run
+signoff/fluorite.toml --release` on the same build then gave SIGNOFF FAIL on
+that rule alone, with 29 checks passing, the 22 recorded figures among them,
+since a release allows no open item. Every other rule of the kit's main deck
 passes, and the kit's extra rules, which sign-off leaves out of a release of
-this size, found no marker on ECO 1's GDS in a run of their own (run record
-release-1.2). The project's own checks pass on both
-layouts, and ECO 1's final netlist is proved equal to the patched RTL and
-different from the release's.
+this size, found no marker on the GDS in a run of their own. The project's own
+checks pass, three of them after a fix that counts the spare flops apart (run
+record release-2.0).
 
-The RTL is frozen at commit 3546986, and ECO 1 changes it only through its
-patches. Release 1.1 (commit 88757bd) and release 1.0 (commit c33fc97) are
-described in the release notes.
-
-Open: the chip must bring TopMetal2 to its density over the block. The hold
-margin at the fast corner is 42 ps, on a program memory's data input, and
-the idle ratio has 0.012 to spare at the slow corner. Dynamic IR drop and
-electromigration were not run.
+Open: the chip must bring TopMetal2 to its density over the block, and take
+release 2.0's LEF for its antenna check. Setup at the slow corner is 34 ps
+under release 1.1's +0.442 ns, on core 2's program memory read path, whose
+clock came out 0.349 ns ahead of its registers. The idle ratio has 0.001 to
+spare at the typical corner. Dynamic IR drop was not run. Releases 1.0 to 1.2
+are in the release notes, with the commands that rebuild each.
 
 ## Test
 
@@ -97,44 +90,39 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the model's self-test and that of ECO 1's patched model; sign-off's
-lock, design, bench, mutant and coverage checks, and its bench and coverage on
-ECO 1's patched RTL, beside the flow at full size from synthesis through
-detailed routing, the post-route ECO stage, fill and GDS; then, side by side,
-the placement, constraint and route checks, each with its failing case, and
-sign-off's early run on the placed layout; the equivalence proof of the final
-netlist against the RTL, with its failing case, and the registers behind every
-port; the scan shift and four-state reset runs, the clock tree on the views'
-parasitics and the views' GDS check with its failing case; and the post-route
-ECO's failing case, then ECO 1 on the routed layout with its equivalence proof
-against the patched RTL. ECO 1's failing equivalence case, against the
-release's RTL, runs in `make signoff` only: its search took from 7 to 43
-minutes. Every run is pinned to 8 threads (`THREADS` in the Makefile), so that
-CI and `make signoff` build the same layout. A clean-clone run of `.ci/run`
-took 17 min 56 s on commit d5135b4 on a quiet machine (15 cores, 48 GB), and
-11 min 15 s on commit 1dd029f, before ECO 1.
+It runs the model's self-test and the check that the vectors equal what the
+model makes from the test cases; sign-off's lock, design, bench, mutant and
+coverage checks, beside the flow at full size from synthesis through detailed
+routing, the post-route ECO stage, fill and GDS; then, side by side, the
+placement checks of the placed and the final layout with the spare cells, the
+constraint and route checks, each with its failing case, and sign-off's early
+run on the placed layout; the equivalence proof of the final netlist against
+the RTL, with its failing case, and the registers behind every port; the scan
+shift and four-state reset runs, the clock tree on the views' parasitics, the
+views' GDS check and the abstract's comparison with release 1.1's, each with
+its failing case; the post-route ECO's failing case; and sign-off's static IR
+analysis with the electromigration check on its currents and that check's
+failing cases. Every run is pinned to 8 threads (`THREADS` in the Makefile),
+so that CI and `make signoff` build the same layout. A clean-clone run of
+`.ci/run` took 18 min 29 s on commit f45260e (15 cores, 48 GB), and built the
+same final DEF as `make signoff` for release 2.0.
 
 `make signoff` builds the layout from the checkout and runs the whole
 sign-off, then builds the hand-off views (GDS, LEF, Liberty and SPEF at three
 corners, netlist, DEF and both modes' SDC) into build/views/, compares the
-timing models with the routed netlist, and runs the project's own checks on
-the same layout: placement and utilization, constraints, routing,
+timing models with the routed netlist and the LEF with release 1.1's, and runs
+the project's own checks on the same layout: placement and utilization with
+the spare cells on the placed and the final layout, constraints, routing,
 equivalence, scan shift, four-state reset, clock tree at three corners, port
-registers, and the power ratios at the slow and typical corners. It then
-builds ECO 1 on that layout and does the same for it with
-signoff/fluorite-eco1.toml: the whole sign-off, its views into
-build/views-eco/ (whose LEF must equal release 1.1's), the equivalence with
-the patched RTL and its failing case, and the scan, reset, clock tree, port
-register and power checks with the patched RTL and testbench.
-`make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv. It took 245
-minutes from a clean checkout of commit 46e67a3 on a machine with an empty
-build folder, 43 of them in ECO 1's failing equivalence case (run record
-release-1.2).
-`make drc-extra` runs the kit's extra DRC rules on ECO 1's GDS, which sign-off
-leaves out of a release of this size. On release 1.2's GDS they found no
-marker in 6640 s at 4 threads, with 104 minutes in their largest part, which
-runs on one thread (run record release-1.2). Its first run ran past sign-off's
-default time-out of 180 minutes, so the configuration allows six hours a tool.
+registers, the power ratios at the slow and typical corners, and the
+electromigration of the power grid on sign-off's IR currents.
+`make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv. It took 66
+minutes from a clean checkout of commit 547df17 on a machine with an empty
+build folder (run record release-2.0).
+`make drc-extra` runs the kit's extra DRC rules on the GDS, which sign-off
+leaves out of a release of this size, in a run of its own with six hours
+allowed a tool. On release 2.0's GDS they found no marker in 6964 s at 4
+threads, beside the whole sign-off (run record release-2.0).
 
 The project needs the `signoff` command (the sign-off checks), OpenROAD,
 OpenSTA, OpenROAD-flow-scripts with the IHP SG13G2 platform, the IHP SG13G2
