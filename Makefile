@@ -136,6 +136,52 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/activ_fill.py
 drc-extra: $(RESULTS)/6_final.gds
 	signoff run signoff/fluorite-extra.toml --only drc --out build/signoff/fluorite-extra -j 4
 
+# ECO 2, the saturation flag in the status word, as a metal-only change of release 2.0's routed
+# database in a flow variant of its own. The nets that it joins are found in the release's netlist by
+# their function, and the change's script joins spare cells to them. Nothing runs the post-route
+# repair, and the final stage draws the metal fill again around the new wires.
+ECO2 := sat_flag
+ECO2_RESULTS := $(BUILD)/results/ihp-sg13g2/fluorite/eco2
+ECO2_REPORTS := $(BUILD)/reports/ihp-sg13g2/fluorite/eco2
+ECO2_LOGS := $(BUILD)/logs/ihp-sg13g2/fluorite/eco2
+ORFS_ECO2 = $(ORFS) FLOW_VARIANT=eco2
+
+.PHONY: eco2 eco2-final
+eco2: $(ECO2_RESULTS)/6_final.gds
+eco2-final: $(ECO2_RESULTS)/6_final.def
+
+$(STAMPS)/eco2_nets.hash: $(RESULTS)/6_final.v FORCE
+	@flow/stamp.sh $@ $(RESULTS)/6_final.v eco/$(ECO2)/nets.py flow/netlist_values.py
+
+$(ECO2_RESULTS)/eco_nets.tcl: $(STAMPS)/eco2_nets.hash
+	mkdir -p $(ECO2_RESULTS) $(ECO2_REPORTS) $(ECO2_LOGS)
+	python3 eco/$(ECO2)/nets.py $(RESULTS)/6_final.v $(CELL_SLOW_LIB) $@.tmp > $(ECO2_REPORTS)/5_3_eco_nets.rpt
+	mv $@.tmp $@
+
+$(STAMPS)/eco2_change.hash: $(RESULTS)/5_route.odb $(ECO2_RESULTS)/eco_nets.tcl FORCE
+	@flow/stamp.sh $@ $(STAMPS)/eco.hash $(ECO2_RESULTS)/eco_nets.tcl flow/eco_spares.tcl flow/eco_spare_flop.tcl \
+	    flow/eco_timing.tcl eco/$(ECO2)/layout.tcl $(ECO_SDCS)
+
+$(ECO2_RESULTS)/5_route.odb: $(STAMPS)/eco2_change.hash
+	mkdir -p $(ECO2_RESULTS) $(ECO2_REPORTS) $(ECO2_LOGS)
+	ECO_INPUT=$(abspath $(RESULTS)/5_route.odb) ECO_OUTPUT=$(abspath $@) ECO_WORK=$(abspath $(BUILD)/eco2) \
+	ECO_REPORT=$(abspath $(ECO2_REPORTS)/5_4_eco_spares.rpt) ECO_DRC=$(abspath $(ECO2_REPORTS)/5_4_eco_spares_drc.rpt) \
+	ECO_SPARES=$(abspath $(ECO2_RESULTS)/spares_used.tsv) ECO_NETS=$(abspath $(ECO2_RESULTS)/eco_nets.tcl) \
+	ECO_CHANGE=$(abspath eco/$(ECO2)/layout.tcl) ECO_FLOW_DIR=$(abspath flow) ECO_SDCS="$(abspath $(ECO_SDCS))" \
+	    $(ORFS_ECO2) run RUN_SCRIPT=$(abspath flow/eco_spares.tcl) RUN_LOG_NAME_STEM=5_4_eco_spares
+	cp $(RESULTS)/5_route.sdc $(ECO2_RESULTS)/5_route.sdc
+
+$(ECO2_RESULTS)/6_final.def: $(ECO2_RESULTS)/5_route.odb $(BUILD)/fill.json
+	$(ORFS_ECO2) FILL_CONFIG=$(abspath $(BUILD)/fill.json) do-final
+
+$(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_final.def flow/activ_fill.py
+	rm -f $@ $(ECO2_RESULTS)/6_final_unfilled.gds
+	$(ORFS_ECO2) do-gds
+	mv $@ $(ECO2_RESULTS)/6_final_unfilled.gds
+	python3 flow/activ_fill.py $(ECO2_RESULTS)/6_final_unfilled.gds $(ECO2_RESULTS)/6_final_filling.gds \
+	    $(ECO2_REPORTS)/6_activ_fill.rpt
+	mv $(ECO2_RESULTS)/6_final_filling.gds $@
+
 # Sign-off's constraint and tap checks on the placed layout
 early: $(RESULTS)/3_place.def
 	signoff run signoff/fluorite.toml --early $<

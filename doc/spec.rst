@@ -950,3 +950,73 @@ each input from a release net, 84 cells in all, and no release cell moved
 (flow/eco_functional.tcl) stay for a change that needs new cells; its make
 rules, patches and sign-off configuration are at release 1.2's commit 2b3b6df,
 which the release notes name with the commands that rebuild it.
+
+ECO 2: the saturation flag
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 adds a sticky saturation flag to each core's status word (bit 25,
+SAT in the interface specification) as the first change made from the spare
+cells. The function is one register a core:
+
+.. code-block:: text
+
+   saturated <= root_enable & clamped | saturated & ~do_clear
+   clamped    = ~(fits0 & fits1 & fits2 & fits3)
+   status[25] = offer_status ? saturated : the head entry's bit 25
+
+``fitsK`` is the packing network's decision that slot K's rounded value fits
+its target width, the same signal that selects between the value and its limit.
+An unused slot is held at zero and always fits, so ``clamped`` is low when no
+pack is done. ``root_enable`` is the core's root clock gate enable, since the
+packing network and R run on the root clock and a pack held in W while that
+clock is stopped has not happened yet. The register runs on the free core clock
+beside the error flags, so that a clear errors command acts while the core is
+stopped. A clamp at the edge of a clear leaves the flag set.
+
+The RTL, model, testbench, cases and vectors of the change are patches in
+eco/sat_flag/, which make applies to a copy of the frozen sources, as for ECO 1.
+The layout change is a stage on release 2.0's routed database
+(flow/eco_spares.tcl with eco/sat_flag/layout.tcl). No net is named by hand:
+
+=====================  ===================================================================
+Net                    How the stage finds it
+=====================  ===================================================================
+``fitsK``              the net whose value equals slot K's fit decision over 4,096
+                       random states of the packing network's registers, computed as the
+                       RTL does (eco/sat_flag/nets.py)
+``~do_clear``          the one net in the cones of all five error flags that, held low,
+                       makes every flag drop its value and, held high, keeps every set flag
+``root_enable``        the enable pin of the core's root clock gate, by name
+``offer_status``       the queue's register, by name
+status bit 25          the net whose value equals ``offer_status ? 0 : entry[head][25]``
+=====================  ===================================================================
+
+Each core takes six cells from the spare group nearest its fit decisions, whose
+paths are the late ones, and one AND-OR gate from the group nearest the
+queue's bit 25:
+
+=====================  =============================================================
+Spare                  Use
+=====================  =============================================================
+``sg13g2_and2_1``      the two earlier fit decisions
+``sg13g2_nand3_1``     ``clamped``: the two later fit decisions, the latest on input A,
+                       and the AND
+``sg13g2_inv_2``       ``do_clear`` from the error flags' hold term
+``sg13g2_nor2_1``      the hold term, from the flop's ``Q_N`` and ``do_clear``
+``sg13g2_a21o_1``      the next state, ``root_enable & clamped | hold``
+``sg13g2_sdfrbp_1``    the flag
+``sg13g2_a21o_1``      status bit 25: ``saturated & offer_status | bit 25``, which takes
+                       every load of the old bit 25 net
+=====================  =============================================================
+
+The stage times the release at the slow corner before the change and orders
+the fit decisions by their arrival. The flop's clock goes to the nearest leaf
+of the free core clock that clocks neighbouring flops of the same core and has
+fewer than the kit's fanout limit of eight sinks. Its reset and scan enable are
+those of the flop on that leaf, and it is stitched into that flop's chain
+ahead of it, so the chain grows by one. The stage writes the used cells to
+spares_used.tsv beside its database, and the placement, scan, constraint, clock
+tree and equivalence checks read that list to tell used spares from unused
+ones. The stage then routes only the nets whose pins changed, repairs antennas
+with metal jumpers only, and fails on any cell added, moved, resized or removed.
+The final stage draws the metal fill again around the new wires.

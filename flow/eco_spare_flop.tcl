@@ -1,0 +1,95 @@
+# A used spare flop takes the clock leaf of the flops around it, their reset and scan enable, and a
+# place in the scan chain of the nearest of them, between that flop and the one ahead of it
+
+# Clock nets that reach a clock port through buffers and inverters alone, with no clock gate on the way
+proc eco_free_clock {net} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[$driver getInst] getMaster]
+        if {![regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+            return 0
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
+proc eco_sinks {net} {
+    expr {[llength [$net getITerms]] - 1}
+}
+
+# The kit's fanout limit of 8 binds the clock leaves too
+set eco_leaf_limit 8
+
+proc eco_spare_flop {flop core_prefix} {
+    set here [centre $flop]
+
+    # Design flops of the core on free clock leaves, nearest first
+    set neighbours {}
+    foreach inst [$::block getInsts] {
+        if {[string first $core_prefix [string map {\\ {}} [$inst getName]]] != 0} continue
+        set master [$inst getMaster]
+        if {[$master findMTerm SCD] eq "NULL" || [$master findMTerm CLK] eq "NULL"} continue
+        lappend neighbours [list [distance [centre $inst] $here] $inst]
+    }
+    set neighbours [lmap entry [lsort -integer -index 0 $neighbours] { lindex $entry 1 }]
+    set free {}
+    foreach inst $neighbours {
+        set clock [[$inst findITerm CLK] getNet]
+        if {$clock ne "NULL" && [eco_free_clock $clock]} {
+            lappend free $inst
+        }
+        if {[llength $free] >= 40} break
+    }
+    if {![llength $free]} {
+        error "no flop of $core_prefix on a free clock"
+    }
+
+    # Clock leaf with room under the fanout limit, else the nearest
+    set leaf_flop [lindex $free 0]
+    foreach inst $free {
+        if {[eco_sinks [[$inst findITerm CLK] getNet]] < $::eco_leaf_limit} {
+            set leaf_flop $inst
+            break
+        }
+    }
+    set leaf [[$leaf_flop findITerm CLK] getNet]
+    eco_connect $flop CLK $leaf
+    eco_connect $flop RESET_B [[$leaf_flop findITerm RESET_B] getNet]
+    eco_connect $flop SCE [[$leaf_flop findITerm SCE] getNet]
+
+    # Into the chain ahead of a flop on the same leaf whose scan input comes straight from a flop
+    set next NULL
+    foreach inst [concat [lmap iterm [$leaf getITerms] { $iterm getInst }] $free] {
+        if {$inst eq $flop || [[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+        set scan [[$inst findITerm SCD] getNet]
+        if {$scan eq "NULL"} continue
+        set driver [net_driver $scan]
+        if {$driver ne "NULL" && [[[$driver getInst] getMaster] findMTerm CLK] ne "NULL"} {
+            set next $inst
+            break
+        }
+    }
+    if {$next eq "NULL"} {
+        error "no scan flop near [$flop getName] takes its scan input from a flop"
+    }
+    set output [[$flop findITerm Q] getNet]
+    if {$output eq "NULL"} {
+        error "[$flop getName]/Q has no net"
+    }
+    set chain [[$next findITerm SCD] getNet]
+    eco_connect $flop SCD $chain
+    [$next findITerm SCD] disconnect
+    [$next findITerm SCD] connect $output
+    return [list [$leaf getName] [eco_sinks $leaf] [[[net_driver $chain] getInst] getName] [$next getName]]
+}
