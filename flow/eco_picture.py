@@ -1,8 +1,9 @@
 """Picture of an ECO's cells and wires in the final DEF, over the die and its memories.
 
-Usage: python3 flow/eco_picture.py DEF PREFIX PNG MEMORY_LEF...
+Usage: python3 flow/eco_picture.py DEF PREFIX|@LIST PNG MEMORY_LEF...
 
-Memories are grey, with their sizes from their LEFs, the cells whose names start with PREFIX red, drawn 12 um
+Memories are grey, with their sizes from their LEFs, the cells whose names start with PREFIX (or that the
+first column of LIST names, as an ECO's list of used spares does) red, drawn 12 um
 square so that they show at this scale, and the routed wires of every net that
 joins one of them blue. The script fails where no cell matches.
 """
@@ -16,7 +17,18 @@ CELL_MARK = 12.0
 WIRE_WIDTH = 4.0
 
 
+def chooser(prefix):
+    if not prefix.startswith("@"):
+        return lambda name: name.startswith(prefix)
+    with open(prefix[1:]) as listing:
+        names = {line.split()[0] for line in listing if line.strip() and not line.startswith("#")}
+    if not names:
+        sys.exit(f"eco_picture: {prefix[1:]} names no cell")
+    return lambda name: name in names
+
+
 def read_def(path, prefix):
+    chosen = chooser(prefix)
     die = None
     units = 1000
     memories = []
@@ -50,9 +62,9 @@ def read_def(path, prefix):
                     point = db.DPoint(int(x) / units, int(y) / units)
                     if master.startswith("RM_"):
                         memories.append((master, point))
-                    elif name.startswith(prefix):
+                    elif chosen(name):
                         cells.append(point)
-            elif section == "nets" and "( " + prefix in statement:
+            elif section == "nets" and any(chosen(name) for name in re.findall(r"\(\s*(\S+)\s+\S+\s*\)", statement)):
                 for segment in re.findall(r"(?:ROUTED|NEW)\s+\S+\s+(\([^;]*?)(?=\s+NEW|\s*;|\s+\+)", statement, re.S):
                     points = []
                     last = None
@@ -80,7 +92,7 @@ def main():
     if die is None:
         sys.exit(f"eco_picture: no DIEAREA in {path}")
     if not cells:
-        sys.exit(f"eco_picture: no cell named {prefix}* in {path}")
+        sys.exit(f"eco_picture: no cell of {prefix} in {path}")
 
     layout = db.Layout()
     layout.dbu = 0.001

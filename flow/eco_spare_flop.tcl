@@ -1,5 +1,6 @@
 # A used spare flop takes the clock leaf of the flops around it, their reset and scan enable, and a
-# place in the scan chain of the nearest of them, between that flop and the one ahead of it
+# place in the scan chain of the nearest of them, between that flop and the one ahead of it. Every
+# net that it joins keeps within the kit's fanout limit.
 
 # Clock nets that reach a clock port through buffers and inverters alone, with no clock gate on the way
 proc eco_free_clock {net} {
@@ -30,6 +31,17 @@ proc eco_sinks {net} {
 
 # The kit's fanout limit of 8 binds the clock leaves too
 set eco_leaf_limit 8
+
+# The net on a pin of the nearest flop whose net has room for one more sink
+proc eco_roomy_net {flops pin} {
+    foreach inst $flops {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL" && [eco_sinks $net] < $::eco_leaf_limit} {
+            return $net
+        }
+    }
+    error "no $pin net with room for another sink on the flops near [[lindex $flops 0] getName]"
+}
 
 proc eco_spare_flop {flop core_prefix} {
     set here [centre $flop]
@@ -65,8 +77,8 @@ proc eco_spare_flop {flop core_prefix} {
     }
     set leaf [[$leaf_flop findITerm CLK] getNet]
     eco_connect $flop CLK $leaf
-    eco_connect $flop RESET_B [[$leaf_flop findITerm RESET_B] getNet]
-    eco_connect $flop SCE [[$leaf_flop findITerm SCE] getNet]
+    eco_connect $flop RESET_B [eco_roomy_net [concat [list $leaf_flop] $free] RESET_B]
+    eco_connect $flop SCE [eco_roomy_net [concat [list $leaf_flop] $free] SCE]
 
     # Into the chain ahead of a flop on the same leaf whose scan input comes straight from a flop
     set next NULL

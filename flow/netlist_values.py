@@ -26,8 +26,8 @@ def liberty_functions(path):
         for pin, pin_body in PIN.findall(body):
             direction = re.search(r'direction : "?(\w+)', pin_body)
             function = re.search(r'function : "([^"]*)"', pin_body)
-            if direction and direction.group(1) == "output" and function:
-                outputs[pin] = function.group(1)
+            if direction and direction.group(1) == "output":
+                outputs[pin] = function.group(1) if function else None
         if re.search(r"\b(ff|latch|statetable|clock_gating_integrated_cell)\b", body):
             storing.add(name)
         functions[name] = outputs
@@ -57,10 +57,10 @@ class Netlist:
             self.instances[name] = (master, pins)
             outputs = self.functions.get(master, {})
             for pin, net in pins.items():
-                if pin in outputs and master not in self.storing:
-                    self.drivers[net] = (master, name, pin)
-                else:
+                if pin not in outputs and not master.startswith("RM_"):
                     self.loads.setdefault(net, []).append((name, pin))
+                elif pin in outputs and outputs[pin] and master not in self.storing:
+                    self.drivers[net] = (master, name, pin)
         if not self.instances:
             raise SystemExit(f"{netlist_path}: no instance read")
         self.given = {"1'b0": 0, "1'b1": self.mask}

@@ -8,17 +8,39 @@
 # offer_status go by name.
 source $::env(ECO_NETS)
 
-# The two latest fit decisions of a core go straight into the NAND, the latest on its fastest input,
-# and the two earlier ones through an AND
 for {set core 0} {$core < 4} {incr core} {
     set prefix "g_core\[$core\].u_core."
-    set fits {}
-    foreach role {fits0 fits1 fits2 fits3} {
-        dict set fits $role [eco_net $eco_nets($core,$role)]
+
+    # Each slot's fit decision, or its complement where every net of the fit is at the fanout limit,
+    # latest first
+    set slots {}
+    for {set slot 0} {$slot < 4} {incr slot} {
+        if {[info exists eco_nets($core,fits$slot)]} {
+            set net [eco_net $eco_nets($core,fits$slot)]
+            set sense fits
+        } else {
+            set net [eco_net $eco_nets($core,fits${slot}_n)]
+            set sense clamps
+        }
+        lappend slots [list $slot $sense $net [eco_arrival $net]]
     }
-    set order [lsort -real -decreasing -index 1 [lmap role [dict keys $fits] { list $role [eco_arrival [dict get $fits $role]] }]]
-    note "core $core: fit decisions by arrival in ns, latest first: $order"
-    lassign [lmap entry $order { dict get $fits [lindex $entry 0] }] latest later early_a early_b
+    set slots [lsort -real -decreasing -index 3 $slots]
+
+    # The two latest go straight into the NAND, the latest on its fastest input, and the earlier two
+    # through an AND. A complement can only go into the earlier pair, where a multiplexer passes the
+    # other fit while it is low and its own tied-low input otherwise.
+    set complements [lsearch -all -index 1 $slots clamps]
+    if {[llength $complements] > 1} {
+        error "core $core: more than one slot has only its complement"
+    }
+    if {[llength $complements]} {
+        set index [lindex $complements 0]
+        set slots [concat [lreplace $slots $index $index] [list [lindex $slots $index]]]
+    }
+    note "core $core: slots by arrival in ns as wired: [lmap slot $slots { list [lindex $slot 0] [lindex $slot 1] [format %.3f [lindex $slot 3]] }]"
+    lassign [lmap slot $slots { lindex $slot 2 }] latest later early_a early_b
+    set early_cell [expr {[lindex $slots 3 1] eq "clamps" ? "sg13g2_mux2_1" : "sg13g2_and2_1"}]
+
     set clear_n [eco_net $eco_nets($core,clear_n)]
     set enable [eco_pin_net ${prefix}u_root_gate.u_cell GATE]
     set offer [eco_net ${prefix}u_emit_queue.offer_status]
@@ -26,8 +48,8 @@ for {set core 0} {$core < 4} {incr core} {
 
     # Set and hold terms and the flag in one group, the one nearest the fit decisions, whose paths
     # are the late ones
-    set point [eco_point [dict values $fits]]
-    set group [eco_group $point {sg13g2_and2_1 sg13g2_nand3_1 sg13g2_inv_2 sg13g2_nor2_1 sg13g2_a21o_1 sg13g2_sdfrbp_1}]
+    set point [eco_point [list $latest $later $early_a $early_b]]
+    set group [eco_group $point [list $early_cell sg13g2_nand3_1 sg13g2_nor2_1 sg13g2_a21o_1 sg13g2_sdfrbp_1]]
     set name eco2_c${core}
     set early [eco_new_net ${name}_early_fit]
     set clamped [eco_new_net ${name}_clamped]
@@ -37,9 +59,14 @@ for {set core 0} {$core < 4} {incr core} {
     set flag [eco_new_net ${name}_saturated]
     set flag_n [eco_new_net ${name}_saturated_n]
 
-    set cell [eco_spare sg13g2_and2_1 $point "core $core: the two earlier slots fit" $group]
-    eco_connect $cell A $early_a
-    eco_connect $cell B $early_b
+    set cell [eco_spare $early_cell $point "core $core: the two earlier slots fit" $group]
+    if {$early_cell eq "sg13g2_and2_1"} {
+        eco_connect $cell A $early_a
+        eco_connect $cell B $early_b
+    } else {
+        eco_connect $cell A0 $early_a
+        eco_connect $cell S $early_b
+    }
     eco_connect $cell X $early
 
     set cell [eco_spare sg13g2_nand3_1 $point "core $core: a slot clamped" $group]
@@ -48,7 +75,9 @@ for {set core 0} {$core < 4} {incr core} {
     eco_connect $cell C $early
     eco_connect $cell Y $clamped
 
-    set cell [eco_spare sg13g2_inv_2 $point "core $core: clear errors" $group]
+    # The hold term's weak driver sits in the control registers, away from the group, so the clear is
+    # inverted beside it and the inverter drives the long wire
+    set cell [eco_spare sg13g2_inv_2 [eco_point [list $clear_n]] "core $core: clear errors"]
     eco_connect $cell A $clear_n
     eco_connect $cell Y $clear
 

@@ -10,6 +10,7 @@ import netlist_values  # noqa: E402
 
 PACK_NONE, PACK_16, PACK_8, PACK_32 = range(4)
 WIDE = (1 << 40) - 1
+FANOUT_LIMIT = 8
 
 
 # The packing network's slots and clamp decision, as the RTL's pack_net computes them
@@ -64,11 +65,19 @@ def bus(prefix, width):
 
 
 def pick(netlist, core, same, label):
-    """The first net of the core's own logic, else the first repair buffer's net."""
+    """The net with room under the kit's fanout limit for one more load, the core's own logic first,
+    then the fewest loads."""
     if not same:
         raise SystemExit(f"FAIL core {core}: no net carries {label}")
-    own = [net for net in same if net.startswith(f"g_core[{core}]")]
-    return sorted(own or same)[0]
+
+    def loads(net):
+        return len(netlist.loads.get(net, []))
+
+    ranked = sorted(same, key=lambda net: (loads(net) >= FANOUT_LIMIT, not net.startswith(f"g_core[{core}]"),
+                                           loads(net), net))
+    if loads(ranked[0]) >= FANOUT_LIMIT:
+        raise SystemExit(f"FAIL core {core}: every net that carries {label} has {FANOUT_LIMIT} loads already")
+    return ranked[0]
 
 
 def find_core(netlist, core, generator):
@@ -99,8 +108,12 @@ def find_core(netlist, core, generator):
         word = netlist.words_of(expected[slot])
         if word in (0, netlist.mask):
             raise SystemExit(f"FAIL core {core}: slot {slot} never clamps or never fits in the random states")
-        same, _ = netlist.nets_matching(word, core_prefix)
-        found[f"fits{slot}"] = pick(netlist, core, same, f"slot {slot}'s fit")
+        same, complement = netlist.nets_matching(word, core_prefix)
+        try:
+            found[f"fits{slot}"] = pick(netlist, core, same, f"slot {slot}'s fit")
+        except SystemExit as failure:
+            print(f"{failure}; taking the complement", file=sys.stderr)
+            found[f"fits{slot}_n"] = pick(netlist, core, complement, f"slot {slot}'s clamp")
 
     # Hold term of the error flags: held low, no flag keeps its value; held high, every flag that is
     # set stays set. The clear command is too rare in random states to find the net by its values.
