@@ -981,9 +981,9 @@ The layout change is a stage on release 2.0's routed database
 =====================  ===================================================================
 Net                    How the stage finds it
 =====================  ===================================================================
-``fitsK``              the net whose value equals slot K's fit decision over 4,096
-                       random states of the packing network's registers, computed as the
-                       RTL does (eco/sat_flag/nets.py)
+``fitsK``              every net whose value equals slot K's fit decision, or its
+                       complement, over 4,096 random states of the packing network's
+                       registers, computed as the RTL does (eco/sat_flag/nets.py)
 ``~do_clear``          the one net in the cones of all five error flags that, held low,
                        makes every flag drop its value and, held high, keeps every set flag
 ``root_enable``        the enable pin of the core's root clock gate, by name
@@ -991,17 +991,28 @@ Net                    How the stage finds it
 status bit 25          the net whose value equals ``offer_status ? 0 : entry[head][25]``
 =====================  ===================================================================
 
-Each core takes six cells from the spare group nearest its fit decisions, whose
-paths are the late ones, and one AND-OR gate from the group nearest the
+A net at the kit's fanout limit of eight loads takes no tap. For each slot the
+stage times the release at the slow corner and takes, among the nets that
+carry the fit decision or its complement, the one whose paths have the most
+setup slack, since the tap's wire slows them. At most one slot of a core takes
+its complement. In cores 1 and 2 every net of slot 1's fit has eight loads, so
+slot 1 comes from its complement there.
+
+Each core takes five cells and the flop from the spare group nearest its fit
+decisions, whose paths are the late ones, an inverter from the group nearest
+the error flags' hold term, and an AND-OR gate from the group nearest the
 queue's bit 25:
 
 =====================  =============================================================
 Spare                  Use
 =====================  =============================================================
-``sg13g2_and2_1``      the two earlier fit decisions
+``sg13g2_and2_1``      the two earlier fit decisions, or ``sg13g2_mux2_1`` where one of
+                       them is a complement: it passes the other fit while the
+                       complement is low and its input tied low otherwise
 ``sg13g2_nand3_1``     ``clamped``: the two later fit decisions, the latest on input A,
                        and the AND
-``sg13g2_inv_2``       ``do_clear`` from the error flags' hold term
+``sg13g2_inv_2``       ``do_clear``, beside the hold term's weak driver, so that the
+                       inverter drives the long wire to the group
 ``sg13g2_nor2_1``      the hold term, from the flop's ``Q_N`` and ``do_clear``
 ``sg13g2_a21o_1``      the next state, ``root_enable & clamped | hold``
 ``sg13g2_sdfrbp_1``    the flag
@@ -1009,14 +1020,18 @@ Spare                  Use
                        every load of the old bit 25 net
 =====================  =============================================================
 
-The stage times the release at the slow corner before the change and orders
-the fit decisions by their arrival. The flop's clock goes to the nearest leaf
-of the free core clock that clocks neighbouring flops of the same core and has
-fewer than the kit's fanout limit of eight sinks. Its reset and scan enable are
-those of the flop on that leaf, and it is stitched into that flop's chain
-ahead of it, so the chain grows by one. The stage writes the used cells to
+The flop's clock goes to the nearest leaf of the free core clock that clocks
+neighbouring flops of the same core and has fewer than eight sinks. Its reset
+and scan enable come from the nearest such flop whose nets have room for a
+sink, and it is stitched into the chain of a flop on its leaf, just ahead of
+it, so that chain grows by one. The stage writes the used cells to
 spares_used.tsv beside its database, and the placement, scan, constraint, clock
 tree and equivalence checks read that list to tell used spares from unused
 ones. The stage then routes only the nets whose pins changed, repairs antennas
-with metal jumpers only, and fails on any cell added, moved, resized or removed.
-The final stage draws the metal fill again around the new wires.
+with metal jumpers only, and fails on any cell added, moved, resized or
+removed. The final stage draws the metal fill again around the new wires.
+
+The taps cost the release's own paths through the fit decisions some slack,
+since each adds about 200 um of wire from the packing network to the nearest
+group (the groups are 248.6 um apart). Release 2.1's run record gives the
+figures.

@@ -20,14 +20,19 @@ set db [ord::get_db]
 eco_extract $work
 eco_constrain [lindex $::env(ECO_SDCS) 0]
 
-# Latest arrival at a net's driver, at the slow corner
-proc eco_arrival {net} {
+# Latest arrival at a net's driver at the slow corner, and the worst setup slack of the paths through it
+proc eco_driver_pin {net} {
     set driver [net_driver $net]
     if {$driver eq "NULL"} {
         error "[$net getName] has no driver"
     }
-    set pin [get_pins [string cat [[$driver getInst] getName] / [[$driver getMTerm] getName]]]
-    get_property $pin arrival_max
+    get_pins [string cat [[$driver getInst] getName] / [[$driver getMTerm] getName]]
+}
+proc eco_arrival {net} {
+    get_property [eco_driver_pin $net] arrival_max
+}
+proc eco_slack {net} {
+    get_property [eco_driver_pin $net] slack_max
 }
 
 # Cells and the pins of each net as they stand

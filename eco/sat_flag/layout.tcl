@@ -11,40 +11,61 @@ source $::env(ECO_NETS)
 for {set core 0} {$core < 4} {incr core} {
     set prefix "g_core\[$core\].u_core."
 
-    # Each slot's fit decision, or its complement where every net of the fit is at the fanout limit,
-    # latest first
-    set slots {}
+    # Each slot's fit decision, or its complement, from the nets that carry it with room for a load:
+    # the one through which the release's paths have the most slack, since the tap's wire slows them.
+    # At most one slot of a core can take its complement.
+    set best {}
     for {set slot 0} {$slot < 4} {incr slot} {
-        if {[info exists eco_nets($core,fits$slot)]} {
-            set net [eco_net $eco_nets($core,fits$slot)]
-            set sense fits
-        } else {
-            set net [eco_net $eco_nets($core,fits${slot}_n)]
-            set sense clamps
+        foreach sense {fits clamps} {
+            foreach name $eco_nets($core,$sense$slot) {
+                set net [eco_net $name]
+                set option [list $slot $sense $net [eco_arrival $net] [eco_slack $net]]
+                if {![dict exists $best $slot,$sense] || [lindex $option 4] > [lindex [dict get $best $slot,$sense] 4]} {
+                    dict set best $slot,$sense $option
+                }
+            }
         }
-        lappend slots [list $slot $sense $net [eco_arrival $net]]
     }
-    set slots [lsort -real -decreasing -index 3 $slots]
+    set choice {}
+    set choice_score {}
+    foreach complement {none 0 1 2 3} {
+        set slots {}
+        foreach slot {0 1 2 3} {
+            set sense [expr {$slot eq $complement ? "clamps" : "fits"}]
+            if {![dict exists $best $slot,$sense]} {
+                set slots {}
+                break
+            }
+            lappend slots [dict get $best $slot,$sense]
+        }
+        if {![llength $slots]} continue
+        set score [tcl::mathfunc::min {*}[lmap slot $slots { lindex $slot 4 }]]
+        if {$choice_score eq {} || $score > $choice_score} {
+            set choice $slots
+            set choice_score $score
+        }
+    }
+    if {![llength $choice]} {
+        error "core $core: no choice of nets covers the four slots with one complement at most"
+    }
 
     # The two latest go straight into the NAND, the latest on its fastest input, and the earlier two
     # through an AND. A complement can only go into the earlier pair, where a multiplexer passes the
     # other fit while it is low and its own tied-low input otherwise.
-    set complements [lsearch -all -index 1 $slots clamps]
-    if {[llength $complements] > 1} {
-        error "core $core: more than one slot has only its complement"
+    set slots [lsort -real -decreasing -index 3 $choice]
+    set complement [lsearch -index 1 $slots clamps]
+    if {$complement >= 0} {
+        set slots [concat [lreplace $slots $complement $complement] [list [lindex $slots $complement]]]
     }
-    if {[llength $complements]} {
-        set index [lindex $complements 0]
-        set slots [concat [lreplace $slots $index $index] [list [lindex $slots $index]]]
-    }
-    note "core $core: slots by arrival in ns as wired: [lmap slot $slots { list [lindex $slot 0] [lindex $slot 1] [format %.3f [lindex $slot 3]] }]"
+    note "core $core: slots as wired (slot, sense, arrival and slack in ns): [lmap slot $slots {
+        list [lindex $slot 0] [lindex $slot 1] [format %.3f [lindex $slot 3]] [format %.3f [lindex $slot 4]] }]"
     lassign [lmap slot $slots { lindex $slot 2 }] latest later early_a early_b
     set early_cell [expr {[lindex $slots 3 1] eq "clamps" ? "sg13g2_mux2_1" : "sg13g2_and2_1"}]
 
-    set clear_n [eco_net $eco_nets($core,clear_n)]
+    set clear_n [eco_net [lindex $eco_nets($core,clear_n) 0]]
     set enable [eco_pin_net ${prefix}u_root_gate.u_cell GATE]
     set offer [eco_net ${prefix}u_emit_queue.offer_status]
-    set word [eco_net $eco_nets($core,word25)]
+    set word [eco_net [lindex $eco_nets($core,word25) 0]]
 
     # Set and hold terms and the flag in one group, the one nearest the fit decisions, whose paths
     # are the late ones

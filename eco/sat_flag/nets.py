@@ -64,19 +64,17 @@ def bus(prefix, width):
     return [f"{prefix}[{bit}]" for bit in range(width)]
 
 
+def roomy(netlist, nets):
+    """Nets with room under the kit's fanout limit for one more load."""
+    return sorted(net for net in nets if len(netlist.loads.get(net, [])) < FANOUT_LIMIT)
+
+
 def pick(netlist, core, same, label):
-    """The net with room under the kit's fanout limit for one more load, the core's own logic first,
-    then the fewest loads."""
-    if not same:
-        raise SystemExit(f"FAIL core {core}: no net carries {label}")
-
-    def loads(net):
-        return len(netlist.loads.get(net, []))
-
-    ranked = sorted(same, key=lambda net: (loads(net) >= FANOUT_LIMIT, not net.startswith(f"g_core[{core}]"),
-                                           loads(net), net))
-    if loads(ranked[0]) >= FANOUT_LIMIT:
-        raise SystemExit(f"FAIL core {core}: every net that carries {label} has {FANOUT_LIMIT} loads already")
+    """The net with room for one more load, the core's own logic first, then the fewest loads."""
+    ranked = sorted(roomy(netlist, same), key=lambda net: (not net.startswith(f"g_core[{core}]"),
+                                                          len(netlist.loads.get(net, [])), net))
+    if not ranked:
+        raise SystemExit(f"FAIL core {core}: no net with room for a load carries {label}")
     return ranked[0]
 
 
@@ -108,12 +106,12 @@ def find_core(netlist, core, generator):
         word = netlist.words_of(expected[slot])
         if word in (0, netlist.mask):
             raise SystemExit(f"FAIL core {core}: slot {slot} never clamps or never fits in the random states")
+        # Every net of either sense with room for a load; the stage chooses among them by slack
         same, complement = netlist.nets_matching(word, core_prefix)
-        try:
-            found[f"fits{slot}"] = pick(netlist, core, same, f"slot {slot}'s fit")
-        except SystemExit as failure:
-            print(f"{failure}; taking the complement", file=sys.stderr)
-            found[f"fits{slot}_n"] = pick(netlist, core, complement, f"slot {slot}'s clamp")
+        found[f"fits{slot}"] = roomy(netlist, same)
+        found[f"clamps{slot}"] = roomy(netlist, complement)
+        if not found[f"fits{slot}"] and not found[f"clamps{slot}"]:
+            raise SystemExit(f"FAIL core {core}: no net with room for a load carries slot {slot}'s fit")
 
     # Hold term of the error flags: held low, no flag keeps its value; held high, every flag that is
     # set stays set. The clear command is too rare in random states to find the net by its values.
@@ -188,7 +186,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("liberty")
-    parser.add_argument("output", help="Tcl file that sets eco_nets(CORE,ROLE)")
+    parser.add_argument("output", help="Tcl file that sets eco_nets(CORE,ROLE) to a list of nets")
     parser.add_argument("--cores", type=int, default=4)
     parser.add_argument("--states", type=int, default=4096)
     arguments = parser.parse_args()
@@ -198,9 +196,10 @@ def main():
     for core in range(arguments.cores):
         generator = netlist.random
         found = find_core(netlist, core, generator)
-        for role, net in sorted(found.items()):
-            print(f"core {core} {role}: {net}")
-            lines.append(f"set eco_nets({core},{role}) {{{net}}}")
+        for role, nets in sorted(found.items()):
+            nets = nets if isinstance(nets, list) else [nets]
+            print(f"core {core} {role}: {' '.join(nets)}")
+            lines.append(f"set eco_nets({core},{role}) {{{' '.join('{' + net + '}' for net in nets)}}}")
     with open(arguments.output, "w") as output:
         output.write("# Written by eco/sat_flag/nets.py from the release's routed netlist\n")
         output.write("\n".join(lines) + "\n")
