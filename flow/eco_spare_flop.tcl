@@ -2,11 +2,11 @@
 # place in the scan chain of the nearest of them, between that flop and the one ahead of it. Every
 # net that it joins keeps within the kit's fanout limit.
 
-# Clock nets that reach a clock port through buffers and inverters alone, with no clock gate on the way
-proc eco_free_clock {net} {
+# Clock nets that reach the clock port through buffers and inverters alone, with no clock gate on the way
+proc eco_free_clock {net port} {
     for {set depth 0} {$depth < 40} {incr depth} {
         if {[llength [$net getBTerms]]} {
-            return 1
+            return [expr {[[lindex [$net getBTerms] 0] getName] eq $port}]
         }
         set driver [net_driver $net]
         if {$driver eq "NULL"} {
@@ -43,7 +43,7 @@ proc eco_roomy_net {flops pin} {
     error "no $pin net with room for another sink on the flops near [[lindex $flops 0] getName]"
 }
 
-proc eco_spare_flop {flop core_prefix} {
+proc eco_spare_flop {flop core_prefix port} {
     set here [centre $flop]
 
     # Design flops of the core on free clock leaves, nearest first
@@ -58,22 +58,25 @@ proc eco_spare_flop {flop core_prefix} {
     set free {}
     foreach inst $neighbours {
         set clock [[$inst findITerm CLK] getNet]
-        if {$clock ne "NULL" && [eco_free_clock $clock]} {
+        if {$clock ne "NULL" && [eco_free_clock $clock $port]} {
             lappend free $inst
         }
         if {[llength $free] >= 40} break
     }
     if {![llength $free]} {
-        error "no flop of $core_prefix on a free clock"
+        error "no flop of $core_prefix on a free $port leaf"
     }
 
-    # Clock leaf with room under the fanout limit, else the nearest
-    set leaf_flop [lindex $free 0]
+    # Clock leaf with room under the fanout limit
+    set leaf_flop NULL
     foreach inst $free {
         if {[eco_sinks [[$inst findITerm CLK] getNet]] < $::eco_leaf_limit} {
             set leaf_flop $inst
             break
         }
+    }
+    if {$leaf_flop eq "NULL"} {
+        error "no free $port leaf with room for a sink near [$flop getName]"
     }
     set leaf [[$leaf_flop findITerm CLK] getNet]
     eco_connect $flop CLK $leaf

@@ -11,14 +11,16 @@ proc note {{text ""}} {
     puts $text
 }
 
-# The release's timing at the slow corner, for a change that orders its inputs by arrival
+# The release's timing at both corners in every mode, for a change that chooses and orders its inputs
+# by slack and arrival, and for the comparison after the change
 source $::env(ECO_FLOW_DIR)/eco_timing.tcl
 eco_read_libraries
 read_db $input
 set block [ord::get_db_block]
 set db [ord::get_db]
 eco_extract $work
-eco_constrain [lindex $::env(ECO_SDCS) 0]
+set modes [eco_constrain $::env(ECO_SDCS)]
+set before [eco_figures $modes $work]
 
 # Latest arrival at a net's driver at the slow corner, and the worst setup slack of the paths through it
 proc eco_driver_pin {net} {
@@ -318,6 +320,13 @@ if {[llength $failures]} {
     close $report
     exit 1
 }
+
+note
+note "Release"
+foreach line [eco_table $before] {
+    note $line
+}
+note
 write_db $output.tmp
 file rename -force $output.tmp $output
 note "result: changed, [file tail $output] written"

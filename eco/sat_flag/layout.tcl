@@ -117,8 +117,8 @@ for {set core 0} {$core < 4} {incr core} {
     eco_connect $flop D $next
     eco_connect $flop Q $flag
     eco_connect $flop Q_N $flag_n
-    lassign [eco_spare_flop $flop $prefix] leaf sinks before after
-    note "core $core: flag on clock leaf $leaf ($sinks sinks), in the scan chain between $before and $after"
+    lassign [eco_spare_flop $flop $prefix core_clk] leaf sinks chain_before chain_after
+    note "core $core: flag on clock leaf $leaf ($sinks sinks), in the scan chain between $chain_before and $chain_after"
 
     # Status word bit 25: the queue's own bit, OR the flag while a status word is offered
     set point [eco_point [list $word $offer]]

@@ -60,13 +60,34 @@ def accumulator(generator):
     return value & WIDE
 
 
+def boundary(generator, op, shift):
+    """A value that rounds to a limit of the pack's width, signed or unsigned, or one past it, with
+    or without a rounding carry; for byte packs of lanes, two such 16-bit lanes."""
+    width = {PACK_8: 8, PACK_16: 16}.get(op, 32)
+
+    def near_limit(bits):
+        limit = generator.choice([(1 << (width - 1)) - 1, 1 << (width - 1), -(1 << (width - 1)),
+                                  -(1 << (width - 1)) - 1, (1 << width) - 1, 1 << width, 0, -1])
+        rounded = limit + generator.choice([-1, 0, 1])
+        half = 1 << (shift - 1) if shift else 0
+        below = generator.choice([0, half - 1 if half else 0, half, (1 << shift) - 1 if shift else 0])
+        return ((rounded << shift) + below) & ((1 << bits) - 1)
+
+    if op == PACK_8 and generator.random() < 0.5:
+        return (near_limit(16) << 16 | near_limit(16)) & WIDE
+    value = near_limit(40)
+    return value
+
+
 def bus(prefix, width):
     return [f"{prefix}[{bit}]" for bit in range(width)]
 
 
 def roomy(netlist, nets):
-    """Nets with room under the kit's fanout limit for one more load."""
-    return sorted(net for net in nets if len(netlist.loads.get(net, [])) < FANOUT_LIMIT)
+    """Nets with room under the kit's fanout limit for one more load. A delay cell's output is left out,
+    since it is there to make a path slow."""
+    return sorted(net for net in nets if len(netlist.loads.get(net, [])) < FANOUT_LIMIT
+                  and not netlist.drivers[net][0].startswith("sg13g2_dly"))
 
 
 def pick(netlist, core, same, label):
@@ -84,13 +105,20 @@ def find_core(netlist, core, generator):
     found = {}
 
     # Clamp decision of each slot
-    accumulators = [[accumulator(generator) for _ in range(states)] for _ in range(4)]
-    for index, name in enumerate(("u_mac0.acc0", "u_mac0.acc1", "u_mac1.acc0", "u_mac1.acc1")):
-        netlist.set_words(bus(core_prefix + name, 40), accumulators[index])
     write = [generator.getrandbits(13) for _ in range(states)]
     flush = [int(generator.random() < 0.1) for _ in range(states)]
     unsigned = [generator.getrandbits(1) for _ in range(states)]
     pack_unsigned = [generator.getrandbits(1) for _ in range(states)]
+
+    # Half the states hold values whose rounded form lands on a limit of their pack or one past it
+    accumulators = [[accumulator(generator) for _ in range(states)] for _ in range(4)]
+    for state in range(0, states, 2):
+        op = write[state] >> 11 & 3
+        shift = write[state] >> 4 & 31
+        for index in range(4):
+            accumulators[index][state] = boundary(generator, op, shift)
+    for index, name in enumerate(("u_mac0.acc0", "u_mac0.acc1", "u_mac1.acc0", "u_mac1.acc1")):
+        netlist.set_words(bus(core_prefix + name, 40), accumulators[index])
     netlist.set_words(bus(core_prefix + "w_write", 13), write)
     netlist.set_words([core_prefix + "u_core_regs.flush"], flush)
     netlist.set_words([core_prefix + "w_unsigned"], unsigned)
