@@ -114,6 +114,7 @@ typedef struct {
 
   int stopped;
   int running;
+  int held;
   unsigned errors;
   int status_pending;
 
@@ -216,7 +217,8 @@ static uint32_t status_word(const core_t *core)
   uint32_t word = 0;
   int n;
   word |= core->running ? 1u : 0u;
-  word |= core->stopped ? 2u : 0u;
+  word |= core->stopped || core->held ? 2u : 0u;
+  word |= core->held ? 4u : 0u;
   for (n = 0; n < 4; n++)
     if (core->half[n] == HALF_FULL)
       word |= 1u << (4 + n);
@@ -524,7 +526,7 @@ static int pipe_older_empty(const core_t *core)
 
 static int core_waiting(const core_t *core)
 {
-  if (core->stopped)
+  if (core->stopped || core->held)
     return 1;
   if (core->pipe[3].valid && stage_a_waits(core, &core->pipe[3]) && pipe_older_empty(core))
     return 1;
@@ -539,7 +541,7 @@ static void core_cycle(core_t *core)
   int wait;
   int n;
 
-  if (core->stopped)
+  if (core->stopped || core->held)
     return;
   core->cycles++;
 
@@ -753,6 +755,37 @@ static void end_packet(sim_t *sim, int last_seen)
   sim->in_packet = 0;
 }
 
+/* The testbench drives sb_halt_req where a stream asks for it with a cue: a control packet
+   for no core, which the router drops, whose first body word holds 0x5E5C in bits 31:16, the
+   action in bits 15:8 (4 hold, 5 free) and the core in bits 7:0. A held core is halted at
+   once with its words in flight, so it takes configuration, and it runs on when freed unless
+   it has stopped. Cues of other actions concern the testbench alone. */
+enum { CUE_MARK = 0x5e5c, CUE_HOLD = 4, CUE_FREE = 5 };
+
+static void sideband_cue(sim_t *sim, stream_word_t header)
+{
+  uint32_t cue;
+  unsigned action;
+  unsigned index;
+  core_t *core;
+
+  if ((int)(header.data >> 30) != KIND_CONTROL || header.last || sim->position >= sim->stream_length)
+    return;
+  cue = sim->stream[sim->position].data;
+  action = (cue >> 8) & 0xff;
+  index = cue & 0xff;
+  if ((cue >> 16) != CUE_MARK || index >= (unsigned)sim->cores)
+    return;
+  core = &sim->core[index];
+  if (action == CUE_HOLD) {
+    core->held = 1;
+    if (core->open_count > 0)
+      close_packet(core, OUT_TRUNCATED);
+  } else if (action == CUE_FREE) {
+    core->held = 0;
+  }
+}
+
 static int router_step(sim_t *sim)
 {
   int c;
@@ -771,6 +804,7 @@ static int router_step(sim_t *sim)
     sim->item = 0;
     sim->dropped = 0;
     if (sim->mask == 0) {
+      sideband_cue(sim, word);
       if (!word.last)
         skip_to_last(sim);
       return ROUTER_PROGRESS;
@@ -843,7 +877,7 @@ static int router_step(sim_t *sim)
       core_t *core = &sim->core[c];
       if (!(sim->mask & (1u << c)) || (sim->dropped & (1u << c)))
         continue;
-      if (!core->stopped) {
+      if (!core->stopped && !core->held) {
         sim->dropped |= 1u << c;
         set_error(core, ERR_RUNNING);
         continue;
@@ -881,7 +915,7 @@ static int router_step(sim_t *sim)
         write_command(core, word.data);
         continue;
       }
-      if (!core->stopped) {
+      if (!core->stopped && !core->held) {
         sim->dropped |= 1u << c;
         set_error(core, ERR_RUNNING);
         continue;

@@ -180,6 +180,35 @@ class StatusWord(unittest.TestCase):
                          [(streamlib.OUT_STATUS, [(10 << 16) | 0x1002], False)])
 
 
+class Sideband(unittest.TestCase):
+    """Cues in the stream hold and free a core as sb_halt_req does."""
+
+    def cue(self, stream, action):
+        stream.packet(streamlib.KIND_CONTROL, 0, 0, [0x5E5C0000 | (action << 8), 0, 0])
+
+    def test_start_pc_written_while_held(self):
+        # The restart leaves the held core halted, so the START_PC written after it is taken, and
+        # the next restart starts at 20, whose push is the only result.
+        words, _ = fasm.assemble("nop\nhalt\n.org 20\npush last\nhalt")
+        stream = streamlib.Stream(1)
+        stream.program(1, words)
+        self.cue(stream, 4)
+        stream.cmd(1, streamlib.RUN | streamlib.RESTART)
+        stream.regs(1, streamlib.REG_START_PC, [20])
+        self.cue(stream, 5)
+        stream.cmd(1, streamlib.RUN | streamlib.RESTART)
+        with tempfile.TemporaryDirectory() as folder:
+            path = os.path.join(folder, "stream.hex")
+            stream.write(path, "test_model.py")
+            result = subprocess.run([MODEL, "--cores", "1", "--schedules", "4", path,
+                                     os.path.join(folder, "expect.hex")],
+                                    capture_output=True, text=True)
+            self.assertEqual(result.returncode, 0, result.stderr)
+            packets = streamlib.read_expect(os.path.join(folder, "expect.hex"))
+        self.assertEqual(streamlib.result_words(packets, 0), [0])
+        self.assertEqual([kind for kind, _, _ in packets[0]], [streamlib.OUT_RESULT])
+
+
 if __name__ == "__main__":
     result = unittest.main(exit=False, verbosity=1).result
     sys.exit(0 if result.wasSuccessful() else 1)

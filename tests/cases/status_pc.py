@@ -3,8 +3,8 @@ runs status_pc.fasm from its own origins and is stopped by a halt word, by a hal
 that ends a loop body, by a halt command, by the sideband and by a restart held by the
 sideband, and reports once while it waits on a half and once in a one-word loop that is
 running. Later stops cover a program write to the words held behind a halt word, a fifth
-loop word, a halt word as a one-word loop body, a halt word at 511, and a status and a
-halt in one command.
+loop word, a halt word as a one-word loop body, a halt word at 511, a status and a halt in
+one command, and a restart from the START_PC written while the sideband held the core.
 
 The testbench drives the sideband, so the stream carries cues for it: control packets
 that name no core, which the router drops. A cue's body is the cue word with its action
@@ -14,8 +14,8 @@ packet that it expects has come out."""
 
 import os
 
-from streamlib import (CLEAR_ERRORS, HALT, KIND_CONTROL, REG_START_PC, RESTART, RUN, STATUS, Stream,
-                       agu_a, load_program)
+from streamlib import (CLEAR_ERRORS, HALT, KIND_CONTROL, REG_START_PC, REG_XAGU_A, RESTART, RUN, STATUS,
+                       Stream, agu_a, load_program)
 
 RESULTS_ONLY = True
 
@@ -29,8 +29,11 @@ CUE_STATUS, CUE_RUNNING, CUE_HALTED, CUE_HOLD, CUE_FREE, CUE_ERRORS = range(1, 7
 
 # status word fields
 RUNNING, HALTED, HALT_REQUESTED = 1, 2, 4
-X1_FULL, Y0_FULL = 1 << 5, 1 << 6
+X0_FULL, X1_FULL, Y0_FULL = 1 << 4, 1 << 5, 1 << 6
 LOOP_ERROR = 1 << 12
+
+# push and push_last, with R at zero since nothing here packs
+PUSH_LAST = (1 << 5) | (1 << 4)
 
 
 def build(cores, folder):
@@ -95,15 +98,15 @@ def build(cores, folder):
         cue(CUE_HOLD, core)
         cue(CUE_HALTED, core)
         status(core, held, labels[core]["spin"])
-        # A halt command ahead of the restart makes no difference to the held core. The model
-        # has no sideband, and takes START_PC in every schedule only from a halted core.
+        # A halt command ahead of the restart makes no difference to the held core, and makes
+        # the model take START_PC in every schedule, even where its cues come early.
         stream.cmd(mask, HALT)
         stream.regs(mask, REG_START_PC, [labels[core]["again"]])
         stream.cmd(mask, RUN | RESTART)
         status(core, held, labels[core]["again"])
-        # START_PC written while the sideband still holds the restarted core moves neither the
-        # field nor the start, which the status at stalled below shows. The model has no
-        # sideband, so it drops this write as one to a running core, which changes no result.
+        # START_PC written while the sideband still holds the restarted core is taken, since the
+        # core is halted, but moves neither the field nor the start, which the status at stalled
+        # below shows.
         stream.regs(mask, REG_START_PC, [labels[core]["wrap"]])
         status(core, held, labels[core]["again"])
 
@@ -175,4 +178,32 @@ def build(cores, folder):
         cue(CUE_RUNNING, core)
         cue(CUE_HALTED, core)
         status(core, both, table["wrap_last"] + 2)
+
+    # START_PC written while the sideband holds a restarted core is taken, and the restart after
+    # the next one starts from it, at wrap, where a push now tells it apart in the results. X
+    # register 1 starts in the empty X0, so that a core that the sideband did not hold would
+    # wait at wait, and a write of START_PC would be dropped as one to a running core. The halt
+    # commands change nothing on halted cores and keep the model's early schedules in step.
+    three = both | X0_FULL
+    for core in range(cores):
+        mask = 1 << core
+        table = labels[core]
+        stream.cmd(mask, HALT)
+        stream.regs(mask, REG_START_PC, [table["wait"]])
+        stream.regs(mask, REG_XAGU_A + 1, [agu_a(0)])
+        cue(CUE_HOLD, core)
+        stream.cmd(mask, RUN | RESTART)
+        stream.regs(mask, REG_START_PC, [table["wrap"]])
+        status(core, RUNNING | HALTED | HALT_REQUESTED | both, table["wait"])
+        cue(CUE_FREE, core)
+        cue(CUE_RUNNING, core)
+        stream.data(mask, "x", 0, [0x5E5E0300 | core])
+        cue(CUE_HALTED, core)
+        status(core, three, table["spin"] + 3)
+        stream.cmd(mask, HALT)
+        stream.program(mask, {table["wrap"]: PUSH_LAST})
+        stream.cmd(mask, RUN | RESTART)
+        cue(CUE_RUNNING, core)
+        cue(CUE_HALTED, core)
+        status(core, three, 1)
     return stream, []
