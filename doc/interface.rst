@@ -78,7 +78,7 @@ First cycle after a release    No port accepts a transfer in the first cycle of 
 =============================  =================================================================
 
 After ``core_rst_n`` every core is halted (``sb_halted`` high), with its pipeline
-empty, its loop stack empty, every half empty, every error flag and pending
+empty, its loop stack empty, every half empty, every error flag, SAT and pending
 status packet cleared, its accumulators, operand and result registers at zero
 and all control registers at zero. Program and data memories keep their
 contents, which are undefined after power-up.
@@ -270,7 +270,8 @@ Bits     Status word field
 7:4      full state of X0, X1, Y0, Y1 (bit 4 is X0)
 15:8     error flags: 8 RUNNING, 9 HALTED, 10 LENGTH, 11 RANGE, 12 LOOP
 24:16    program counter, the fetch address when the status word is taken
-31:25    zero
+25       SAT, a pack has clamped a value since SAT was last cleared
+31:26    zero
 =======  =====================================================================
 
 ``sb_error`` is high while any core has an error flag set. A core's flags are
@@ -307,6 +308,8 @@ restarted                            START_PC as it stood when the restart's CMD
                                      ``sb_halt_req`` is high leaves the core halted with that
                                      START_PC in the field, and a later write to START_PC
                                      changes neither the field nor the word it starts from.
+                                     The write is taken, since the core is halted, and the
+                                     next restart starts from it.
 after ``core_rst_n``                 0, where a run without a restart starts fetching.
 program written while halted         unchanged
 ===================================  ==========================================================
@@ -328,6 +331,54 @@ running 0, halted 1 and the next word to fetch. Every field of one status word
 is taken in the same cycle.
 
 Releases 1.0 and 1.1 have zero in bits 31:16 of the status word.
+
+Saturation flag
+~~~~~~~~~~~~~~~
+
+SAT (bit 25 of the status word) tells software that a core has clamped a
+result since it last looked. It is set when a pack clamps, that is when the
+rounded value of any slot in use does not fit the target width (section Packing
+network), and it stays set until a clear errors command or ``core_rst_n``. For
+example, A0 at 300 packed to 8 bits signed gives 127 in R and sets SAT, while
+A0 at 127 or at -128 leaves it as it was. Slots that a pack does not use are
+held at zero, so they never set it, and neither does a word without a pack.
+
+SAT is set at the edge at which R takes the clamped result. If the packing word
+is in W in cycle n, SAT reads 1 from cycle n + 1, the first cycle in which R
+holds the result, so a status word taken in cycle n + 1 or later shows it. A
+pack that waits in W while the core is halted or stalled on a full output queue
+has not completed, and sets SAT only on the edge at which the core moves on.
+
+====================================================  ======================================================
+Event                                                 SAT
+====================================================  ======================================================
+pack clamps a slot                                    set when R takes the result
+clear errors command                                  cleared
+clear errors at the edge at which a clamping pack     set, as for the error flags
+completes
+clear errors while a clamping pack waits in W of a    cleared, and set again by that pack when the core runs
+halted core
+run, halt command, halt word, ``sb_halt_req``         unchanged
+restart                                               unchanged, and the packs in flight are discarded
+                                                      without setting it
+``core_rst_n``                                        cleared
+====================================================  ======================================================
+
+A halt command acts at the edge that completes the word in W, so a CMD write
+of halt and clear errors to a core that packs with a clamp in every word leaves
+SAT set, and a second clear errors write clears it. After ``core_rst_n`` the
+pipeline is empty and the core halted, so no pack can complete before a run
+command. SAT therefore reads 0 from the first cycle after the reset until a
+clamping pack after that run sets it.
+
+SAT is not an error flag. Setting it sends no status packet and leaves
+``sb_error`` low, and it is read when the status word is taken, like every
+other field. A pending status packet goes ahead of result packets that are not
+yet offered, so a status word can show SAT before the result packet that holds
+the clamped word. Only the packing network sets SAT: the MAC's 40-bit
+saturation and the ALU's lane saturation never do. ``stream_rst_n`` alone
+leaves it as it was. Releases up to 2.0 read zero in bit 25. SAT comes with release
+2.1, which is ECO 2 on release 2.0.
 
 Control word
 ------------
