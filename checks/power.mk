@@ -2,7 +2,14 @@
 POWER := build/checks-power
 POWER_RUNS := workload partial idle
 POWER_OPENROAD := openroad -exit -no_init -threads 1
-POWER_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+# RTL and testbench of the design that was laid out, from its description. Defines that the
+# description gives the bench are written into a source read ahead of the bench's files.
+POWER_DESIGN ?= design.json
+POWER_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(POWER_DESIGN)"))["files"]))')
+POWER_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(POWER_DESIGN)"))["bench"]["files"]))')
+POWER_BENCH_DEFINES := $(if $(shell python3 -c 'import json; \
+    print(1 if json.load(open("$(POWER_DESIGN)"))["bench"].get("defines") else "")'),$(POWER)/bench_defines.sv)
 
 # Libraries of each corner, cells first. The slow corner is the one the targets are set at, and the
 # typical figures are kept beside it.
@@ -38,19 +45,25 @@ POWER_MEMORY_MODELS := $(foreach memory,$(MEMORIES),$(SRAM_DIR)/verilog/$(memory
 POWER_ANALYSES := $(foreach run,$(POWER_RUNS),$(foreach corner,$(POWER_CORNERS),$(POWER)/$(run)/$(corner)/instances.tsv))
 POWER_JUDGE = python3 checks/power_ratios.py $(foreach corner,$(POWER_CORNERS),--corner $(corner))
 
+# Prefix of a layout's keys in signoff/pending, where a miss may stand as an open item with its figure
+POWER_PENDING ?=
+
 power-ratios:
 	$(MAKE) --no-print-directory -j $(THREADS) $(POWER_ANALYSES)
 	$(POWER_JUDGE) $(foreach run,$(POWER_RUNS),--run $(run) $(POWER)/$(run)) --table $(POWER)/ratios.txt \
+	    $(if $(POWER_PENDING),--pending signoff/pending $(POWER_PENDING)) \
 	    --breakdown $(POWER)/breakdown_CORNER_RUN.txt
 
 # A copy of the final layout, taken again only when its content changes. A missing file stops here
 # and is never made from this file, since the flow builds it.
+POWER_RESULTS ?= $(RESULTS)
+
 $(POWER)/layout/layout.hash: FORCE
-	@flow/stamp.sh $@ $(RESULTS)/6_final.v $(RESULTS)/6_final.def
+	@flow/stamp.sh $@ $(POWER_RESULTS)/6_final.v $(POWER_RESULTS)/6_final.def
 
 $(POWER)/layout/copied: $(POWER)/layout/layout.hash
 	rm -f $(POWER)/layout/6_final.*
-	cp $(RESULTS)/6_final.v $(RESULTS)/6_final.def $(POWER)/layout/
+	cp $(POWER_RESULTS)/6_final.v $(POWER_RESULTS)/6_final.def $(POWER)/layout/
 	touch $@
 
 # Each corner's parasitics by name and content, so that its analyses run again when either changes.
@@ -65,22 +78,31 @@ $(POWER)/cells.v: $(POWER_CELL_LIB) checks/power_cells.py
 	python3 checks/power_cells.py $(POWER)/cells_liberty.v $@.tmp
 	mv $@.tmp $@
 
-# Testbench on the RTL, for the windows
-$(POWER)/rtl/obj/Vpower_window: $(RTL) $(POWER_BENCH) checks/power_window.sv checks/power_clock_gate.sv
+$(POWER)/bench_defines.sv: $(POWER_DESIGN)
 	mkdir -p $(@D)
-	$(call SIM_BUILD,power_window,$(@D)) checks/power_clock_gate.sv $(POWER_MEMORY_MODELS) $(RTL) $(POWER_BENCH) \
-	    checks/power_window.sv > $(POWER)/rtl/build.log 2>&1 || { tail -20 $(POWER)/rtl/build.log; exit 1; }
+	python3 -c 'import json, sys; [print("`define", *item) for item in json.load(open(sys.argv[1]))["bench"]["defines"].items()]' \
+	    $< > $@.tmp
+	mv $@.tmp $@
+
+# Testbench on the RTL, for the windows
+$(POWER)/rtl/obj/Vpower_window: $(POWER_RTL) $(POWER_BENCH_DEFINES) $(POWER_BENCH) checks/power_window.sv \
+                                checks/power_clock_gate.sv
+	mkdir -p $(@D)
+	$(call SIM_BUILD,power_window,$(@D)) checks/power_clock_gate.sv $(POWER_MEMORY_MODELS) $(POWER_RTL) \
+	    $(POWER_BENCH_DEFINES) $(POWER_BENCH) checks/power_window.sv > $(POWER)/rtl/build.log 2>&1 \
+	    || { tail -20 $(POWER)/rtl/build.log; exit 1; }
 
 $(POWER)/rtl/%.log: $(POWER)/rtl/obj/Vpower_window
 	$< +test=$* > $@.tmp 2>&1
 	mv $@.tmp $@
 
 # Testbench on the final netlist
-$(POWER)/netlist/obj/Vpower_window: $(POWER)/layout/copied $(POWER)/cells.v $(POWER_BENCH) checks/power_window.sv \
-                                    checks/power_clock_gate.sv
+$(POWER)/netlist/obj/Vpower_window: $(POWER)/layout/copied $(POWER)/cells.v $(POWER_BENCH_DEFINES) $(POWER_BENCH) \
+                                    checks/power_window.sv checks/power_clock_gate.sv
 	mkdir -p $(@D)
 	$(call SIM_BUILD_TRACED,power_window,$(@D)) $(POWER)/cells.v checks/power_clock_gate.sv \
-	    $(POWER_MEMORY_MODELS) rtl/fluorite_pkg.sv $(POWER)/layout/6_final.v $(POWER_BENCH) checks/power_window.sv \
+	    $(POWER_MEMORY_MODELS) $(filter %/fluorite_pkg.sv,$(POWER_RTL)) $(POWER)/layout/6_final.v \
+	    $(POWER_BENCH_DEFINES) $(POWER_BENCH) checks/power_window.sv \
 	    > $(POWER)/netlist/build.log 2>&1 || { tail -20 $(POWER)/netlist/build.log; exit 1; }
 
 $(POWER)/netlist/%.log: $(POWER)/netlist/obj/Vpower_window

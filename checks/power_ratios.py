@@ -366,6 +366,8 @@ def main():
     parser.add_argument("--run", nargs=2, action="append", metavar=("NAME", "FOLDER"), required=True)
     parser.add_argument("--table", required=True)
     parser.add_argument("--breakdown", required=True, help="file name with CORNER and RUN in place of those")
+    parser.add_argument("--pending", nargs=2, metavar=("FILE", "PREFIX"),
+                        help="list of open items, and the prefix of this layout's keys in it (PREFIX:RUN/CORNER)")
     arguments = parser.parse_args()
     corners = arguments.corner
 
@@ -405,7 +407,8 @@ def main():
             ratio = result["cells"] / results[corner]["workload"]["cells"]
             line += f"    {milliwatts(result['cells']):>10}  {milliwatts(result['macro']):>13}  {ratio:5.3f}"
             if target is not None and ratio > target:
-                misses.append(f"{run} at the {corner_name(corner)} corner: {ratio:.3f} of full load, above {target:.2f}")
+                misses.append((f"{run}/{corner}",
+                               f"{run} at the {corner_name(corner)} corner: {ratio:.5f} of full load, above {target:.2f}"))
         lines.append(line)
     lines.append("")
 
@@ -448,7 +451,29 @@ def main():
     lines.append("Activity annotated: " + ", ".join(
         f"{run} {results[corners[0]][run]['pins'][0]} of {results[corners[0]][run]['pins'][1]} pins"
         for run in TARGETS))
-    lines.append("PASS" if not misses else "FAIL " + "; ".join(misses))
+
+    # A miss listed as open stays in the table and the verdict, and one listed but met fails
+    listed = set()
+    if arguments.pending:
+        path, prefix = arguments.pending
+        try:
+            with open(path) as listing:
+                keys = {line.split()[0] for line in listing if line.strip()}
+        except OSError as error:
+            print(f"FAIL power ratios: {path}: {error.strerror}", file=sys.stderr)
+            return 1
+        listed = {key[len(prefix) + 1:] for key in keys if key.startswith(prefix + ":")}
+    missed = {key for key, _ in misses}
+    failing = [text for key, text in misses if key not in listed]
+    stale = sorted(listed - missed)
+    if failing or stale:
+        verdict = "FAIL " + "; ".join(failing + [f"{arguments.pending[1]}:{key} is listed as open but met"
+                                                 for key in stale])
+    elif misses:
+        verdict = "OPEN " + "; ".join(f"{text} (listed as {arguments.pending[1]}:{key})" for key, text in misses)
+    else:
+        verdict = "PASS"
+    lines.append(verdict)
 
     lines = [line.rstrip() for line in lines]
     with open(arguments.table, "w") as table:
@@ -458,7 +483,7 @@ def main():
             with open(arguments.breakdown.replace("CORNER", corner).replace("RUN", run), "w") as report:
                 report.write("\n".join(breakdown(run, corner, results[corner][run])) + "\n")
     print("\n".join(lines))
-    return 1 if misses else 0
+    return 1 if verdict.startswith("FAIL") else 0
 
 
 if __name__ == "__main__":

@@ -45,6 +45,7 @@ proc eco_roomy_net {flops pin} {
 
 proc eco_spare_flop {flop core_prefix port} {
     set here [centre $flop]
+    set ::eco_flop_point $here
 
     # Design flops of the core on free clock leaves, nearest first
     set neighbours {}
@@ -67,12 +68,19 @@ proc eco_spare_flop {flop core_prefix port} {
         error "no flop of $core_prefix on a free $port leaf"
     }
 
-    # Clock leaf with room under the fanout limit
+    # Clock leaf with room under the fanout limit, the one with a pin nearest the flop, since every
+    # micron of new clock wire toggles in every cycle, idle or not
     set leaf_flop NULL
+    set leaf_distance 0
     foreach inst $free {
-        if {[eco_sinks [[$inst findITerm CLK] getNet]] < $::eco_leaf_limit} {
-            set leaf_flop $inst
-            break
+        set net [[$inst findITerm CLK] getNet]
+        if {[eco_sinks $net] >= $::eco_leaf_limit} continue
+        foreach iterm [$net getITerms] {
+            set here [distance [centre [$iterm getInst]] $::eco_flop_point]
+            if {$leaf_flop eq "NULL" || $here < $leaf_distance} {
+                set leaf_flop $inst
+                set leaf_distance $here
+            }
         }
     }
     if {$leaf_flop eq "NULL"} {
