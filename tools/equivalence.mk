@@ -1,26 +1,37 @@
 # Equivalence of a netlist with the RTL by eqcheck, against a reference written by gatesyn
 EQCHECK ?= eqcheck
 EQ_NETLIST ?= $(RESULTS)/6_final.v
-EQ_FOLDER = $(dir $(BUILD))eqcheck/$(basename $(notdir $(EQ_NETLIST)))
 EQ_BUDGET = 900
+
+# The RTL and its clocks come from a design description: the checkout's, or the patched copy of an ECO's
+# sources. A netlist outside the release's results gets a folder named after its own results folder too.
+EQ_DESIGN ?= design.json
+EQ_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(EQ_DESIGN))
+EQ_FOLDER = $(dir $(BUILD))eqcheck/$(if $(filter $(abspath $(RESULTS)),$(abspath $(dir $(EQ_NETLIST)))),,$(notdir \
+    $(abspath $(dir $(EQ_NETLIST))))_)$(basename $(notdir $(EQ_NETLIST)))
+
+# Spare cells that a change used, as the ECO stage lists them; empty for a release, which uses none
+EQ_SPARES_USED ?=
 
 # Clocks and resets of the design, scan held off. The RTL ties scan_out to 0 while the layout drives it
 # from the chains, so it is left out of both sides.
 EQ_CLOCKS = $(shell python3 -c 'import json; \
-    print(" ".join(clock["port"] for clock in json.load(open("design.json"))["clocks"]))')
-EQ_RESETS = $(shell python3 -c 'import json; design = json.load(open("design.json")); \
+    print(" ".join(clock["port"] for clock in json.load(open("$(EQ_DESIGN)"))["clocks"]))')
+EQ_RESETS = $(shell python3 -c 'import json; design = json.load(open("$(EQ_DESIGN)")); \
     print(" ".join(reset["port"] + ("=0" if reset["active"] == "low" else "=1") \
         for reset in [design["reset"]] + design.get("more_resets", [])))')
 EQ_CONSTANTS = scan_mode=0 scan_en=0
 EQ_REMOVED_PORTS = scan_out
 
-EQ_SETTINGS = GATESYN="$(GATESYN)" EQCHECK="$(EQCHECK)" EQ_TOP=fluorite EQ_RTL="$(RTL)" \
+EQ_SETTINGS = GATESYN="$(GATESYN)" EQCHECK="$(EQCHECK)" EQ_TOP=fluorite EQ_RTL="$(EQ_RTL)" \
     EQ_PARAMETERS="$(if $(CORES),-G NUM_CORES=$(CORES))" EQ_LIBS="$(CELL_SLOW_LIB) $(MEMORY_SLOW_LIBS)" \
     EQ_CLOCKS="$(EQ_CLOCKS)" EQ_RESETS="$(EQ_RESETS)" EQ_CONSTANTS="$(EQ_CONSTANTS)" \
-    EQ_REMOVED_PORTS="$(EQ_REMOVED_PORTS)" EQ_THREADS=$(THREADS) EQ_BUDGET=$(EQ_BUDGET)
+    EQ_REMOVED_PORTS="$(EQ_REMOVED_PORTS)" EQ_THREADS=$(THREADS) EQ_BUDGET=$(EQ_BUDGET) \
+    EQ_SPARES_USED="$(EQ_SPARES_USED)"
 
-.PHONY: equivalence equivalence-bad
+.PHONY: equivalence equivalence-bad eco2-equivalence eco2-equivalence-bad
 equivalence:
+	@test -f $(EQ_DESIGN) || { echo "FAIL missing file $(EQ_DESIGN)"; exit 1; }
 	$(EQ_SETTINGS) tools/equivalence_job.sh $(EQ_FOLDER) $(EQ_NETLIST)
 
 # The same check on a copy with one AND2 in front of a register turned into an OR2, which passes only
@@ -30,3 +41,19 @@ equivalence-bad:
 	$(EQ_SETTINGS) tools/equivalence_job.sh $(EQ_FOLDER)-bad $(EQ_NETLIST) mutate; status=$$?; \
 	    test $$status -eq 1 && grep -qs 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQ_FOLDER)-bad/eqcheck.out || \
 	    { echo "equivalence-bad: no difference reported (exit $$status)"; exit 1; }
+
+# ECO 2's final netlist against the patched RTL that make eco-sources writes, with the spare cells that
+# the change used. The patched copy is never made from here.
+EQ_ECO2_DESIGN := build/eco/src/design.json
+EQ_ECO2 = EQ_NETLIST=$(ECO2_RESULTS)/6_final.v EQ_SPARES_USED=$(ECO2_RESULTS)/spares_used.tsv
+
+eco2-equivalence:
+	$(MAKE) --no-print-directory equivalence $(EQ_ECO2) EQ_DESIGN=$(EQ_ECO2_DESIGN)
+
+# The same netlist against release 2.0's RTL, which has no saturation flag in status bit 25, so eqcheck
+# must find a difference. ECO 1's like case took 2570 s, hence the longer budget.
+eco2-equivalence-bad:
+	$(MAKE) --no-print-directory equivalence $(EQ_ECO2) EQ_BUDGET=7200 EQ_FOLDER=$(dir $(BUILD))eqcheck/eco2_6_final-bad; \
+	    status=$$?; \
+	    test $$status -ne 0 && grep -qs 'Verdict: NOT-EQUIVALENT (exit 1)' $(dir $(BUILD))eqcheck/eco2_6_final-bad/eqcheck.out || \
+	    { echo "eco2-equivalence-bad: no difference reported (exit $$status)"; exit 1; }
