@@ -17,6 +17,32 @@ if {![dict exists $corner_names $corner]} {
     puts "FAIL clocks: unknown corner $corner"
     exit 1
 }
+# Spare cells that a change used, as the ECO stage lists them; none when CLOCK_SPARES_USED is unset or
+# empty
+set listed {}
+if {[info exists ::env(CLOCK_SPARES_USED)] && $::env(CLOCK_SPARES_USED) ne ""} {
+    set list_file $::env(CLOCK_SPARES_USED)
+    if {![file readable $list_file]} {
+        puts "FAIL clocks: missing file $list_file"
+        exit 1
+    }
+    set listing [open $list_file]
+    set list_lines [split [string trimright [read $listing] "\n"] "\n"]
+    close $listing
+    if {![string match "#*" [lindex $list_lines 0]]} {
+        puts "FAIL clocks: $list_file does not begin with its header line"
+        exit 1
+    }
+    foreach line $list_lines {
+        if {[string match "#*" $line]} continue
+        if {![regexp {^(spare_\S+)\t(sg13g2_\w+)\t(.+)$} $line -> name master role] || [dict exists $listed $name]} {
+            puts "FAIL clocks: unparsed or repeated line in $list_file: $line"
+            exit 1
+        }
+        dict set listed $name $master
+    }
+}
+
 set inputs [concat $::env(CLOCK_DEF) $::env(CLOCK_LEFS) $::env(CLOCK_LIBS) $::env(CLOCK_SDC)]
 if {$::env(CLOCK_SPEF) ne "none"} {
     lappend inputs $::env(CLOCK_SPEF)
@@ -165,13 +191,28 @@ foreach clock [all_clocks] {
     }
     dict set registers $clock_name $pins
 }
-# Spare flops, whose clock is tied low on their group's tie cell until a change uses them, are the
-# only registers without a clock
+# Unused spare flops, whose clock is tied low on their group's tie cell until a change uses them, are
+# the only registers without a clock. A used one must be listed, and is held to a free leaf below.
 set spares 0
+set used_flops {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
-    if {[role [$iterm getInst]] eq "memory" || [dict exists $register_clock $iterm]} continue
-    if {[string match spare_* [[$iterm getInst] getName]]} {
+    set name [[$iterm getInst] getName]
+    if {[role [$iterm getInst]] eq "memory"} continue
+    if {[string match spare_* $name] && [dict exists $listed $name]} {
+        lappend used_flops $iterm
+        if {![dict exists $register_clock $iterm]} {
+            fail "clocks: $name is listed as used but [get_full_name $pin] has no clock"
+        }
+        continue
+    }
+    if {[dict exists $register_clock $iterm]} {
+        if {[string match spare_* $name]} {
+            fail "clocks: $name is clocked but not listed as used"
+        }
+        continue
+    }
+    if {[string match spare_* $name]} {
         set tied 0
         foreach load [[$iterm getNet] getITerms] {
             if {[$load isOutputSignal] && [[[$load getInst] getMaster] getName] eq "sg13g2_tielo"} {
@@ -185,7 +226,12 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     }
     fail "clocks: [get_full_name $pin] has no clock"
 }
-puts "clocks: $spares spare flops have their clock tied low"
+dict for {name master} $listed {
+    if {[$block findInst $name] eq "NULL"} {
+        fail "clocks: $name is listed as used but is not in the layout"
+    }
+}
+puts "clocks: $spares spare flops have their clock tied low, [llength $used_flops] used ones are listed"
 dict for {iterm clocks} $register_clock {
     if {[llength $clocks] > 1} {
         fail "clocks: [clean [$iterm getName]] is clocked by [join $clocks {, }]"
@@ -245,6 +291,21 @@ foreach clock [all_clocks] {
             dict set tree $clock_name cells [dict incr counts $kind]
             lappend queue [$output getNet]
         }
+    }
+}
+
+# Each used spare flop on a leaf that no clock gate drives
+set free_leaves 0
+foreach iterm $used_flops {
+    if {![dict exists $register_clock $iterm]} continue
+    set clock_name [lindex [dict get $register_clock $iterm] 0]
+    set net [$iterm getNet]
+    if {![dict exists $tree $clock_name nets $net]} {
+        fail "clocks: [clean [$iterm getName]] is not on the tree of $clock_name"
+    } elseif {[dict get $tree $clock_name nets $net gate] > 0} {
+        fail "clocks: [clean [$iterm getName]] is on [$net getName], below a clock gate"
+    } else {
+        incr free_leaves
     }
 }
 
@@ -504,6 +565,8 @@ dict for {clock_name times} $summary {
 # Table
 set libraries [lmap lib $::env(CLOCK_LIBS) {file rootname [file tail $lib]}]
 set lines [list "[dict get $corner_names $corner] corner, [join $libraries {, }]" "Parasitics: $parasitics" ""]
+lappend lines "Spare flops: $spares unused with their clock tied low, $free_leaves used on free clock leaves\
+    ([dict size $listed] spare cells listed as used)" ""
 lappend lines [format "%-11s %-10s %9s %7s %7s %7s %7s" clock group registers min mean max skew]
 lappend lines {*}$rows ""
 if {$judged} {

@@ -4,6 +4,9 @@ CLOCKS_DEF ?= $(RESULTS)/6_final.def
 CLOCKS_OUT ?= $(CLOCKS)
 CLOCKS_TIMEOUT := 1200
 
+# Spare cells that a change used, as the ECO stage lists them; empty for a release, which uses none
+CLOCKS_SPARES_USED ?=
+
 # Parasitics of each corner: the views' SPEF of that corner, as in sign-off, unless CLOCKS_SPEF gives one
 # file (or none) for all. On release 1.1 the flow's own SPEF, with its vias at a tenth of the technology
 # LEF's resistance, put the memory clock leads up to 20 ps off those of the views' slow SPEF.
@@ -20,7 +23,7 @@ CLOCKS_SPEF_fast ?= $(or $(CLOCKS_SPEF),$(VIEWS)/fluorite_fast.spef)
 clocks_corner = echo "clocks: $(1) corner"; \
     CLOCK_CORNER=$(1) CLOCK_DEF=$(CLOCKS_DEF) CLOCK_SPEF=$(CLOCKS_SPEF_$(1)) CLOCK_LEFS="$(LEFS)" \
     CLOCK_EXTRACTION="$(call views_extraction,$(CLOCKS_SPEF_$(1)))" \
-    CLOCK_LIBS="$(VIEWS_LIBS_$(1))" CLOCK_SDC=constraints/fluorite_func.sdc \
+    CLOCK_LIBS="$(VIEWS_LIBS_$(1))" CLOCK_SDC=constraints/fluorite_func.sdc CLOCK_SPARES_USED=$(CLOCKS_SPARES_USED) \
     CLOCK_TABLE=$(CLOCKS_OUT)/clocks_$(1).txt CLOCK_ROWS=$(CLOCKS_OUT)/rows_$(1).txt \
     timeout $(CLOCKS_TIMEOUT) $(OPENROAD) checks/clock_tree.tcl > $(CLOCKS_OUT)/clocks_$(1).log 2>&1; \
     echo "$(1) $$?" >> $(CLOCKS_OUT)/status.txt;

@@ -6,6 +6,9 @@ SCAN_SDC := constraints/fluorite_shift.sdc
 SCAN_SEED ?= 1
 SCAN_TIMEOUT := 900
 
+# Spare cells that a change used, as the ECO stage lists them; empty for a release, which uses none
+SCAN_SPARES_USED ?=
+
 SCAN_CELL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SCAN_CELL_MODELS = $(SCAN_CELL_DIR)/sg13g2_stdcell.v
 SCAN_MEMORY_MODELS = $(foreach m,$(MEMORIES),$(SRAM_DIR)/verilog/$(m).v)
@@ -19,12 +22,13 @@ comma := ,
 
 # Chains traced in the netlist first, then shifted in four states with the lengths found
 scan-check:
-	@for file in $(SCAN_NETLIST) $(SCAN_LIBRARIES) $(SCAN_SDC); do \
+	@for file in $(SCAN_NETLIST) $(SCAN_LIBRARIES) $(SCAN_SDC) $(SCAN_SPARES_USED); do \
 	    test -f $$file || { echo "SCAN FAIL: missing $$file"; exit 1; }; done
 	@mkdir -p $(SCAN_WORK)
 	@echo "SCAN netlist $(SCAN_NETLIST)"
 	@python3 checks/scan_chains.py $(SCAN_NETLIST) --models $(SCAN_CELL_MODELS) $(SCAN_MEMORY_MODELS) \
-	    --sdc $(SCAN_SDC) --package $(SCAN_WORK)/scan_chains_pkg.sv --report $(SCAN_WORK)/chains.txt
+	    --sdc $(SCAN_SDC) --package $(SCAN_WORK)/scan_chains_pkg.sv --report $(SCAN_WORK)/chains.txt \
+	    $(if $(SCAN_SPARES_USED),--spares-used $(SCAN_SPARES_USED))
 	@timeout $(SCAN_TIMEOUT) $(call SIM_FOUR_STATE,scan_tb,$(SCAN_NETLIST) $(SCAN_WORK)/scan_chains_pkg.sv \
 	    checks/scan_tb.sv,$(SCAN_LIBRARIES),FUNCTIONAL,+seed=$(SCAN_SEED)) > $(SCAN_WORK)/shift.log 2>&1; \
 	    status=$$?; grep -E '^SCAN|SCAN FAIL' $(SCAN_WORK)/shift.log; \

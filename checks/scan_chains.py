@@ -289,25 +289,56 @@ def source(netlist, net, steps, clock_gates):
     return ("deep", net), inverted
 
 
-def trace(netlist, first_stage=FIRST_STAGE):
+def read_spares_used(path):
+    """Spare cells that a change used, as the ECO stage lists them: a header line, then instance, master
+    and role on each line."""
+    used = {}
+    lines = open(path).read().splitlines()
+    if not lines or not lines[0].startswith("#"):
+        raise NetlistError(f"{path} does not begin with its header line")
+    for line in lines:
+        if line.startswith("#"):
+            continue
+        match = re.fullmatch(r"(spare_\S+)\t(sg13g2_\w+)\t(.+)", line)
+        if match is None or match.group(1) in used:
+            raise NetlistError(f"unparsed or repeated line in {path}: {line!r}")
+        used[match.group(1)] = match.group(2)
+    return used
+
+
+def trace(netlist, first_stage=FIRST_STAGE, used=None):
     failures = []
+    used = used or {}
     chains = netlist.widths.get("scan_in", 0)
     if chains == 0 or netlist.widths.get("scan_out") != chains:
         raise NetlistError("scan_in and scan_out are missing or differ in width")
 
-    # spare flops belong to no chain, with every input tied off
-    spares = [instance for instance in netlist.instances
-              if instance.cell.is_sequential and instance.name.startswith("spare_")]
+    # Unused spare flops belong to no chain, with every input tied off. A used one, which the list must
+    # name, is a scan flop like any other.
+    names = {instance.name: instance for instance in netlist.instances}
+    for name, master in used.items():
+        if name not in names:
+            failures.append(f"{name} is listed as used but is not in the netlist")
+        elif names[name].cell.name != master:
+            failures.append(f"{name} is listed as {master} but is {names[name].cell.name}")
+
+    def is_spare(instance):
+        return instance.name.startswith("spare_") and instance.name not in used
+
+    spares = [instance for instance in netlist.instances if instance.cell.is_sequential and is_spare(instance)]
     for spare in spares:
         for pin in ("CLK", "D", "SCD", "SCE", "RESET_B"):
             origin, _ = source(netlist, spare.pins.get(pin), 64, clock_gates=False)
             if origin[0] != "constant":
                 failures.append(f"spare flop {spare.name} has {pin} on a signal, not tied off")
-    flops = [instance for instance in netlist.instances
-             if instance.cell.is_scan_flop and not instance.name.startswith("spare_")]
+    for name in used:
+        if name in names and names[name].cell.is_sequential:
+            origin, _ = source(netlist, names[name].pins.get("CLK"), 64, clock_gates=False)
+            if origin[0] == "constant":
+                failures.append(f"spare flop {name} is listed as used but has its clock tied off")
+    flops = [instance for instance in netlist.instances if instance.cell.is_scan_flop and not is_spare(instance)]
     plain = [instance for instance in netlist.instances
-             if instance.cell.is_sequential and not instance.cell.is_scan_flop
-             and not instance.name.startswith("spare_")]
+             if instance.cell.is_sequential and not instance.cell.is_scan_flop and not is_spare(instance)]
     for instance in plain[:5]:
         failures.append(f"{instance.name} ({instance.cell.name}) is not a scan flop")
     if len(plain) > 5:
@@ -440,13 +471,15 @@ def main():
     parser.add_argument("--report", required=True, help="table of the chains")
     parser.add_argument("--first-stage", default=FIRST_STAGE,
                         help="pattern of the instance names of synchronizer first stages")
+    parser.add_argument("--spares-used", help="list of the spare cells that a change used")
     arguments = parser.parse_args()
 
     try:
         cells = read_cells(arguments.models)
         netlist = read_netlist(arguments.netlist, cells)
         periods = read_periods(arguments.sdc)
-        results, failures, flops, spares = trace(netlist, arguments.first_stage)
+        used = read_spares_used(arguments.spares_used) if arguments.spares_used else {}
+        results, failures, flops, spares = trace(netlist, arguments.first_stage, used)
     except (NetlistError, OSError) as error:
         print(f"SCAN FAIL: {error}")
         return 1
@@ -457,9 +490,11 @@ def main():
             report.write(f"chain {item['chain']:2d}  {item['length']:5d} flops  {item['clock']:10s}  {state}  "
                          f"{'inverting' if item['inverted'] else 'not inverting'}  last {item['last']}\n")
     lengths = [item["length"] for item in results]
+    chained = {flop.name for item in results for flop in item["members"]}
+    used_flops = [name for name in used if name in chained]
     print(f"SCAN traced {len(results)} chains through {sum(lengths)} of {flops} scan flops, "
           f"{min(lengths)} to {max(lengths)} flops a chain ({arguments.report}); {spares} spare flops tied off"
-          " and on no chain")
+          f" and on no chain, {len(used_flops)} used spare flops on chains")
     for failure in failures:
         print(f"SCAN FAIL: {failure}")
     if failures:

@@ -413,3 +413,123 @@ grown outline of 4490.88 x 1122.66 um that the held outline replaces.
      - The interface specification works the one-word loop case (b, b + 1 on
        the second-to-last pass, b + 2 on the last).
      - status_pc (fifth loop word, halt word as a loop body)
+
+Review of ECO 2
+---------------
+
+ECO 2 was reviewed while its stage was being written, by working cases from
+the requirements, the specification, the interface specification and the RTL
+through the change's scripts and its layout, with timing runs, a simulation of
+the chosen nets over values on and just past every limit, and a trace of the
+scan chains. The cases that held: SAT from cycle n + 1 after a clamping pack in
+cycle n; a pack held in W by a full queue, a halt or a program write setting
+SAT only as the core moves on; a restart discarding a pack without setting it;
+a clamp and a clear at one edge leaving it set; ``core_rst_n`` clearing it
+through the core's synchronized reset, with no pack possible before a run; one
+core's clamp reaching no other core's bit; the spare cells' logic equal to the
+function net by net in every core, the complement through the multiplexer
+included; the hold-term search; the need for a free clock leaf, since a gated
+one would lose a clear errors sent to a halted core; and hold at the fast
+corner, scan shift into and out of the flags included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 36 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Setup at the slow corner falls under release 2.0's +0.408 ns: each tap
+       adds about 200 um of wire to a fit decision's net, which slows R's own
+       paths, most where slot 1's complement comes from a ``nor2_2``.
+     - high
+     - The stage takes, for each slot, the net with the most slack, and times
+       the change after routing. No spare can shorten the taps, so the target
+       is not met, and the run record names the path and the reason.
+     - not met: run record release-2.1
+   * - W2
+     - Core 1's flag took its reset from a net that then had nine loads,
+       against the kit's limit of eight.
+     - high
+     - Reset and scan enable come from the nearest flop whose net has room.
+     - sign-off's electrical check (run record release-2.1)
+   * - W3
+     - The stage had no timing or limit check after the change.
+     - medium
+     - A session of its own times the changed database in both modes at both
+       corners and fails on any failing endpoint or limit.
+     - ECO 2 stage report (run record release-2.1)
+   * - W4
+     - The equivalence proof had run on an earlier netlist of the change.
+     - medium
+     - ``make signoff`` proves the handed-over netlist against the patched RTL,
+       and runs its failing case against release 2.0's RTL.
+     - eco2-equivalence (run record release-2.1); the failing case ended
+       undecided, a listed miss
+   * - W5
+     - The net search ranked equal nets by fanout alone, could take a delay
+       cell's output, and its random states hit the limits rarely.
+     - medium
+     - Delay cells are left out, half of the states round onto a limit or one
+       past it, and the stage chooses among the nets by slack. A wrong net
+       fails the equivalence proof.
+     - eco2-equivalence
+   * - W6
+     - The four flags are clocked in every cycle while the cores are halted,
+       against an idle margin of about 50 uW at the typical corner.
+     - medium
+     - The power ratios run on ECO 2's layout.
+     - eco2-power-ratios (run record release-2.1)
+   * - W7
+     - Four scan chains grow by one flop, so test programs made for release
+       2.0 no longer fit.
+     - medium
+     - The integration and release notes give the new chain lengths and the
+       flags' places.
+     - eco2-scan-check; integration notes, section Release 2.1
+   * - W8
+     - The four-state reset check and the port register check were not run on
+       ECO 2's layout.
+     - medium
+     - Both run there in ``make signoff``.
+     - run record release-2.1
+   * - W9
+     - The free clock test accepted any clock port, and a flop with no free
+       leaf of room took the nearest full one.
+     - low
+     - Only a ``core_clk`` leaf with fewer than eight sinks is taken, else the
+       stage fails.
+     - ECO 2 stage
+   * - W10
+     - Paths into a flag pay on-chip variation on the part of the tree that
+       the free leaf does not share with the gated branch, about 0.18 ns.
+     - low
+     - Budgeted in the flag's own paths.
+     - sign-off timing
+   * - W11
+     - The interface specification did not say that a status packet can show
+       SAT before the result packet with the clamped word, that MAC and ALU
+       saturation never set it, or what ``stream_rst_n`` alone does.
+     - low
+     - The interface specification says each.
+     - interface specification, section Saturation flag
+   * - W12
+     - No case holds a clamping pack on a full output queue while a clear
+       errors command arrives.
+     - low
+     - A step of the saturation case.
+     - saturation case
+   * - W13
+     - The flag's output runs 1.0 to 1.4 mm to the status gate on a weak flop.
+     - low
+     - Within the slew and capacitance limits, with the status path's slack
+       over 3 ns.
+     - sign-off's electrical check
+   * - W14
+     - The specification described an earlier state of the stage.
+     - low
+     - Section ECO 2 follows the stage.
+     - specification, section ECO 2

@@ -85,6 +85,32 @@ proc number {name} {
     return $value
 }
 
+# Spare cells that a change used, as the ECO stage lists them (instance, master and role a line after a
+# header line); none when CHECK_SPARES_USED is unset or empty
+set listed {}
+if {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
+    set list_file $::env(CHECK_SPARES_USED)
+    if {![file readable $list_file]} {
+        puts "FAIL missing file $list_file"
+        exit 1
+    }
+    set listing [open $list_file]
+    set list_lines [split [string trimright [read $listing] "\n"] "\n"]
+    close $listing
+    if {![string match "#*" [lindex $list_lines 0]]} {
+        puts "FAIL $list_file does not begin with its header line"
+        exit 1
+    }
+    foreach line $list_lines {
+        if {[string match "#*" $line]} continue
+        if {![regexp {^(spare_\S+)\t(sg13g2_\w+)\t(.+)$} $line -> name master role] || [dict exists $listed $name]} {
+            puts "FAIL unparsed or repeated line in $list_file: $line"
+            exit 1
+        }
+        dict set listed $name $master
+    }
+}
+
 set window [number PIN_WINDOW]
 set channel [number MACRO_CHANNEL]
 set notch [number MACRO_NOTCH]
@@ -309,8 +335,11 @@ foreach net [$block getNets] {
 }
 expect {$high == 0} "no wire on TopMetal2 or above [setting MAX_ROUTING_LAYER] ($high)"
 
-# Spare cells: every group of the grid complete and fixed near its grid point, every input on the
-# group's own tie cell, and no output used
+# Spare cells: every group of the grid complete and fixed near its grid point. An unused cell has every
+# input on the group's own tie cell and no output used. A used one, which must be listed, drives a net
+# from inputs of which at least one is on a signal. A change may leave an input of a used cell on the
+# tie cell as a constant low (the other data input of a multiplexer, for example), so those are listed
+# in the report rather than failed.
 set spare_list [setting SPARE_CELLS]
 set spare_tie [setting SPARE_TIE]
 set spare_columns [number SPARE_COLUMNS]
@@ -372,6 +401,14 @@ set loose {}
 set floating {}
 set driving {}
 set astray {}
+set logic_cells 0
+set used_cells {}
+set unlisted {}
+set idle {}
+set unconnected {}
+set unfed {}
+set held {}
+set undriven {}
 dict for {key members} $groups {
     lassign $key line column
     if {$line >= $spare_lines || $column >= $spare_columns} {
@@ -408,16 +445,53 @@ for {set line 0} {$line < $spare_lines} {incr line} {
             set ux [expr {max($ux, [microns [$box xMax]])}]
             set ly [expr {min($ly, [microns [$box yMin]])}]
             if {$inst eq $tie} continue
+
+            # Inputs on the tie net, on another net or on none, and outputs in use
+            set name [$inst getName]
+            set tied {}
+            set signals {}
+            set open {}
+            set outputs {}
             foreach iterm [$inst getITerms] {
                 if {[$iterm getSigType] in {POWER GROUND}} continue
+                set pin "$name/[[$iterm getMTerm] getName]"
                 if {[$iterm isInputSignal]} {
-                    if {$tie_net eq "NULL" || [$iterm getNet] ne $tie_net} {
-                        lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+                    if {[$iterm getNet] eq "NULL"} {
+                        lappend open $pin
+                    } elseif {$tie_net ne "NULL" && [$iterm getNet] eq $tie_net} {
+                        lappend tied $pin
+                    } else {
+                        lappend signals $pin
                     }
                 } elseif {[$iterm getNet] ne "NULL"} {
-                    lappend driving "[$inst getName]/[[$iterm getMTerm] getName]"
+                    lappend outputs $pin
                 }
             }
+            incr logic_cells
+            set in_use [expr {[llength $outputs] > 0 || [llength $signals] > 0}]
+            if {$in_use} {
+                lappend used_cells $name
+            }
+
+            if {[dict exists $listed $name]} {
+                if {!$in_use} {
+                    lappend idle $name
+                }
+                lappend unconnected {*}$open
+                lappend held {*}$tied
+                if {![llength $signals]} {
+                    lappend unfed $name
+                }
+                if {![llength $outputs]} {
+                    lappend undriven $name
+                }
+                continue
+            }
+            if {$in_use} {
+                lappend unlisted $name
+            }
+            lappend floating {*}$open {*}$signals
+            lappend driving {*}$outputs
         }
         dict incr regions [region_of $owners $tile [expr {($lx + $ux) / 2}] $ly]
         if {$line == 0 || $line == $spare_lines - 1} {
@@ -440,6 +514,28 @@ expect {[llength $astray] == 0} [format "spare groups within a quarter pitch of 
 expect {[llength $loose] == 0} "spare cells fixed ([llength $loose] not)[listing $loose]"
 expect {[llength $floating] == 0} "spare inputs on their group's tie cell ([llength $floating] not)[listing $floating]"
 expect {[llength $driving] == 0} "spare outputs open ([llength $driving] used)[listing $driving]"
+
+# Used spare cells against the list
+set absent {}
+dict for {name master} $listed {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match spare_* $name]} {
+        lappend absent $name
+    } elseif {[[$inst getMaster] getName] ne $master} {
+        lappend absent "$name ([[$inst getMaster] getName], listed as $master)"
+    }
+}
+set unused_cells [expr {$logic_cells - [llength $used_cells]}]
+expect {[llength $absent] == 0} "listed spare cells present as listed ([llength $absent] not)[listing $absent]"
+expect {[llength $unlisted] == 0} "used spare cells listed ([llength $unlisted] not)[listing $unlisted]"
+expect {[llength $idle] == 0} "listed spare cells used ([llength $idle] not)[listing $idle]"
+expect {[llength $unconnected] == 0} "used spare inputs connected ([llength $unconnected] not)[listing $unconnected]"
+expect {[llength $unfed] == 0} "used spare cells with an input off their tie cell ([llength $unfed] not)[listing $unfed]"
+expect {[llength $undriven] == 0} "used spare cells driving a net ([llength $undriven] not)[listing $undriven]"
+pass "[llength $used_cells] spare cells used, $unused_cells unused, [dict size $listed] listed"
+if {[llength $held]} {
+    pass "[llength $held] inputs of used spare cells held low on their tie cells[listing $held]"
+}
 set spread [join [lmap {region count} [lsort -stride 2 -index 0 $regions] {string cat "$count in $region"}] {, }]
 set unserved {}
 foreach region [lsort -unique [lmap key [dict keys $owners] {lrange $key 2 end}]] {
@@ -502,24 +598,30 @@ proc successors {net} {
     return $found
 }
 
-# Spare flops stay off the chains, with every input on their group's tie cell
+# Unused spare flops stay off the chains, with every input on their group's tie cell. A used one is
+# a scan flop of the design like any other.
 set scan_flops 0
 set plain_flops 0
 set spare_flops 0
+set used_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match spare_* [$inst getName]]} {
+    if {[string match spare_* [$inst getName]] && ![dict exists $listed [$inst getName]]} {
         if {$master in $scan_masters} { incr spare_flops }
         continue
     }
     if {$master in $scan_masters} { incr scan_flops }
     if {$master in $plain_masters} { incr plain_flops }
+    if {[string match spare_* [$inst getName]] && $master in $scan_masters} {
+        lappend used_flops [$inst getName]
+    }
 }
 expect {$plain_flops == 0} "every flop a scan flop ($plain_flops plain)"
-pass "$spare_flops spare scan flops are counted apart and belong to no chain"
+pass "$spare_flops unused spare scan flops are counted apart and belong to no chain"
 
 set chain 0
 set chained 0
+set on_chain {}
 foreach {clock count} $chain_plan {
     for {set n 0} {$n < $count} {incr n} {
         set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -537,6 +639,7 @@ foreach {clock count} $chain_plan {
             incr length
             dict incr clocks [clock_port [[$flop findITerm CLK] getNet]]
             set last [$flop getName]
+            dict set on_chain $last $chain
             set output [$flop findITerm Q]
             if {[$output getNet] eq "NULL" || $length > $scan_flops} {
                 set next {}
@@ -553,6 +656,9 @@ foreach {clock count} $chain_plan {
     }
 }
 expect {$chained == $scan_flops} "every scan flop on a chain ($chained of $scan_flops)"
+set unchained [lmap name $used_flops {expr {[dict exists $on_chain $name] ? [continue] : $name}}]
+expect {[llength $unchained] == 0} "used spare flops on chains, [expr {[llength $used_flops] - [llength $unchained]}]\
+    of [llength $used_flops][listing $unchained]"
 
 # Every clock gate opened by scan_en in shift
 set gates 0
