@@ -477,7 +477,7 @@ signoff: final
 # abstract against release 2.0's, the four-state reset check and the port registers, the equivalence
 # with the patched RTL and, as its failing case, with the release's RTL, and the power ratios and
 # electromigration
-ECO2_SIGNOFF_CHECKS := eco-model-test eco2-checks base-layers base-layers-bad eco2-lef-check eco2-lef-check-bad \
+ECO2_SIGNOFF_CHECKS := eco-model-test eco2-checks eco2-views-all base-layers base-layers-bad eco2-lef-check eco2-lef-check-bad \
     eco2-xprop-check eco2-port-registers eco2-equivalence eco2-equivalence-bad eco2-power-ratios eco2-em-check
 
 eco2-signoff: eco2

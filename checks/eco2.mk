@@ -6,7 +6,7 @@ ECO2_VIEWS := build/views-eco2
 
 # The views of ECO 2 in folders of their own, made by the views' rules from ECO 2's final files
 ECO2_VIEWS_SETTINGS := VIEWS=$(ECO2_VIEWS) VIEWS_WORK=build/views-eco2-work \
-    VIEWS_LAYOUT="$(addprefix $(ECO2_RESULTS)/6_final.,odb def v gds)"
+    VIEWS_LAYOUT="$(addprefix $(ECO2_RESULTS)/6_final.,odb def v gds)" VIEWS_SPARES_USED=$(ECO2_SPARES)
 
 # The checks call their scripts directly. The release's targets, with RESULTS moved to ECO 2's folder,
 # would bring the release's build rules to that folder, and those must never run there.
@@ -15,7 +15,7 @@ ECO2_PLACEMENT = CHECK_FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def CHECK_PENDING=si
 ECO2_CONSTRAINTS = CHECK_DEF=$(ECO2_RESULTS)/6_final.def CHECK_LEFS="$(LEFS)" \
     CHECK_LIBS="$(CELL_SLOW_LIB) $(MEMORY_SLOW_LIBS)" $(OPENROAD) flow/check_constraints.tcl
 
-.PHONY: eco2-checks eco2-views eco2-check-final eco2-constraints eco2-check-route eco2-scan-check \
+.PHONY: eco2-checks eco2-views eco2-views-all eco2-check-final eco2-constraints eco2-check-route eco2-scan-check \
     eco2-clock-check eco2-spares-bad
 
 # Every check runs, and the target fails if any did
@@ -31,6 +31,10 @@ eco2-checks:
 
 eco2-views:
 	$(MAKE) --no-print-directory views-parasitics $(ECO2_VIEWS_SETTINGS)
+
+# Every hand-off view of ECO 2, read back, as the release's views
+eco2-views-all:
+	$(MAKE) --no-print-directory views $(ECO2_VIEWS_SETTINGS)
 
 # Placement and spare cells of the final layout. The ECO keeps release 2.0's floorplan.
 eco2-check-final:

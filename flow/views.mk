@@ -3,6 +3,9 @@ VIEWS := build/views
 VIEWS_WORK := build/views-work
 VIEWS_CORNERS := slow fast typ
 VIEWS_MODES := func shift
+
+# The list of spare cells that a change used, for the constraint check of its views; none for a release
+VIEWS_SPARES_USED ?=
 VIEWS_STA := sta -no_splash -no_init -exit -threads $(THREADS)
 
 VIEWS_FILES := $(addprefix $(VIEWS)/fluorite.,gds v def lef) \
@@ -53,7 +56,7 @@ views_constraints = if grep -nE '^[[:space:]]*source|at_mean_arrival' $(1); then
     fi
 
 views_constraints_read = CHECK_DEF=$(VIEWS)/fluorite.def CHECK_LEFS="$(LEFS)" CHECK_LIBS="$(VIEWS_LIBS_$(3))" \
-    CHECK_SDC=$(1) $(OPENROAD) flow/check_constraints.tcl > $(2)_$(3).log 2>&1 || { tail -25 $(2)_$(3).log; false; } && \
+    CHECK_SDC=$(1) CHECK_SPARES_USED=$(VIEWS_SPARES_USED) $(OPENROAD) flow/check_constraints.tcl > $(2)_$(3).log 2>&1 || { tail -25 $(2)_$(3).log; false; } && \
     grep -q '^ok' $(2)_$(3).log && sed -n 's/^ok   /ok   $(3) corner, /p' $(2)_$(3).log && \
     if sed -n '/^BEGIN CONSTRAINTS/,/^END CONSTRAINTS/p' $(2)_$(3).log | grep -E 'WARNING|ERROR'; then \
         echo "FAIL $(1) gives warnings at the $(3) corner"; false; fi && \
