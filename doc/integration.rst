@@ -5,7 +5,44 @@ Fluorite-DSP is delivered as one hard macro, ``fluorite``, of 4484.16 x 1134.00
 um in IHP SG13G2, with four cores. This note gives what the chip needs to place,
 power, clock, time and test it. The ports and their behaviour are in the
 interface specification, and the design in the specification. Every figure
-below names the run that gave it, release-2.0 for the present layout.
+below names the run that gave it: release-2.1 for what ECO 2 changed, and
+release-2.0 for the rest, which ECO 2 left as it was.
+
+Release 2.1
+-----------
+
+Release 2.1 is ECO 2 on release 2.0: a sticky saturation flag in bit 25 of
+each core's status word (interface specification, section Saturation flag),
+made from 28 of release 2.0's spare cells by new metal and vias alone. Every
+cell, fill cell and base layer stays where release 2.0 put it (sign-off's
+[frozen] check and the project's base-layer comparison of the GDS, run record
+release-2.1), and so do the pins, the outline and the supply grid.
+
+================================  ===============================================================
+View                              Release 2.1
+================================  ===============================================================
+Base layers, pins, outline,       stay: release 2.0's
+supply straps
+Metal1 to Metal5, Via1 to Via4    take again: the masks of the 91 nets that the change routed
+                                  again, and the metal fill drawn again around them
+``fluorite.lef``                  stays: it equals release 2.0's byte for byte, antenna lines
+                                  included
+``fluorite.gds``                  take again
+``fluorite.v``, ``fluorite.def``  take again: the spare cells' new connections
+``fluorite_*.spef``               take again, all three corners
+``fluorite_*.lib``                take again, all three corners, each from its own SPEF
+``fluorite_func.sdc``,            take again, as for every layout
+``fluorite_shift.sdc``
+Scan test                         take again: four chains are one flop longer (below)
+================================  ===============================================================
+
+Setup at the slow corner is +0.294 ns (release 2.0: +0.408 ns), on core 2's
+result register behind a net that the change taps, and hold +0.077 ns at the
+fast corner. Full-load power is 86.88 mW at the typical corner. Idle reads
+0.15002 of full load at the typical corner, over its target of 0.15 by about
+1 uW, since the four flags run on the free core clock, and 0.1476 at the slow
+corner. Software sees bit 25 set after a clamped pack; in releases up to 2.0
+it reads zero.
 
 Release 2.0
 -----------
@@ -245,9 +282,17 @@ views.
 Test
 ----
 
-Every flop of the design is a scan flop on one of 16 chains (the 72 spare flops
-are on none), 14 on ``core_clk`` (740 or 741
-flops) and 2 on ``stream_clk`` (280 and 281 flops). Each chain runs from
+Every flop of the design is a scan flop on one of 16 chains, 14 on ``core_clk``
+(740 or 741 flops in release 2.0) and 2 on ``stream_clk`` (280 and 281 flops).
+Release 2.0's 72 spare flops are on none. Release 2.1 puts its four flags
+into chains 6, 10, 11 and 12, so those are 742, 742, 741 and 742 flops long,
+and the longest chain one shift longer than in release 2.0; its 68 unused
+spare flops are on none (run record release-2.1). Each flag sits ahead of a
+flop on its own clock leaf: core 0's between ``a_y_op[1]`` and
+``u_loader.program_write``, core 1's between ``w_write[10]`` and
+``u_core_regs.flush``, core 2's between core 3's ``u_loader.program_word[57]``
+and its own ``x_write_enable``, and core 3's between ``m_write[3]`` and
+``u_loader.program_write``. Each chain runs from
 ``scan_in[N]`` to ``scan_out[N]`` and keeps to one clock, so no lockup latch is
 needed. For shift, hold ``scan_mode`` and ``scan_en`` high and run both clocks
 at 25 MHz. ``scan_mode`` hands every flop's reset to the reset ports past the

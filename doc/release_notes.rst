@@ -1,6 +1,77 @@
 Fluorite-DSP release notes
 ==========================
 
+Release 2.1
+-----------
+
+Release 2.1 of the ``fluorite`` hard macro is ECO 2 on release 2.0: each
+core's status word gains a sticky saturation flag, SAT in bit 25, which a
+clamped pack sets and a clear errors command or ``core_rst_n`` clears
+(interface specification, section Saturation flag). It is a metal-only change:
+28 of release 2.0's spare cells are wired in by new metal and vias, and no
+cell, fill or base layer moves. The chip keeps release 2.0's base layers, pins,
+outline and LEF, and takes the metal and via masks, netlist, SPEF, Liberty and
+scan test again (integration notes, section Release 2.1). The RTL, model,
+testbench, cases and vectors of the change are patches in eco/sat_flag/, and
+the layout change is a stage on release 2.0's routed database (``make eco2``;
+specification, section ECO 2). Release 2.1 is commit 0a1a6c7, on release
+2.0's layout (final DEF 241e72de...), and its final DEF has the SHA-256
+0c8177ed....
+
+``signoff run signoff/fluorite-eco2.toml --release`` gave SIGNOFF FAIL on
+TopMetal2's density (TM2.c) alone, as release 2.0 did, with 30 checks passing:
+frozen (no change to base layers, pins, pin order or outline), the ECO's goals
+(no cell added, removed, resized or moved), the lock and the 22 recorded
+figures among them (run record release-2.1). CI on 0a1a6c7, from a clean
+clone with an empty HOME, passed in 13 min 55 s and built release 2.0's and ECO
+2's final DEFs again, byte for byte.
+
+=========================  ==========================  ==============================
+Figure                     Target                      Release 2.1
+=========================  ==========================  ==============================
+Setup, slow corner         7.692 ns (130 MHz)          +0.294 ns (func), +5.427 ns (shift)
+Hold, every corner         at least 0                  +0.077 ns, fast corner
+FIR throughput             at most 32 cycles a sample  32.0 on every core
+Spare cells used           --                          28 of 1,296, 91 nets routed again
+Static IR drop             at most 3% a rail           0.127% on VDD, 0.118% on VSS
+Electromigration           the technology LEF's        at most 28% of a limit
+                           DC limits
+Power, typical, workload   --                          86.88 mW (release 2.0: 86.84)
+Idle / partial power       at most 0.15 / 0.40         0.148 / 0.292 at the slow corner,
+                                                       0.15002 / 0.293 at typical
+=========================  ==========================  ==============================
+
+Open items
+~~~~~~~~~~
+
+- TM2.c, as since release 1.1.
+- Setup at the slow corner is 114 ps under release 2.0's, on core 2's result
+  register behind slot 1's clamp decision, which the flag taps with about 210
+  um of wire to the nearest spare group; every net of that slot's fit already
+  had eight loads (run record release-2.1).
+- Idle at the typical corner is 0.15002 of full load against 0.15, listed in
+  signoff/pending as ``eco2_power:idle/typ``: the four flags are clocked in
+  every cycle.
+- The equivalence proof's failing case against release 2.0's RTL ended
+  undecided within its 7200 s budget, twice, so it was not seen to fail.
+- ``make signoff`` from a clean checkout, which rebuilds release 2.0 and signs
+  off both, was not run whole; the ECO's steps ran one by one on release 2.0's
+  layout.
+
+Changes since release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- SAT in bit 25 of the status word, from spare cells; bits 31:26 stay zero.
+- The model takes the testbench's sideband cues as ``sb_halt_req``, so that
+  START_PC written while the sideband holds a restarted core is taken as in the
+  RTL, with a case in status_pc that the old model fails.
+- The placement, scan, constraint, clock tree and equivalence checks read the
+  list of used spares that the ECO stage writes, each with failing cases; the
+  GDS's base layers are compared with the release's; ECO 2's LEF is compared
+  with release 2.0's.
+- The power check reports a miss listed in signoff/pending as open, and fails
+  on a listed item that is met.
+
 Release 2.0
 -----------
 
@@ -100,6 +171,9 @@ gives the release bars.
 =======  =========  =====================================================  ====================
 Release  Commit     Commands                                               Last rebuilt by run
 =======  =========  =====================================================  ====================
+2.1      0a1a6c7    ``make signoff`` (builds release 2.0 and ECO 2 on      release-2.1 (ECO 2's
+                    it), then ``signoff run signoff/fluorite-eco2.toml     steps on release
+                    --release``                                            2.0's layout)
 2.0      f45260e    ``make signoff``, then ``signoff run                   release-2.0
                     signoff/fluorite.toml --release``
 1.2      2b3b6df    ``make signoff`` (builds release 1.1 and ECO 1 on      release-1.2

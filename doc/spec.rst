@@ -924,6 +924,8 @@ address that ``dsp_core`` passes to it, with the model, the status_pc case and
 its vectors, and the testbench's masks of a running core's field. The RTL is
 frozen again at commit c259a6d. Every later change to rtl/ needs a reason from
 a report, a review or a failing test, and is listed here with that reason.
+ECO 2 (release 2.1) leaves rtl/ as it is, so that make still builds release
+2.0's database: its RTL change is a patch in eco/sat_flag/ (section ECO 2).
 
 Changes after tape-out
 ----------------------

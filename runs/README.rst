@@ -32,10 +32,12 @@ release-1.1      88757bd    sign-off    +0.442     0         +0.041  0         1
 eco1             6f6a345 +  GDS         +0.346 f   0         +0.036  0         0    5.085
 release-1.2      2b3b6df    sign-off    +0.441     0         +0.042  0         1    5.085 (1.428)
 release-2.0      547df17    sign-off    +0.408     0         +0.076  0         1    5.085 (1.459)
+release-2.1      fb92ada +  sign-off    +0.294     0         +0.077  0         1    5.085 (1.459)
 ===============  =========  ==========  =========  ========  ======  ========  ===  =============
 
 "26cbab9 +" and "9ccc6e8 +" are those commits with the work tree's
-uncommitted RTL and flow, "c33fc97 +" that commit with other fill rules, and "est" is synthesis's estimate of the layout.
+uncommitted RTL and flow, "fb92ada +" that commit with the work tree's
+uncommitted checks, which the layout does not read, "c33fc97 +" that commit with other fill rules, and "est" is synthesis's estimate of the layout.
 From signoff-4-cores on, every run but density-trial and eco1 is of a commit as it stands. The DRC column counts the router's markers up to
 route-4-cores and the kit's DRC deck's markers in the sign-off runs; from
 density-1 on the deck includes the density rules, whose one marker is TM2.c.
@@ -99,3 +101,9 @@ Records
   their fix, the LEF against release 1.1's, the electromigration of the grid,
   the timing group run twice, and why the typical and fast setup figures of
   release 1.1 differed between two records.
+- ``release-2.1.rst``: ECO 2, the saturation flag from 28 spare cells on
+  release 2.0's routed database: the nets found by function, the timing cost
+  of the taps, sign-off with [frozen] and the ``--release`` run, the project's
+  checks with the list of used spares, the base layers and the LEF against
+  release 2.0's, the idle power miss, why release 2.0's idle ratio rose, and
+  the model's START_PC fix.

@@ -47,8 +47,27 @@ commit 547df17 (run record release-2.0).
 | Partial-load power | at most 40% of full load | 0.291 at the slow corner, 0.292 at typical | release-2.0 |
 | Density | the kit's rules | every density rule met but TopMetal2's | release-2.0 |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, and drc fails only TopMetal2's density (TM2.c), the chip's layer | release-2.0 |
+| Release 2.1 (ECO 2) | the release's limits, metal and vias only | setup +0.294 ns, hold +0.077 ns, idle 0.148 / 0.15002 (slow / typical), 0 cells changed, 28 spares used; `--release` fails on TM2.c alone | release-2.1 |
 
 ## Status
+
+Release 2.1 is ECO 2 on release 2.0 (commit 0a1a6c7): each core's status word
+gains a sticky saturation flag, SAT in bit 25 (interface specification,
+section Saturation flag), made from 28 of release 2.0's spare cells by new
+metal and vias alone, so the chip keeps release 2.0's base layers, pins,
+outline and LEF. The change's RTL, model and tests are patches in eco/sat_flag/,
+and its layout is a stage on release 2.0's routed database (`make eco2`,
+specification, section ECO 2). Its sign-off with [frozen] base layers, pins,
+pin order and outline and the goal of no cell added, removed, resized or moved,
+`signoff run signoff/fluorite-eco2.toml --release`, gave SIGNOFF FAIL on
+TM2.c alone with 30 checks passing, as release 2.0 does. Setup at the slow
+corner fell to +0.294 ns, on core 2's result register behind a net that the
+flag taps; hold is +0.077 ns. Idle power at the typical corner reads 0.15002
+of full load against 0.15, listed in signoff/pending with its figure. The
+equivalence proof's failing case against release 2.0's RTL ended undecided,
+and `make signoff` from a clean checkout was not run whole for it (run record
+release-2.1, release notes). The table above is release 2.0's, which release
+2.1 keeps but for those figures.
 
 Release 2.0 is the block of the chip's next revision: a full implementation
 of the RTL with each core's program counter in bits 24:16 of its status word
@@ -100,12 +119,14 @@ run on the placed layout; the equivalence proof of the final netlist against
 the RTL, with its failing case, and the registers behind every port; the scan
 shift and four-state reset runs, the clock tree on the views' parasitics, the
 views' GDS check and the abstract's comparison with release 1.1's, each with
-its failing case; the post-route ECO's failing case; and sign-off's static IR
-analysis with the electromigration check on its currents and that check's
-failing cases. Every run is pinned to 8 threads (`THREADS` in the Makefile),
+its failing case; the post-route ECO's failing case, then ECO 2's stage on the
+release's routed database with its placement check and its equivalence proof
+against the patched RTL; and sign-off's static IR analysis with the
+electromigration check on its currents and that check's failing cases. ECO
+2's patched model, bench and coverage run beside the flow. Every run is pinned to 8 threads (`THREADS` in the Makefile),
 so that CI and `make signoff` build the same layout. A clean-clone run of
-`.ci/run` took 18 min 29 s on commit f45260e (15 cores, 48 GB), and built the
-same final DEF as `make signoff` for release 2.0.
+`.ci/run` took 13 min 55 s on commit 0a1a6c7 (15 cores, 48 GB), and built the
+same final DEFs as release 2.0's `make signoff` and ECO 2's stage.
 
 `make signoff` builds the layout from the checkout and runs the whole
 sign-off, then builds the hand-off views (GDS, LEF, Liberty and SPEF at three
@@ -115,7 +136,12 @@ the project's own checks on the same layout: placement and utilization with
 the spare cells on the placed and the final layout, constraints, routing,
 equivalence, scan shift, four-state reset, clock tree at three corners, port
 registers, the power ratios at the slow and typical corners, and the
-electromigration of the power grid on sign-off's IR currents.
+electromigration of the power grid on sign-off's IR currents. It then
+applies ECO 2 to that layout and signs it off in the same way
+(`make eco2-signoff`): sign-off with signoff/fluorite-eco2.toml, the
+project's checks with the list of used spares, the base layers and the LEF
+against release 2.0's, the equivalence with the patched RTL and its failing
+case, the power ratios and electromigration.
 `make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv. It took 66
 minutes from a clean checkout of commit 547df17 on a machine with an empty
 build folder (run record release-2.0).
