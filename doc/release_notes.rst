@@ -14,7 +14,7 @@ outline and LEF, and takes the metal and via masks, netlist, SPEF, Liberty and
 scan test again (integration notes, section Release 2.1). The RTL, model,
 testbench, cases and vectors of the change are patches in eco/sat_flag/, and
 the layout change is a stage on release 2.0's routed database (``make eco2``;
-specification, section ECO 2). Release 2.1 is commit 0a1a6c7, on release
+specification, section ECO 2). Release 2.1 is commit d9a97a1, on release
 2.0's layout (final DEF 241e72de...), and its final DEF has the SHA-256
 0c8177ed....
 
@@ -22,9 +22,11 @@ specification, section ECO 2). Release 2.1 is commit 0a1a6c7, on release
 TopMetal2's density (TM2.c) alone, as release 2.0 did, with 30 checks passing:
 frozen (no change to base layers, pins, pin order or outline), the ECO's goals
 (no cell added, removed, resized or moved), the lock and the 22 recorded
-figures among them (run record release-2.1). CI on 0a1a6c7, from a clean
-clone with an empty HOME, passed in 13 min 55 s and built release 2.0's and ECO
-2's final DEFs again, byte for byte.
+figures among them (run record release-2.1). The commits after those runs
+change checks and documents, and no file that the layout reads: CI on 0a1a6c7,
+from a clean clone with an empty HOME, passed in 13 min 55 s and built release
+2.0's and ECO 2's final DEFs again, byte for byte, and d9a97a1 gave the views'
+constraint check the list of used spares.
 
 =========================  ==========================  ==============================
 Figure                     Target                      Release 2.1
@@ -171,7 +173,7 @@ gives the release bars.
 =======  =========  =====================================================  ====================
 Release  Commit     Commands                                               Last rebuilt by run
 =======  =========  =====================================================  ====================
-2.1      0a1a6c7    ``make signoff`` (builds release 2.0 and ECO 2 on      release-2.1 (ECO 2's
+2.1      d9a97a1    ``make signoff`` (builds release 2.0 and ECO 2 on      release-2.1 (ECO 2's
                     it), then ``signoff run signoff/fluorite-eco2.toml     steps on release
                     --release``                                            2.0's layout)
 2.0      f45260e    ``make signoff``, then ``signoff run                   release-2.0

@@ -51,7 +51,7 @@ commit 547df17 (run record release-2.0).
 
 ## Status
 
-Release 2.1 is ECO 2 on release 2.0 (commit 0a1a6c7): each core's status word
+Release 2.1 is ECO 2 on release 2.0 (commit d9a97a1): each core's status word
 gains a sticky saturation flag, SAT in bit 25 (interface specification,
 section Saturation flag), made from 28 of release 2.0's spare cells by new
 metal and vias alone, so the chip keeps release 2.0's base layers, pins,
