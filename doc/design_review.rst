@@ -320,7 +320,9 @@ grown outline of 4490.88 x 1122.66 um that the held outline replaces.
        sign-off configuration holds the layout with [frozen]
        ``keep = ["base_layers", ...]`` (specification, section Changes after
        tape-out).
-     - not run: no change has been made yet
+     - ECO 2 (run record release-2.1): no cell added, moved or resized,
+       [frozen] base layers passing, 0 antenna violations after routing, and
+       the GDS's base layers equal to release 2.0's
    * - V2
      - The held outline with 2,177 um2 more cells than its margin reads 62.04%,
        over the 62% start, and the spares add 0.38% on top.
@@ -356,7 +358,9 @@ grown outline of 4490.88 x 1122.66 um that the held outline replaces.
        multiplexer as enable, the core's reset, stitching into the nearest
        chain, and the checks to run again. The flop is not dont_touch, so the
        final placement check holds its master.
-     - not run: no trial change with a spare flop
+     - ECO 2's four flags (run record release-2.1): each on the free leaf that
+       its RTL register's clock gives, the core's reset, stitched into a chain,
+       with the scan, clock tree, constraint and hold checks run again
    * - V6
      - ECO 1 done again with spares: every cell needs its own spare, and the
        four merge clusters share the groups along the output merge.
@@ -364,7 +368,9 @@ grown outline of 4490.88 x 1122.66 um that the held outline replaces.
      - The specification gives the distances of a one-to-one assignment (AND-OR
        bits a median 293 um and at most 560 um away, buffers at most 412 um) in
        place of counts of nearby groups.
-     - analysis in run record release-2.0; no routed trial
+     - analysis in run record release-2.0; ECO 1 itself was not routed with
+       spares, and ECO 2's 28 cells were (run record release-2.1), with taps
+       of about 200 um that cost R's paths up to 114 ps
    * - V7
      - A core stopped by a halt word at h has h + 1 waiting in F2. The host
        writes new words at h + 1 and h + 2 and runs it: the table said only
