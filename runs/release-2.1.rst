@@ -246,7 +246,7 @@ eco2-checks``, 363 s, and the targets named):
   patched RTL, EQUIVALENT in 39 to 62 s, with the netlist's 11,322 registers
   against the reference's 11,254 and 68 unused spare flops. The failing case
   against release 2.0's RTL (``make eco2-equivalence-bad``) did not fail as
-  it must: eqcheck ended undecided at the end of its 7200 s budget twice,
+  it must: the equivalence checker ended undecided at the end of its 7200 s budget twice,
   naming the four flags as registers without a partner, since bit 25 differs
   only once a program has been loaded, run and has clamped. Settled, strict,
   paired and replace jobs on the same pair ended undecided as well, in 24 s
