@@ -34,7 +34,7 @@ Figure                     Target                      Release 2.1
 Setup, slow corner         7.692 ns (130 MHz)          +0.294 ns (func), +5.427 ns (shift)
 Hold, every corner         at least 0                  +0.077 ns, fast corner
 FIR throughput             at most 32 cycles a sample  32.0 on every core
-Spare cells used           --                          28 of 1,296, 91 nets routed again
+Spare cells used           --                          28 of 1,296, 93 nets routed again
 Static IR drop             at most 3% a rail           0.127% on VDD, 0.118% on VSS
 Electromigration           the technology LEF's        at most 28% of a limit
                            DC limits
