@@ -24,8 +24,8 @@ View                              Release 2.1
 Base layers, pins, outline,       stay: release 2.0's
 supply straps
 Metal1 to Metal5, Via1 to Via4    take again: the wires of the nets that the change routed
-                                  again (93 by sign-off's count, the 91 whose pins changed
-                                  among them), and the metal fill drawn again around them
+                                  again (93 by sign-off's count, 91 by the stage's), and the
+                                  metal fill drawn again around them
 ``fluorite.lef``                  stays: it equals release 2.0's byte for byte, antenna lines
                                   included
 ``fluorite.gds``                  take again

@@ -93,9 +93,8 @@ that row, as every tool row is::
     SIGNOFF FAIL fluorite-eco2 (not signed off): 30 passed; failed: drc; not applicable: rebuilt, levels, faults
 
 So ECO 2 signs off as release 2.0 does: every check but TM2.c passes, which a
-release allows no open item for. Sign-off counts 93 nets routed again, the
-stage's 91 whose pins changed and two whose wires the router moved to make
-way. frozen found 0 changes in base layers, pins,
+release allows no open item for. Sign-off counts 93 nets routed again, against
+the stage's 91 whose pins changed; the other two were not identified. frozen found 0 changes in base layers, pins,
 pin order and outline. rtl and equiv compared the final netlist with the
 patched RTL and its synthesis, and lvs compared the GDS with the netlist.
 
