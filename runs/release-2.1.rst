@@ -94,7 +94,9 @@ that row, as every tool row is::
 
 So ECO 2 signs off as release 2.0 does: every check but TM2.c passes, which a
 release allows no open item for. Sign-off counts 93 nets routed again, against
-the stage's 91 whose pins changed; the other two were not identified. frozen found 0 changes in base layers, pins,
+the stage's 91 whose pins changed. A comparison of the two final DEFs' nets
+finds 92 that differ: the stage's 91 and ``g_core[3].u_core._05757_``, whose
+wires the router moved to make way. The 93rd was not identified. frozen found 0 changes in base layers, pins,
 pin order and outline. rtl and equiv compared the final netlist with the
 patched RTL and its synthesis, and lvs compared the GDS with the netlist.
 
