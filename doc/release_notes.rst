@@ -55,7 +55,8 @@ Open items
   signoff/pending as ``eco2_power:idle/typ``: the four flags are clocked in
   every cycle.
 - The equivalence proof's failing case against release 2.0's RTL ended
-  undecided within its 7200 s budget, twice, so it was not seen to fail.
+  undecided three times, at 7200 s on 2 threads and 3300 s on 8, so it was
+  not seen to fail.
 - ``make signoff`` from a clean checkout, which rebuilds release 2.0 and signs
   off both, was not run whole; the ECO's steps ran one by one on release 2.0's
   layout.

@@ -249,8 +249,9 @@ eco2-checks``, 363 s, and the targets named):
   patched RTL, EQUIVALENT in 39 to 62 s, with the netlist's 11,322 registers
   against the reference's 11,254 and 68 unused spare flops. The failing case
   against release 2.0's RTL (``make eco2-equivalence-bad``) did not fail as
-  it must: the equivalence checker ended undecided at the end of its 7200 s budget twice,
-  naming the four flags as registers without a partner, since bit 25 differs
+  it must: the equivalence checker ended undecided at the end of its budget
+  three times (7200 s twice on 2 threads, 3300 s on 8 threads), naming the
+  four flags as registers without a partner, since bit 25 differs
   only once a program has been loaded, run and has clamped. Settled, strict,
   paired and replace jobs on the same pair ended undecided as well, in 24 s
   to 20 minutes. This failing case is a listed miss.
