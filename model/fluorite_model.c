@@ -117,6 +117,8 @@ typedef struct {
   int held;
   unsigned errors;
   int status_pending;
+  int saturated;
+  int clamp_edge;
 
   uint32_t open_words[16];
   int open_count;
@@ -224,6 +226,7 @@ static uint32_t status_word(const core_t *core)
       word |= 1u << (4 + n);
   word |= (core->errors & 0xff) << 8;
   word |= (core->fetch_address & 511) << 16;
+  word |= core->saturated ? 1u << 25 : 0u;
   return word;
 }
 
@@ -541,6 +544,8 @@ static void core_cycle(core_t *core)
   int wait;
   int n;
 
+  /* a clamp in the cycle before counts for a command delivered now (below) */
+  core->clamp_edge = 0;
   if (core->stopped || core->held)
     return;
   core->cycles++;
@@ -549,9 +554,15 @@ static void core_cycle(core_t *core)
   word = &core->pipe[7];
   if (word->valid) {
     uint64_t cw = word->cw;
-    if (CW_PACK_OP(cw))
+    if (CW_PACK_OP(cw)) {
       core->r = pack_execute((int)CW_PACK_OP(cw), (int)CW_PACK_SRC(cw), (int)CW_PACK_SHIFT(cw),
                              core->acc, core->mode);
+      if (pack_clamps((int)CW_PACK_OP(cw), (int)CW_PACK_SRC(cw), (int)CW_PACK_SHIFT(cw), core->acc,
+                      core->mode)) {
+        core->saturated = 1;
+        core->clamp_edge = 1;
+      }
+    }
     if (CW_PUSH(cw))
       push_word(core, core->r, (int)CW_PUSH_LAST(cw));
     if (word->halts) {
@@ -670,10 +681,15 @@ static void core_reset(core_t *core, int index)
 
 /* ---------------------------------------------------------------- configuration */
 
+/* A command delivered after a core cycle acts at the edge that ends it, as a halt shows: the
+   word at W in that cycle completes. A clamp there therefore meets a clear errors command at
+   the same edge, and SAT stays set. */
 static void write_command(core_t *core, uint32_t value)
 {
-  if (value & 8)
+  if (value & 8) {
     core->errors = 0;
+    core->saturated = core->clamp_edge;
+  }
   if (value & 16)
     core->status_pending = 1;
   if (value & 4) {

@@ -139,17 +139,20 @@ class StatusWord(unittest.TestCase):
         return [(kind, body, dontcare) for kind, body, dontcare in packets
                 if kind == streamlib.OUT_STATUS]
 
-    def halted_status(self, source, start_pc=0):
+    def halted_stream(self, source, start_pc=0, value=1):
         """A second packet for the full X0 waits while the core runs and is dropped once it
         has halted, with error HALTED."""
         words, _ = fasm.assemble(source)
         stream = streamlib.Stream(1)
-        stream.data(1, "x", 0, [1])
+        stream.data(1, "x", 0, [value])
         stream.program(1, words)
         stream.regs(1, streamlib.REG_START_PC, [start_pc])
         stream.cmd(1, streamlib.RUN | streamlib.RESTART)
         stream.data(1, "x", 0, [2])
-        (_, body, dontcare), = self.statuses(stream)
+        return stream
+
+    def halted_status(self, source, start_pc=0, value=1):
+        (_, body, dontcare), = self.statuses(self.halted_stream(source, start_pc, value))
         self.assertFalse(dontcare)
         return body[0]
 
@@ -178,6 +181,24 @@ class StatusWord(unittest.TestCase):
         stream.cmd(1, streamlib.RUN | streamlib.RESTART)
         self.assertEqual(self.statuses(stream),
                          [(streamlib.OUT_STATUS, [(10 << 16) | 0x1002], False)])
+
+    def test_saturation(self):
+        # SAT (bit 25) after a pack that clamps, and not after one that fits
+        program = "x read0 ar0 | alu loadx a0\nnop\npack8 0 0\nhalt"
+        stopped = (5 << 16) | self.HALTED
+        self.assertEqual(self.halted_status(program, value=127), stopped)
+        self.assertEqual(self.halted_status(program, value=128), stopped | (1 << 25))
+        self.assertEqual(self.halted_status(program, value=-128), stopped)
+        self.assertEqual(self.halted_status(program, value=-129), stopped | (1 << 25))
+
+    def test_saturation_cleared(self):
+        # The lazy schedule sends its one status packet at the end, after the clear, and the
+        # eager one before it, so the packet is don't-care and the lazy word is read.
+        stream = self.halted_stream("x read0 ar0 | alu loadx a0\nnop\npack16 0 0\nhalt", value=1 << 20)
+        stream.cmd(1, streamlib.CLEAR_ERRORS)
+        (_, body, dontcare), = self.statuses(stream)
+        self.assertTrue(dontcare)
+        self.assertEqual(body[0], (5 << 16) | 0x012)
 
 
 class Sideband(unittest.TestCase):

@@ -137,6 +137,16 @@ static void packing(void)
          0xffffffff);
   expect("pack 8 src1 shift", pack_execute(PACK_8, 1, 1, lanes, 0), 0x7f807f81);
   expect("pack 8 src2", pack_execute(PACK_8, 2, 0, acc, 0), 0xfe80fffd);
+
+  expect("clamp 32 at the limit", pack_clamps(PACK_32, 2, 0, acc, 0), 0);
+  expect("clamp 32 unsigned shifted", pack_clamps(PACK_32, 2, 1, acc, MODE_PACK_U), 0);
+  expect("clamp 16 src0", pack_clamps(PACK_16, 0, 0, acc, 0), 1);
+  expect("clamp 16 src2 shifted", pack_clamps(PACK_16, 2, 4, acc, 0), 0);
+  expect("clamp 16 unsigned negative", pack_clamps(PACK_16, 1, 0, acc, MODE_PACK_U), 1);
+  expect("clamp 8 src1 lanes", pack_clamps(PACK_8, 1, 0, lanes, MODE_UNSIGNED), 1);
+  expect("clamp 8 src3 shifted", pack_clamps(PACK_8, 3, 16, acc, 0), 1);
+  expect("clamp 32 others unused", pack_clamps(PACK_32, 0, 16, acc, 0), 0);
+  expect("clamp none", pack_clamps(PACK_NONE, 0, 0, acc, 0), 0);
 }
 
 static void operands(void)

@@ -268,7 +268,7 @@ static int64_t round_shift(int64_t value, int shift)
   return (value + ((int64_t)1 << (shift - 1))) >> shift;
 }
 
-static uint64_t pack_value(int64_t value, int shift, int width, unsigned mode)
+static uint64_t pack_value(int64_t value, int shift, int width, unsigned mode, int *clamped)
 {
   int64_t rounded = round_shift(value, shift);
   int64_t packed;
@@ -276,6 +276,8 @@ static uint64_t pack_value(int64_t value, int shift, int width, unsigned mode)
     packed = saturate_unsigned(rounded, width);
   else
     packed = saturate_signed(rounded, width);
+  if (packed != rounded)
+    *clamped = 1;
   return (uint64_t)packed & ((1ULL << width) - 1);
 }
 
@@ -285,7 +287,7 @@ static int64_t lane16(acc_t acc, int n, unsigned mode)
   return (mode & MODE_UNSIGNED) ? (int64_t)bits : sign_extend(bits, 16);
 }
 
-uint32_t pack_execute(int op, int src, int shift, const acc_t acc[4], unsigned mode)
+static uint32_t pack_word(int op, int src, int shift, const acc_t acc[4], unsigned mode, int *clamped)
 {
   static const int pair_high[4] = { 2, 3, 1, 3 };
   static const int pair_low[4] = { 0, 1, 0, 2 };
@@ -294,29 +296,42 @@ uint32_t pack_execute(int op, int src, int shift, const acc_t acc[4], unsigned m
 
   switch (op) {
   case PACK_16:
-    r = pack_value(acc[pair_low[src]], shift, 16, mode) |
-        pack_value(acc[pair_high[src]], shift, 16, mode) << 16;
+    r = pack_value(acc[pair_low[src]], shift, 16, mode, clamped) |
+        pack_value(acc[pair_high[src]], shift, 16, mode, clamped) << 16;
     break;
   case PACK_8:
     if (src == 1 || src == 2) {
       int low = src == 1 ? 0 : 1;
       int high = src == 1 ? 2 : 3;
-      r = pack_value(lane16(acc[low], 0, mode), shift, 8, mode) |
-          pack_value(lane16(acc[low], 1, mode), shift, 8, mode) << 8 |
-          pack_value(lane16(acc[high], 0, mode), shift, 8, mode) << 16 |
-          pack_value(lane16(acc[high], 1, mode), shift, 8, mode) << 24;
+      r = pack_value(lane16(acc[low], 0, mode), shift, 8, mode, clamped) |
+          pack_value(lane16(acc[low], 1, mode), shift, 8, mode, clamped) << 8 |
+          pack_value(lane16(acc[high], 0, mode), shift, 8, mode, clamped) << 16 |
+          pack_value(lane16(acc[high], 1, mode), shift, 8, mode, clamped) << 24;
     } else {
       for (n = 0; n < 4; n++)
-        r |= pack_value(acc[n], shift, 8, mode) << (8 * n);
+        r |= pack_value(acc[n], shift, 8, mode, clamped) << (8 * n);
     }
     break;
   case PACK_32:
-    r = pack_value(acc[src], shift, 32, mode);
+    r = pack_value(acc[src], shift, 32, mode, clamped);
     break;
   default:
     break;
   }
   return (uint32_t)r;
+}
+
+uint32_t pack_execute(int op, int src, int shift, const acc_t acc[4], unsigned mode)
+{
+  int clamped = 0;
+  return pack_word(op, src, shift, acc, mode, &clamped);
+}
+
+int pack_clamps(int op, int src, int shift, const acc_t acc[4], unsigned mode)
+{
+  int clamped = 0;
+  pack_word(op, src, shift, acc, mode, &clamped);
+  return clamped;
 }
 
 unsigned reverse9(unsigned value)

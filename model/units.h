@@ -46,6 +46,9 @@ int alu_execute(int op, acc_t ad, acc_t ab, uint32_t x0, uint32_t y0, int lanes,
 
 uint32_t pack_execute(int op, int src, int shift, const acc_t acc[4], unsigned mode);
 
+/* 1 when a value that the pack takes does not fit its target after rounding, so it is clamped */
+int pack_clamps(int op, int src, int shift, const acc_t acc[4], unsigned mode);
+
 unsigned agu_next(unsigned address, int increment, unsigned start, unsigned length_field,
                   int mode);
 unsigned reverse9(unsigned value);

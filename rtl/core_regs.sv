@@ -20,6 +20,7 @@ module core_regs
   input  logic [26:0]     config_data,
 
   input  logic [4:0]      error_set,
+  input  logic            saturation_set,
   input  logic            halt_req,
   input  logic            halt_done,
   input  logic [3:0]      half_full,
@@ -57,6 +58,7 @@ module core_regs
   logic       do_halt;
   logic       do_run;
   logic [4:0] error_flags;
+  logic       saturated;
   logic [4:0] flags_kept;
   logic [4:0] flags_next;
 
@@ -71,13 +73,17 @@ module core_regs
   assign flags_next     = flags_kept | error_set;
   assign status_request = do_status || |(error_set & ~flags_kept);
 
+  // SAT is sticky like the error flags, and a clamp at the edge of a clear leaves it set. It
+  // requests no status packet and stays out of error.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_flags <= '0;
       error       <= 1'b0;
+      saturated   <= 1'b0;
     end else begin
       error_flags <= flags_next;
       error       <= |flags_next;
+      saturated   <= saturation_set || (saturated && !do_clear);
     end
   end
 
@@ -241,6 +247,6 @@ module core_regs
   end
 
   // status word
-  assign status_word = {7'd0, fetch_pc, 3'd0, error_flags, half_full, 1'b0, halt_req, halted, !stopped};
+  assign status_word = {6'd0, saturated, fetch_pc, 3'd0, error_flags, half_full, 1'b0, halt_req, halted, !stopped};
 
 endmodule

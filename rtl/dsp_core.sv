@@ -144,6 +144,8 @@ module dsp_core
   logic [39:0] alu_value;
   logic [31:0] result;
   logic [31:0] result_next_unused;
+  logic        clamped;
+  logic        saturation_set;
 
   // stall state
   logic hold;
@@ -458,6 +460,7 @@ module dsp_core
     .config_index   (data_addr),
     .config_data    (data_value[26:0]),
     .error_set      (error_set),
+    .saturation_set (saturation_set),
     .halt_req       (halt_req),
     .halt_done      (halt_done),
     .half_full      (half_full),
@@ -720,8 +723,13 @@ module dsp_core
     .acc2               (acc2),
     .acc3               (acc3),
     .result             (result),
-    .result_next        (result_next_unused)
+    .result_next        (result_next_unused),
+    .clamped            (clamped)
   );
+
+  // A pack held in W while the root clock is stopped has not happened yet, so only a pack that
+  // R takes sets SAT
+  assign saturation_set = root_enable && clamped;
 
   // output queue
   emit_queue u_emit_queue (

@@ -17,7 +17,8 @@ module pack_net (
   input  logic [39:0] acc2,
   input  logic [39:0] acc3,
   output logic [31:0] result,
-  output logic [31:0] result_next
+  output logic [31:0] result_next,
+  output logic        clamped
 );
 
   import fluorite_pkg::*;
@@ -36,25 +37,24 @@ module pack_net (
     return shifted + 40'(padded[shift]);
   endfunction
 
+  // Whether a value fits the width of the packing operation, signed or unsigned
+  function automatic logic fits(logic [39:0] value, logic [1:0] op, logic unsigned_out);
+    case (op)
+      PACK_8:  return unsigned_out ? ~|value[39:8] : (&value[39:7] | ~|value[39:7]);
+      PACK_16: return unsigned_out ? ~|value[39:16] : (&value[39:15] | ~|value[39:15]);
+      default: return unsigned_out ? ~|value[39:32] : (&value[39:31] | ~|value[39:31]);
+    endcase
+  endfunction
+
   // Clamp to the width of the packing operation, signed or unsigned
   function automatic logic [31:0] clamp(logic [39:0] value, logic [1:0] op, logic unsigned_out);
-    logic fits;
     logic [31:0] limit;
     case (op)
-      PACK_8: begin
-        fits  = unsigned_out ? ~|value[39:8] : (&value[39:7] | ~|value[39:7]);
-        limit = unsigned_out ? 32'h0000_00ff : (value[39] ? 32'h0000_0080 : 32'h0000_007f);
-      end
-      PACK_16: begin
-        fits  = unsigned_out ? ~|value[39:16] : (&value[39:15] | ~|value[39:15]);
-        limit = unsigned_out ? 32'h0000_ffff : (value[39] ? 32'h0000_8000 : 32'h0000_7fff);
-      end
-      default: begin
-        fits  = unsigned_out ? ~|value[39:32] : (&value[39:31] | ~|value[39:31]);
-        limit = unsigned_out ? 32'hffff_ffff : (value[39] ? 32'h8000_0000 : 32'h7fff_ffff);
-      end
+      PACK_8:  limit = unsigned_out ? 32'h0000_00ff : (value[39] ? 32'h0000_0080 : 32'h0000_007f);
+      PACK_16: limit = unsigned_out ? 32'h0000_ffff : (value[39] ? 32'h0000_8000 : 32'h0000_7fff);
+      default: limit = unsigned_out ? 32'hffff_ffff : (value[39] ? 32'h8000_0000 : 32'h7fff_ffff);
     endcase
-    if (fits) begin
+    if (fits(value, op, unsigned_out)) begin
       return value[31:0];
     end
     if (unsigned_out && value[39]) begin
@@ -123,14 +123,21 @@ module pack_net (
     endcase
   end
 
-  // Round, shift and clamp
+  // Round, shift and clamp. Unused slots and PACK_NONE give zero slots, which always fit, so
+  // clamped stays low when no pack is done.
+  logic [39:0] rounded [4];
   logic [31:0] packed_slot [4];
+  logic [3:0]  slot_fits;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      packed_slot[k] = clamp(round_shift(slot[k], w_shift), w_op, mode_pack_unsigned);
+      rounded[k]     = round_shift(slot[k], w_shift);
+      packed_slot[k] = clamp(rounded[k], w_op, mode_pack_unsigned);
+      slot_fits[k]   = fits(rounded[k], w_op, mode_pack_unsigned);
     end
   end
+
+  assign clamped = !(&slot_fits);
 
   // The packed word. R loads it only through its gate, so the no-pack case needs no hold path.
   logic [31:0] packed_word;
