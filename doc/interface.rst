@@ -53,7 +53,9 @@ Both resets are asserted asynchronously and released synchronously, each in its
 own domain. A reset of either domain flushes the stream FIFO on both sides.
 Neither side leaves the flush until the other side has acknowledged, through a
 synchronizer, that it has flushed too. This holds for a reset pulse of any
-length, including one shorter than a clock period of either domain.
+length, including one shorter than a clock period of either domain. The two
+clocks may have any ratio, and ``stream_clk`` may stop. A flush then waits
+until both clocks run.
 
 =============================  =================================================================
 Event                          Outcome
@@ -61,7 +63,8 @@ Event                          Outcome
 ``stream_rst_n`` low           ``s_axis_tready`` low. The FIFO is flushed on both sides. The packet
                                router drops the packet it was passing, so a half that was loading
                                returns to empty. Packets whose words were in the FIFO can be
-                               lost. The cores keep running.
+                               lost. The packet that is cut sets no error flag. The cores keep
+                               running.
 ``core_rst_n`` low             Every core is halted and cleared (below). The output stream is
                                empty with ``m_axis_tvalid`` low. An output packet in progress is
                                cut without its tlast word, and the next word after the reset is
@@ -162,6 +165,9 @@ core releases an empty or loading half                 no change
 core reads or writes a half that is not full           the word waits (a stall) until the half is full
 =====================================================  =====================================================
 
+Each core that a broadcast names judges it alone, so a core that drops it with
+HALTED does not keep the other cores from loading it.
+
 Program and control packets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -175,13 +181,14 @@ Core state when a configuration item arrives            Outcome
 halted (``sb_halted`` high)                             written
 halt pending (halt requested, not yet halted)           waits until the core has halted, then written
 running with no halt pending                            this item and the rest of its packet are dropped,
-                                                        error RUNNING, and a status packet is sent
+                                                        error RUNNING, and a status packet is sent; the
+                                                        router still judges the dropped items, so an
+                                                        unmapped register index among them also sets RANGE
 ======================================================  ==================================================
 
-A control packet can therefore halt a core, load its registers and start it
-again, in that order, in one packet. A core that has not yet reached a halt
-word in flight counts as running with no halt pending. A CMD item that follows
-a dropped item in the same packet is dropped with it.
+CMD is index 0 and the index only rises, so one control packet can halt a core
+and load its registers, and a second packet starts it. A core that has not yet
+reached a halt word in flight counts as running with no halt pending.
 
 Control registers
 -----------------
@@ -195,7 +202,8 @@ Index    Name          Fields
 0        CMD           write only, one bit each: 0 run, 1 restart (implies run), 2 halt, 3 clear errors, 4 status
 1        START_PC      8:0 address of the first control word after a restart
 2        MODE          0 mul8 (two 8x8 products), 1 unsigned, 2 q15, 3 lanes16, 4 pack unsigned
-8-11     XAGU_A0-3     8:0 start, 17:9 step (signed), 26:18 jump (signed), for address registers 0 to 3
+8-11     XAGU_A0-3     8:0 start, 17:9 step (signed), 26:18 jump (signed), for address registers 0 to 3;
+                       a write changes the start value, not the address register
 12-15    XAGU_B0-3     8:0 length minus one (modulo) or mask (bit-reversed), 10:9 mode (0 linear,
                        1 modulo, 2 bit-reversed, 3 linear)
 16-19    YAGU_A0-3     as XAGU_A, for the Y address generator
@@ -203,7 +211,8 @@ Index    Name          Fields
 =======  ============  ================================================================================
 
 CMD bits act in this order when several are set: clear errors, send status,
-halt, run. Halt wins over run in one write.
+halt, run. Halt wins over run and restart in one write, so a restart written
+together with halt does nothing.
 
 =====================================  ==========================================================
 CMD write                              Outcome
@@ -211,7 +220,9 @@ CMD write                              Outcome
 run, core halted by a halt             the core resumes where it stopped
 run with restart                       the pipeline is emptied, the loop stack cleared, the PC set
                                        to START_PC and every address register to its start value;
-                                       then the core runs
+                                       then the core runs. Every word in flight is discarded, the
+                                       one in W too, whose accumulation has already acted, so its
+                                       pack and push are lost.
 run, core not halted                   no effect (restart still empties the pipeline)
 halt                                   the core stops at once, every word in flight held in place
 run while ``sb_halt_req`` is high      the core stays halted until ``sb_halt_req`` falls
@@ -231,21 +242,26 @@ at once, ``sb_halted`` is high at most four ``core_clk`` cycles after
 ``sb_halt_req`` rises. Only a restart discards the words in flight, the word in
 E2 included.
 
-When ``sb_halt_req`` falls, a core that it alone was holding runs on. A core
-that is halted for another reason stays halted.
+When ``sb_halt_req`` falls, a core that it alone was holding runs on, and its
+``sb_halted`` is low at most four ``core_clk`` cycles later. A core that is
+halted for another reason stays halted.
 
 When a core halts with an open result packet (words pushed and no end mark
 yet), its last word is marked as the end, and the packet is sent as a
 truncated result. Words pushed after the core runs again start a new packet.
+A restart leaves an open result packet open, and the first words pushed after
+it join that packet.
 
 Output packets
 --------------
 
 Every output packet is a header word followed by 1 to 16 body words, and its
 last word carries ``m_axis_tlast``. The output merge takes packets from the
-cores in turn (round-robin), and a core's pending status packet goes ahead of
-its next result packet. Packets of different cores can come in any order, and
-the packets of one core come in the order they were made.
+cores in turn (round-robin). A core's pending status packet goes ahead of
+every result packet of that core except one that the output merge has already
+taken, so at most one of its result packets whose header is not yet on
+``m_axis`` comes before it. Packets of different cores can come in any order,
+and the result packets of one core come in the order they were made.
 
 ==========  =======  ========================================================
 Bits        Field    Meaning
@@ -256,15 +272,19 @@ Bits        Field    Meaning
 4:0         length   number of body words, 1 to 16
 ==========  =======  ========================================================
 
-A status packet has one body word. Its contents are taken when the packet is
-sent. A core sends one on a status command and one each time an error flag
-becomes set. At most one is pending per core, so several events before it is
-sent give one packet.
+A status packet has one body word. A core sends one on a status command and
+one each time an error flag becomes set. An error whose flag is already set
+sends none. The packet's contents are taken when the output merge takes its
+word, which can be before ``m_axis`` accepts it, and an event from then on
+sends a further packet. At most one is pending per core, so several events
+before the word is taken give one packet.
 
 =======  =====================================================================
 Bits     Status word field
 =======  =====================================================================
-0        running (the core was run and has not stopped on a halt since)
+0        running (the core was run and has not stopped on a halt since); it reads 1
+         while ``sb_halt_req`` alone holds the core, also after a run or restart
+         that ``sb_halt_req`` has held from the start
 1        halted (``sb_halted``)
 2        ``sb_halt_req``
 7:4      full state of X0, X1, Y0, Y1 (bit 4 is X0)
@@ -373,9 +393,9 @@ clamping pack after that run sets it.
 
 SAT is not an error flag. Setting it sends no status packet and leaves
 ``sb_error`` low, and it is read when the status word is taken, like every
-other field. A pending status packet goes ahead of result packets that are not
-yet offered, so a status word can show SAT before the result packet that holds
-the clamped word. Only the packing network sets SAT: the MAC's 40-bit
+other field. A pending status packet goes ahead of every result packet of its
+core except one that the output merge has already taken, so a status word can
+show SAT before the result packet that holds the clamped word. Only the packing network sets SAT: the MAC's 40-bit
 saturation and the ALU's lane saturation never do. ``stream_rst_n`` alone
 leaves it as it was. Releases up to 2.0 read zero in bit 25. SAT comes with release
 2.1, which is ECO 2 on release 2.0.
@@ -478,7 +498,8 @@ Mode            Next address
 ==============  ==================================================================
 linear          ``(a + i) mod 512``
 modulo          ``a + i``, minus L if that is ``s + L`` or more, plus L if it is below
-                ``s``; for ``|i| <= L``
+                ``s``; for ``|i| <= L``, with the buffer from ``s`` to ``s + L - 1``
+                within addresses 0 to 511
 bit-reversed    low bits under the mask ``m`` (length field) advance by ``i`` with
                 the carry running from the high bit to the low bit:
                 ``(a & ~m) | (rev9(rev9(a & m) + rev9(i & m)) & m)``, where rev9
