@@ -136,72 +136,6 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/activ_fill.py
 drc-extra: $(RESULTS)/6_final.gds
 	signoff run signoff/fluorite-extra.toml --only drc --out build/signoff/fluorite-extra -j 4
 
-include eco/eco.mk
-
-# ECO 2, the saturation flag in the status word, as a metal-only change of release 2.0's routed
-# database in a flow variant of its own. The nets that it joins are found in the release's netlist by
-# their function, and the change's script joins spare cells to them. Nothing runs the post-route
-# repair, and the final stage draws the metal fill again around the new wires.
-ECO2 := sat_flag
-ECO2_RESULTS := $(BUILD)/results/ihp-sg13g2/fluorite/eco2
-ECO2_REPORTS := $(BUILD)/reports/ihp-sg13g2/fluorite/eco2
-ECO2_LOGS := $(BUILD)/logs/ihp-sg13g2/fluorite/eco2
-ORFS_ECO2 = $(ORFS) FLOW_VARIANT=eco2
-
-.PHONY: eco2 eco2-final eco2-lef-check eco2-lef-check-bad eco2-picture eco2-xprop-check eco2-port-registers
-eco2: $(ECO2_RESULTS)/6_final.gds $(ECO2_RESULTS)/1_2_yosys.v
-eco2-final: $(ECO2_RESULTS)/6_final.def
-
-$(STAMPS)/eco2_nets.hash: $(RESULTS)/6_final.v FORCE
-	@flow/stamp.sh $@ $(RESULTS)/6_final.v eco/$(ECO2)/nets.py flow/netlist_values.py
-
-$(ECO2_RESULTS)/eco_nets.tcl: $(STAMPS)/eco2_nets.hash
-	mkdir -p $(ECO2_RESULTS) $(ECO2_REPORTS) $(ECO2_LOGS)
-	python3 eco/$(ECO2)/nets.py $(RESULTS)/6_final.v $(CELL_SLOW_LIB) $@.tmp > $(ECO2_REPORTS)/5_3_eco_nets.rpt
-	mv $@.tmp $@
-
-$(STAMPS)/eco2_change.hash: $(RESULTS)/5_route.odb $(ECO2_RESULTS)/eco_nets.tcl FORCE
-	@flow/stamp.sh $@ $(STAMPS)/eco.hash $(ECO2_RESULTS)/eco_nets.tcl flow/eco_spares.tcl flow/eco_spare_flop.tcl \
-	    flow/eco_timing.tcl flow/eco_after.tcl eco/$(ECO2)/layout.tcl $(ECO_SDCS)
-
-$(ECO2_RESULTS)/5_route.odb: $(STAMPS)/eco2_change.hash
-	mkdir -p $(ECO2_RESULTS) $(ECO2_REPORTS) $(ECO2_LOGS)
-	ECO_INPUT=$(abspath $(RESULTS)/5_route.odb) ECO_OUTPUT=$(abspath $@) ECO_WORK=$(abspath $(BUILD)/eco2) \
-	ECO_REPORT=$(abspath $(ECO2_REPORTS)/5_4_eco_spares.rpt) ECO_DRC=$(abspath $(ECO2_REPORTS)/5_4_eco_spares_drc.rpt) \
-	ECO_SPARES=$(abspath $(ECO2_RESULTS)/spares_used.tsv) ECO_NETS=$(abspath $(ECO2_RESULTS)/eco_nets.tcl) \
-	ECO_CHANGE=$(abspath eco/$(ECO2)/layout.tcl) ECO_FLOW_DIR=$(abspath flow) ECO_SDCS="$(abspath $(ECO_SDCS))" \
-	    $(ORFS_ECO2) run RUN_SCRIPT=$(abspath flow/eco_spares.tcl) RUN_LOG_NAME_STEM=5_4_eco_spares
-	ECO_OUTPUT=$(abspath $@) ECO_WORK=$(abspath $(BUILD)/eco2-after) ECO_REPORT=$(abspath $(ECO2_REPORTS)/5_4_eco_spares.rpt) \
-	ECO_FLOW_DIR=$(abspath flow) ECO_SDCS="$(abspath $(ECO_SDCS))" \
-	    $(ORFS_ECO2) run RUN_SCRIPT=$(abspath flow/eco_after.tcl) RUN_LOG_NAME_STEM=5_4_eco_after || { rm -f $@; exit 1; }
-	cp $(RESULTS)/5_route.sdc $(ECO2_RESULTS)/5_route.sdc
-
-# The patched RTL synthesized as the release was, for sign-off's equivalence with the final netlist
-ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCES)/design.json"))["files"]))')
-
-$(STAMPS)/eco2_synth.hash: $(ECO_SOURCES)/design.json FORCE
-	@STAMP_SETTINGS="cores=$(CORES) $(SYNTH) $(TOOL_VERSIONS)" flow/stamp.sh $@ $(ECO_SOURCES)/design.json \
-	    $(ECO_RTL) constraints/fluorite_func.sdc tools/synth.tcl flow/kit.mk
-
-$(ECO2_RESULTS)/1_2_yosys.v: $(STAMPS)/eco2_synth.hash
-	mkdir -p $(ECO2_RESULTS) $(ECO2_REPORTS) $(ECO2_LOGS)
-	SYNTH_THREADS=$(THREADS) SYNTH_TOP=fluorite SYNTH_CORES="$(CORES)" SYNTH_RTL="$(ECO_RTL)" \
-	SYNTH_SDC=constraints/fluorite_func.sdc SYNTH_LIBS="$(CELL_SLOW_LIB) $(MEMORY_SLOW_LIBS)" \
-	SYNTH_LEFS="$(TECH_LEF_FILE) $(CELL_LEF_FILE)" SYNTH_NETLIST=$@.tmp \
-	SYNTH_REPORTS=$(ECO2_REPORTS) $(SYNTH) > $(ECO2_LOGS)/1_2_synth.log 2>&1 || { tail -20 $(ECO2_LOGS)/1_2_synth.log; exit 1; }
-	mv $@.tmp $@
-
-$(ECO2_RESULTS)/6_final.def: $(ECO2_RESULTS)/5_route.odb $(BUILD)/fill.json
-	$(ORFS_ECO2) FILL_CONFIG=$(abspath $(BUILD)/fill.json) do-final
-
-$(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_final.def flow/activ_fill.py
-	rm -f $@ $(ECO2_RESULTS)/6_final_unfilled.gds
-	$(ORFS_ECO2) do-gds
-	mv $@ $(ECO2_RESULTS)/6_final_unfilled.gds
-	python3 flow/activ_fill.py $(ECO2_RESULTS)/6_final_unfilled.gds $(ECO2_RESULTS)/6_final_filling.gds \
-	    $(ECO2_REPORTS)/6_activ_fill.rpt
-	mv $(ECO2_RESULTS)/6_final_filling.gds $@
-
 # Sign-off's constraint and tap checks on the placed layout
 early: $(RESULTS)/3_place.def
 	signoff run signoff/fluorite.toml --early $<
@@ -319,38 +253,6 @@ $(BUILD)/pictures/spare.png: $(RESULTS)/6_final.def flow/eco_picture.py
 	python3 flow/eco_picture.py $< spare_ $(@D)/spare_full.png $(MEMORY_LEFS)
 	convert $(@D)/spare_full.png -resize 900x -colors 16 -strip PNG8:$@
 
-# ECO 2 keeps release 2.0's abstract, which the chip holds: its LEF must hash as release 2.0's, antenna
-# lines included, whose SHA-256 flow/abstract-2.0.sha256 keeps
-eco2-lef-check:
-	$(MAKE) --no-print-directory $(ECO2_VIEWS)/fluorite.lef $(ECO2_VIEWS_SETTINGS)
-	@python3 flow/same_abstract.py flow/abstract-2.0.sha256 $(ECO2_VIEWS)/fluorite.lef /dev/null
-
-# The same on a copy of ECO 2's LEF with one pin's shape moved by a track, which must fail
-eco2-lef-check-bad:
-	mkdir -p $(BUILD)/check
-	python3 tests/cases/pin_moved.py $(ECO2_VIEWS)/fluorite.lef $(BUILD)/check/eco2_pin_moved.lef
-	python3 flow/same_abstract.py flow/abstract-2.0.sha256 $(BUILD)/check/eco2_pin_moved.lef /dev/null \
-	    > $(BUILD)/check/eco2_pin_moved.log 2>&1; status=$$?; cat $(BUILD)/check/eco2_pin_moved.log; \
-	    test $$status -ne 0 && grep -q '^FAIL .*outline, pins, layers or obstructions differ' $(BUILD)/check/eco2_pin_moved.log
-
-# The four-state reset check of ECO 2's final netlist and of the patched RTL, and the register behind
-# every port of the netlist, each in a folder of its own
-eco2-xprop-check: $(ECO_SOURCES)/design.json
-	@$(MAKE) --no-print-directory xprop-check-netlist XPROP_NETLIST=$(ECO2_RESULTS)/6_final.v \
-	    XPROP_BUILD=build/checks-eco2/xprop; netlist=$$?; \
-	    $(MAKE) --no-print-directory xprop-check-rtl RTL="$(ECO_RTL)" XPROP_BUILD=build/checks-eco2/xprop; rtl=$$?; \
-	    test $$netlist -eq 0 -a $$rtl -eq 0
-
-eco2-port-registers:
-	$(MAKE) --no-print-directory port-registers PORTS_NETLIST=$(ECO2_RESULTS)/6_final.v PORTS_OUT=build/checks-eco2/ports
-
-# ECO 2's used spares and the wires of every net that joins one, over the die and its memories
-eco2-picture: $(BUILD)/pictures/eco2.png
-$(BUILD)/pictures/eco2.png: $(ECO2_RESULTS)/6_final.def $(ECO2_RESULTS)/spares_used.tsv flow/eco_picture.py
-	mkdir -p $(@D)
-	python3 flow/eco_picture.py $< @$(ECO2_RESULTS)/spares_used.tsv $(@D)/eco2_full.png $(MEMORY_LEFS)
-	convert $(@D)/eco2_full.png -resize 900x -colors 16 -strip PNG8:$@
-
 # Fill in two windows of the final GDS: the die's south-west corner, with Activ fill in the margin
 # beside a memory, and a part of the middle band, with the cells' Activ and the metal fill
 FILL_WINDOWS := corner:0,0,80,40 band:2000,560,2040,580
@@ -366,33 +268,25 @@ fill-pictures: $(RESULTS)/6_final.gds flow/fill_picture.py
 density-report: $(RESULTS)/6_final.gds flow/density_report.py
 	python3 flow/density_report.py $< $(REPORTS)/6_density.rpt
 
-# What CI runs on every landing: the model's self-test with ECO 2's patched model, sign-off's source
-# checks with the mutants and coverage, and ECO 2's bench and coverage, beside the flow at full size
-# through detailed routing and the DEFs that the checks read, then five chains side by side: the placement checks of the placed and the final layout, the
-# constraint and route checks, each with its failing case, and sign-off's early run; the equivalence
-# of the final netlist with the RTL and the port registers; the scan shift and four-state reset runs,
-# the views' parasitics with the clock tree on them, the views' GDS check and the abstract's comparison
-# with release 1.1's, each with its failing case; the post-route ECO's failing case, then ECO 2's stage
-# on the release's routed database with its placement check and its equivalence with the patched RTL;
-# and sign-off's static IR analysis with the electromigration check on its currents and that check's failing cases.
-# The chains share no files.
+# What CI runs on every landing: the model's self-test and the vectors, sign-off's source checks with
+# the mutants and coverage, beside the flow at full size through detailed routing and the DEFs that the
+# checks read, then five chains side by side: the placement checks of the placed and the final layout,
+# the constraint and route checks, each with its failing case, and sign-off's early run; the
+# equivalence of the final netlist with the RTL and the port registers; the scan shift and four-state reset runs, the views' parasitics with the clock tree
+# on them, the views' GDS check and the abstract's comparison with release 1.1's, each with its failing
+# case; the post-route ECO's failing case; and sign-off's static IR analysis with the electromigration
+# check on its currents and that check's failing cases. The chains share no files.
 CI_CHAINS := ci-layout ci-netlist ci-clocks ci-eco ci-power
 
 ci:
 	$(MAKE) -C model test
 	$(MAKE) -C model check-vectors
-	$(MAKE) eco-model-test
-	$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci-function ci-eco-function final \
+	$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci-function final \
 	    $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
 	$(MAKE) --no-print-directory -j 5 --output-sync=recurse $(CI_CHAINS)
 
 ci-function:
 	signoff run signoff/fluorite.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j $(THREADS)
-
-# ECO 2's patched RTL and testbench: the bench and its coverage
-ci-eco-function: $(ECO_SOURCES)/design.json
-	signoff run signoff/fluorite-eco2.toml --only lock,design,bench,coverage --out build/signoff/ci-eco-function \
-	    -j $(THREADS)
 
 ci-layout:
 	$(MAKE) check
@@ -423,9 +317,6 @@ ci-clocks:
 
 ci-eco:
 	$(MAKE) eco-bad
-	$(MAKE) eco2-final
-	$(MAKE) eco2-check-final
-	$(MAKE) eco2-equivalence
 
 ci-power:
 	signoff run signoff/fluorite.toml --only ir --out build/signoff/ci-ir -j $(THREADS)
@@ -454,9 +345,9 @@ power-sources: $(BUILD)/power_sources.toml
 
 # Sign-off of the layout built from this checkout, then the hand-off views with the models' comparison,
 # and the project's own checks on the same layout: placement and utilization, constraints, routing,
-# equivalence, scan shift, four-state reset, clock tree, port registers and the power ratios. The clock
-# tree and power take each corner's parasitics from the views. Every step runs, and the target fails
-# if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# equivalence, scan shift, four-state reset, clock tree, port registers and the power ratios. The clock tree and power take each corner's parasitics from
+# the views. Every step runs, and the target fails if any did. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
 CORNER_PARASITICS = $(foreach corner,slow typ fast,CLOCKS_SPEF_$(corner)=$(VIEWS)/fluorite_$(corner).spef) \
     $(foreach corner,slow typ,POWER_SPEF_$(corner)=$(VIEWS)/fluorite_$(corner).spef)
 
@@ -467,24 +358,6 @@ signoff: final
 	for check in views views-models lef-check check check-final constraints check-route equivalence \
 	             scan-check xprop-check clock-check port-registers power-ratios em-check em-check-bad; do \
 	    $(MAKE) --no-print-directory $$check $(CORNER_PARASITICS) || { echo "FAILED: $$check"; status=1; }; \
-	done; \
-	$(MAKE) --no-print-directory eco2-signoff || status=1; \
-	exit $$status
-
-# ECO 2 on the release's routed database, signed off in the same way: the patched model, the stage and
-# the final layout, sign-off with [frozen] and the ECO's goals, then the views, the project's checks with
-# the list of used spares and their failing cases, the base layers against the release's GDS, the
-# abstract against release 2.0's, the four-state reset check and the port registers, the equivalence
-# with the patched RTL and, as its failing case, with the release's RTL, and the power ratios and
-# electromigration
-ECO2_SIGNOFF_CHECKS := eco-model-test eco2-checks eco2-views-all base-layers base-layers-bad eco2-lef-check eco2-lef-check-bad \
-    eco2-xprop-check eco2-port-registers eco2-equivalence eco2-equivalence-bad eco2-power-ratios eco2-em-check
-
-eco2-signoff: eco2
-	@status=0; \
-	signoff run signoff/fluorite-eco2.toml --out build/signoff/fluorite-eco2 -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(ECO2_SIGNOFF_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status
 
