@@ -272,7 +272,8 @@ density-report: $(RESULTS)/6_final.gds flow/density_report.py
 # the mutants and coverage, beside the flow at full size through detailed routing and the DEFs that the
 # checks read, then five chains side by side: the placement checks of the placed and the final layout,
 # the constraint and route checks, each with its failing case, and sign-off's early run; the
-# equivalence of the final netlist with the RTL and the port registers; the scan shift and four-state reset runs, the views' parasitics with the clock tree
+# equivalence of the final netlist with the RTL, the port registers and the registers behind the
+# memories' inputs; the scan shift and four-state reset runs, the views' parasitics with the clock tree
 # on them, the views' GDS check and the abstract's comparison with release 1.1's, each with its failing
 # case; the post-route ECO's failing case; and sign-off's static IR analysis with the electromigration
 # check on its currents and that check's failing cases. The chains share no files.
@@ -303,6 +304,8 @@ ci-netlist:
 	$(MAKE) equivalence-bad
 	$(MAKE) port-registers
 	$(MAKE) port-registers-bad
+	$(MAKE) memory-inputs
+	$(MAKE) memory-inputs-bad
 
 ci-clocks:
 	$(MAKE) scan-check
@@ -345,7 +348,8 @@ power-sources: $(BUILD)/power_sources.toml
 
 # Sign-off of the layout built from this checkout, then the hand-off views with the models' comparison,
 # and the project's own checks on the same layout: placement and utilization, constraints, routing,
-# equivalence, scan shift, four-state reset, clock tree, port registers and the power ratios. The clock tree and power take each corner's parasitics from
+# equivalence, scan shift, four-state reset, clock tree, port registers, the registers behind the
+# memories' inputs and the power ratios. The clock tree and power take each corner's parasitics from
 # the views. Every step runs, and the target fails if any did. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
 CORNER_PARASITICS = $(foreach corner,slow typ fast,CLOCKS_SPEF_$(corner)=$(VIEWS)/fluorite_$(corner).spef) \
@@ -356,7 +360,7 @@ signoff: final
 	$(MAKE) --no-print-directory power-sources || status=1; \
 	signoff run signoff/fluorite.toml --out build/signoff/fluorite -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	for check in views views-models lef-check check check-final constraints check-route equivalence \
-	             scan-check xprop-check clock-check port-registers power-ratios em-check em-check-bad; do \
+	             scan-check xprop-check clock-check port-registers memory-inputs power-ratios em-check em-check-bad; do \
 	    $(MAKE) --no-print-directory $$check $(CORNER_PARASITICS) || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status

@@ -126,12 +126,9 @@ module agu
     .gclk    (address_clk)
   );
 
-  always_ff @(posedge address_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      address <= '0;
-    end else begin
-      address <= current;
-    end
+  // no reset on the memory address
+  always_ff @(posedge address_clk) begin
+    address <= current;
   end
 
 endmodule

@@ -169,9 +169,11 @@ module dsp_core
   assign fetch       = advance && !front_hold;
   assign w_complete  = root_enable && !flush;
 
+  // The root clock runs while the core is in reset, so that the program counter and the result
+  // register, which feed the memories and have no asynchronous clear, are cleared
   clock_gate u_root_gate (
     .clk     (clk),
-    .enable  (root_enable),
+    .enable  (root_enable || !rst_n),
     .scan_en (scan_en),
     .gclk    (root_clk)
   );
@@ -417,7 +419,18 @@ module dsp_core
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold           <= 1'b0;
+      hold      <= 1'b0;
+      word_load <= 1'b0;
+    end else begin
+      hold      <= hold_next;
+      word_load <= !hold_next && !restart;
+    end
+  end
+
+  // Memory enables clear at a clock edge, from the clocked reset, so that an access in flight
+  // at the reset completes or is dropped whole
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       x_enable       <= 1'b0;
       x_write_enable <= 1'b0;
       x_read_enable  <= 1'b0;
@@ -426,9 +439,7 @@ module dsp_core
       y_read_enable  <= 1'b0;
       pmem_read      <= 1'b0;
       pmem_enable    <= 1'b0;
-      word_load      <= 1'b0;
     end else begin
-      hold           <= hold_next;
       x_enable       <= next_x_access && !hold_next && !restart;
       x_write_enable <= next_x_op == AGU_WRITE && !hold_next && !restart;
       x_read_enable  <= (next_x_op == AGU_READ0 || next_x_op == AGU_READ1) && !hold_next && !restart;
@@ -437,7 +448,6 @@ module dsp_core
       y_read_enable  <= (next_y_op == AGU_READ0 || next_y_op == AGU_READ1) && !hold_next && !restart;
       pmem_read      <= !hold_next && !restart && !program_write_next;
       pmem_enable    <= (!hold_next && !restart) || program_write_next;
-      word_load      <= !hold_next && !restart;
     end
   end
 

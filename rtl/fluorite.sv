@@ -28,6 +28,7 @@ module fluorite #(
 
   logic stream_rst_sync_n;
   logic core_rst_sync_n;
+  logic core_rst_clocked_n;
   logic core_flush;
 
   logic        word_valid;
@@ -58,17 +59,19 @@ module fluorite #(
 
   // reset synchronizers
   reset_sync u_stream_reset_sync (
-    .clk       (stream_clk),
-    .rst_n_in  (stream_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (stream_rst_sync_n)
+    .clk           (stream_clk),
+    .rst_n_in      (stream_rst_n),
+    .scan_mode     (scan_mode),
+    .rst_n_out     (stream_rst_sync_n),
+    .rst_n_clocked ()
   );
 
-  reset_sync u_core_reset_sync (
-    .clk       (core_clk),
-    .rst_n_in  (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (core_rst_sync_n)
+  reset_sync #(.CLOCKED(1'b1)) u_core_reset_sync (
+    .clk           (core_clk),
+    .rst_n_in      (core_rst_n),
+    .scan_mode     (scan_mode),
+    .rst_n_out     (core_rst_sync_n),
+    .rst_n_clocked (core_rst_clocked_n)
   );
 
   // input side
@@ -91,7 +94,7 @@ module fluorite #(
 
   packet_router #(.NUM_CORES(NUM_CORES)) u_packet_router (
     .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (core_rst_clocked_n),
     .scan_en     (scan_en),
     .flush       (core_flush),
     .word_valid  (word_valid),
@@ -110,13 +113,19 @@ module fluorite #(
   assign bus_item = {bus_kind, bus_addr, bus_data, bus_last};
 
   // sideband port registers
+  always_ff @(posedge core_clk or negedge core_rst_clocked_n) begin
+    if (!core_rst_clocked_n) begin
+      halt_req <= '0;
+    end else begin
+      halt_req <= sb_halt_req;
+    end
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
-      halt_req  <= '0;
       sb_halted <= '1;
       sb_error  <= 1'b0;
     end else begin
-      halt_req  <= sb_halt_req;
       sb_halted <= core_halted;
       sb_error  <= |core_error;
     end
@@ -130,7 +139,7 @@ module fluorite #(
 
     bus_slice #(.WIDTH(ITEM_WIDTH)) u_bus_slice (
       .clk       (core_clk),
-      .rst_n     (core_rst_sync_n),
+      .rst_n     (core_rst_clocked_n),
       .scan_en   (scan_en),
       .flush     (core_flush),
       .in_valid  (bus_valid[i]),
@@ -144,7 +153,7 @@ module fluorite #(
 
     dsp_core #(.CORE_INDEX(i)) u_core (
       .clk           (core_clk),
-      .rst_n         (core_rst_sync_n),
+      .rst_n         (core_rst_clocked_n),
       .scan_en       (scan_en),
       .item_valid    (item_valid),
       .item_ready    (item_ready),

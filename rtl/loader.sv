@@ -234,17 +234,25 @@ module loader
   logic       data_clk;
   logic       program_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The memory write flags clear at a clock edge, from the clocked reset, so that a write
+  // in flight at the reset completes or is dropped whole
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       x_write       <= 1'b0;
       y_write       <= 1'b0;
       program_write <= 1'b0;
-      config_write  <= 1'b0;
     end else begin
       x_write       <= write_data && kind == ITEM_X;
       y_write       <= write_data && kind == ITEM_Y;
       program_write <= write_program;
-      config_write  <= write_register && !is_command;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_write <= 1'b0;
+    end else begin
+      config_write <= write_register && !is_command;
     end
   end
 
@@ -255,17 +263,19 @@ module loader
     .gclk    (data_clk)
   );
 
+  // no reset on the memory address and data
+  always_ff @(posedge data_clk) begin
+    data_addr  <= addr;
+    data_value <= data[31:0];
+  end
+
   always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
-      data_addr  <= '0;
-      data_value <= '0;
-      data_last  <= 1'b0;
-      data_half  <= '0;
+      data_last <= 1'b0;
+      data_half <= '0;
     end else begin
-      data_addr  <= addr;
-      data_value <= data[31:0];
-      data_last  <= last;
-      data_half  <= half;
+      data_last <= last;
+      data_half <= half;
     end
   end
 
@@ -276,14 +286,9 @@ module loader
     .gclk    (program_clk)
   );
 
-  always_ff @(posedge program_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      program_addr <= '0;
-      program_word <= '0;
-    end else begin
-      program_addr <= addr;
-      program_word <= data;
-    end
+  always_ff @(posedge program_clk) begin
+    program_addr <= addr;
+    program_word <= data;
   end
 
   // half states

@@ -156,14 +156,15 @@ module pack_net (
   // Result register R, clocked only for a pack
   logic result_clk;
 
+  // R is the data memories' write data, so it clears at a clock edge of the clocked reset
   clock_gate u_result_gate (
     .clk     (clk),
-    .enable  (w_op != PACK_NONE),
+    .enable  (w_op != PACK_NONE || !rst_n),
     .scan_en (scan_en),
     .gclk    (result_clk)
   );
 
-  always_ff @(posedge result_clk or negedge rst_n) begin
+  always_ff @(posedge result_clk) begin
     if (!rst_n) begin
       result <= '0;
     end else begin

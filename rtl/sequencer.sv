@@ -175,22 +175,31 @@ module sequencer
   // fetch address
   logic fetch_clk;
 
+  // The program counter addresses the program memory, so it clears at a clock edge of the
+  // clocked reset, and the gate stays open for it while the core is in reset
   clock_gate u_fetch_gate (
     .clk     (clk),
-    .enable  (fetch || flush),
+    .enable  (fetch || flush || !rst_n),
     .scan_en (scan_en),
     .gclk    (fetch_clk)
   );
 
+  always_ff @(posedge fetch_clk) begin
+    if (!rst_n) begin
+      pc <= '0;
+    end else if (flush) begin
+      pc <= start_pc;
+    end else begin
+      pc <= branch_any ? target : pc + 9'd1;
+    end
+  end
+
   always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pc          <= '0;
       fetch_valid <= 1'b0;
     end else if (flush) begin
-      pc          <= start_pc;
       fetch_valid <= 1'b0;
     end else begin
-      pc          <= branch_any ? target : pc + 9'd1;
       fetch_valid <= 1'b1;
     end
   end
