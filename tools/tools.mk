@@ -13,6 +13,9 @@ ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
        WORK_HOME=$(abspath $(BUILD)) FLOW_VARIANT=base NUM_CORES=$(THREADS) \
        OPENROAD_EXE=$(shell command -v $(LAYPNR))
 
+# Overflow of the last global route, from its congestion report and the stage's log
+ROUTE_OVERFLOW = tools/route_overflow.sh
+
 # One script of OpenROAD commands
 PNR = $(LAYPNR) -exit -no_init -threads $(THREADS)
 
