@@ -16,7 +16,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 LEFS := $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(MEMORY_LEFS)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: ci-function ci-layout ci-netlist ci-clocks ci-eco ci-power synth floorplan place cts grt route final early check check-final check-bad lef-check lef-check-bad constraints constraints-bad check-route check-route-bad eco-bad picture spare-picture fill-pictures density-report ci power-sources signoff
+.PHONY: ci-function ci-layout ci-netlist ci-clocks ci-eco ci-power synth floorplan place cts grt route final early check check-final check-bad lef-check lef-check-bad constraints constraints-bad check-route check-route-bad route-overflow-bad eco-bad picture spare-picture fill-pictures density-report ci power-sources signoff
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.def
@@ -82,18 +82,31 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash
 	$(ORFS) do-cts
 
 # Global route with repair and antenna repair. Detailed routing starts only from one without overflow
-# and within the placement goal of -0.385 ns. The router writes a congestion report only where it finds
-# overflow, so old ones go first, and a route that fails is set aside for the next make to run again.
+# and within the placement goal of -0.385 ns. The last incremental route's congestion report tells the
+# overflow (tools/route_overflow.sh), so old ones go first, and a route that fails is set aside for the
+# next make to run again.
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/route.hash
 	rm -f $(REPORTS)/congestion*.rpt
 	$(ORFS) do-grt
-	@if [ -e $(REPORTS)/congestion_post_recover_power.rpt ]; then \
+	@$(ROUTE_OVERFLOW) $(REPORTS)/congestion_post_recover_power.rpt $(LOGS)/5_1_grt.log || { \
 	    echo "global route ends with overflow: $(REPORTS)/congestion_post_recover_power.rpt"; \
-	    mv $@ $(RESULTS)/5_1_grt-rejected.odb; exit 1; fi
+	    mv $@ $(RESULTS)/5_1_grt-rejected.odb; exit 1; }
 	@awk '/^worst slack max/ { found = 1; if ($$4 < -0.385) bad = 1 } END { exit !found || bad }' \
 	    $(REPORTS)/5_global_route.rpt || { \
 	    echo "global route misses setup by more than 0.385 ns: $(REPORTS)/5_global_route.rpt"; \
 	    mv $@ $(RESULTS)/5_1_grt-rejected.odb; exit 1; }
+
+# Failing cases of the overflow judgment: a congestion report with a marker and a log that does not
+# set it aside, and the same report with no log
+route-overflow-bad:
+	@mkdir -p $(BUILD)/check
+	@printf 'violation type: Horizontal congestion\n\tcomment: capacity:23 usage:24 congestion:1\n' \
+	    > $(BUILD)/check/congestion_post_recover_power.rpt
+	@printf 'global_route -end_incremental\n' > $(BUILD)/check/5_1_grt.log
+	@if $(ROUTE_OVERFLOW) $(BUILD)/check/congestion_post_recover_power.rpt $(BUILD)/check/5_1_grt.log; then \
+	    echo "FAIL route-overflow-bad: a report with a marker passed"; exit 1; fi
+	@if $(ROUTE_OVERFLOW) $(BUILD)/check/congestion_post_recover_power.rpt $(BUILD)/check/missing.log; then \
+	    echo "FAIL route-overflow-bad: a report without its log passed"; exit 1; fi
 
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell
@@ -290,6 +303,7 @@ ci-function:
 	signoff run signoff/fluorite.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j $(THREADS)
 
 ci-layout:
+	$(MAKE) route-overflow-bad
 	$(MAKE) check
 	$(MAKE) check-final
 	$(MAKE) check-bad
