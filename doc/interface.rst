@@ -65,8 +65,10 @@ Event                          Outcome
                                returns to empty. Packets whose words were in the FIFO can be
                                lost. The packet that is cut sets no error flag. The cores keep
                                running.
-``core_rst_n`` low             Every core is halted and cleared (below). The output stream is
-                               empty with ``m_axis_tvalid`` low. An output packet in progress is
+``core_rst_n`` low             Every core is halted and cleared (below), at the second or third
+                               ``core_clk`` edge after the fall, so ``core_clk`` must run; a
+                               memory write already under way completes. The output stream is
+                               empty with ``m_axis_tvalid`` low at once. An output packet in progress is
                                cut without its tlast word, and the next word after the reset is
                                a header. The FIFO is flushed on both
                                sides, ``s_axis_tready`` is low during the flush, and after it the

@@ -356,6 +356,32 @@ in flight up to its tlast. The next word that the router sees is then a header.
 The only crossings are the two Gray pointers, the flush requests and
 acknowledges, and the two resets. They are listed for the crossing check.
 
+Core reset and the memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A memory samples its enables, address and write data at its clock edge, with
+setup and hold times of up to about 1 ns at the slow corner, and its clock
+leads the registers by 0.35 to 0.58 ns. A register cleared asynchronously in
+that window could make the memory write a word, or part of it, at another
+address. The core reset synchronizer therefore also gives a clocked copy of
+the reset: two more flops take the output of the first pair, so the copy
+asserts and releases at core_clk edges only, on the second or third edge after
+``core_rst_n`` falls. The cores, the bus slices, the packet router and the
+``sb_halt_req`` register take the clocked copy. The stream FIFO, the output
+merge and the ``sb_halted`` and ``sb_error`` registers take the first pair's
+output, so the output port is quiet at once.
+
+No register behind a memory input has an asynchronous clear. The loader's
+write flags, the core's port A and program memory enables, the program counter
+and R clear at a clock edge while the clocked copy is asserted, and the root,
+fetch and result clock gates stay open during the reset so that they do. The
+loader's address and data registers and the address generators' A-stage
+address have no reset, since they matter only with an enable. A write whose
+enable was set before the reset thus completes at its own address, and none
+starts after it. ``make memory-inputs`` holds the final netlist to this: it
+traces every memory input back through logic to its registers and fails on an
+asynchronous set or clear that is not tied off.
+
 Packet router and bus
 ~~~~~~~~~~~~~~~~~~~~~
 
