@@ -3,6 +3,8 @@
 // the last queued word as the end and the packet as truncated. Length and kind are
 // kept at the first word of each packet. A packet is offered to the output merge
 // only once it is closed, and stays offered until its last word has been popped.
+// The word at the head of the offered packet waits in a register, so the merge
+// takes one word a cycle from flops, and a status word is taken into that register.
 // The entries and pointers sit behind clock gates that a push, a pop or a cut
 // opens, so that an idle queue clocks only its offer flops.
 module emit_queue
@@ -202,7 +204,43 @@ module emit_queue
     end
   end
 
-  assign word_data = offer_status ? status_word : entry_data[head];
-  assign word_last = offer_status || entry_end[head];
+  // Head word register. It holds the entry at the head, or the status word while
+  // a status packet is offered, which it takes again on every edge until the pop.
+  // An entry written on the same edge comes straight from R. Both candidate
+  // entries are read ahead, so the pop from the merge only picks one of them.
+  logic        status_next;
+  logic        head_written;
+  logic        after_written;
+  logic [31:0] head_word;
+  logic [31:0] after_word;
+  logic        word_load;
+  logic        word_clk;
+
+  assign status_next   = packet_valid ? offer_status && !status_sent : status_pending;
+  assign head_written  = write_pending && write_index == head;
+  assign after_written = write_pending && write_index == head + 4'd1;
+  assign head_word     = head_written ? result : entry_data[head];
+  assign after_word    = after_written ? result : entry_data[head + 4'd1];
+  assign word_load     = pop || status_sent || write_pending || status_next || (!packet_valid && closed != 5'd0);
+
+  clock_gate u_word_gate (
+    .clk     (clk),
+    .enable  (word_load),
+    .scan_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_data <= '0;
+      word_last <= 1'b0;
+    end else if (status_next) begin
+      word_data <= status_word;
+      word_last <= 1'b1;
+    end else begin
+      word_data <= pop ? after_word : head_word;
+      word_last <= pop ? entry_end[head + 4'd1] : entry_end[head];
+    end
+  end
 
 endmodule

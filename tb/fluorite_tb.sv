@@ -2112,6 +2112,8 @@ module fluorite_tb;
     quiet_period(400);
   endtask
 
+`include "output_tests.svh"
+
   // main
 
   string run_names;
@@ -2184,6 +2186,7 @@ module fluorite_tb;
           quiet_period(400);
         end
         "saturation_status": run_vector_case("saturation_status");
+        "output_rate": run_output_test(test_name);
         default: fail($sformatf("unknown run %s", test_name));
       endcase
     end
