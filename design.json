@@ -69,7 +69,7 @@
       "+test=startup,status_pc,saturation,saturation_status",
       "+test=halts",
       "+test=stalls",
-      "+test=halves,output_rate",
+      "+test=halves,output_rate,status_capture",
       "+test=errors",
       "+test=backpressure",
       "+test=core_reset",

@@ -175,9 +175,14 @@ module emit_queue
   // offered packet is kept until its last word is popped, so the merge can
   // take kind and length from it once.
   logic status_sent;
+  logic request_late;
 
   assign status_sent = word_pop && packet_valid && offer_status;
 
+  // The merge pops the status word a cycle after the edge that loaded it into
+  // the head word register. A request on that edge (request_late) is not in the
+  // word sent, so it stays pending for another packet, as does one in the cycle
+  // of the pop.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_pending <= 1'b0;
@@ -186,7 +191,7 @@ module emit_queue
       packet_kind    <= OUT_RESULT;
       packet_length  <= '0;
     end else begin
-      status_pending <= status_request || (status_pending && !status_sent);
+      status_pending <= status_request || (status_sent ? request_late : status_pending);
       if (packet_valid) begin
         if (status_sent || pop_end)
           packet_valid <= 1'b0;
@@ -232,14 +237,18 @@ module emit_queue
 
   always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_data <= '0;
-      word_last <= 1'b0;
-    end else if (status_next) begin
-      word_data <= status_word;
-      word_last <= 1'b1;
+      word_data    <= '0;
+      word_last    <= 1'b0;
+      request_late <= 1'b0;
     end else begin
-      word_data <= pop ? after_word : head_word;
-      word_last <= pop ? entry_end[head + 4'd1] : entry_end[head];
+      request_late <= status_request;
+      if (status_next) begin
+        word_data <= status_word;
+        word_last <= 1'b1;
+      end else begin
+        word_data <= pop ? after_word : head_word;
+        word_last <= pop ? entry_end[head + 4'd1] : entry_end[head];
+      end
     end
   end
 
