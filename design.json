@@ -73,7 +73,7 @@
       "+test=errors",
       "+test=backpressure",
       "+test=core_reset",
-      "+test=stream_reset"
+      "+test=stream_reset,stream_flush"
     ]
   },
   "spec": "doc/spec.rst",

@@ -38,7 +38,6 @@ module fluorite #(
 
   logic [NUM_CORES-1:0]  bus_valid;
   logic [NUM_CORES-1:0]  bus_ready;
-  logic [NUM_CORES-1:0]  column_idle;
   logic [2:0]            bus_kind;
   logic [8:0]            bus_addr;
   logic [63:0]           bus_data;
@@ -103,7 +102,6 @@ module fluorite #(
     .word_last   (word_last),
     .item_valid  (bus_valid),
     .item_ready  (bus_ready),
-    .column_idle (column_idle),
     .item_kind   (bus_kind),
     .item_addr   (bus_addr),
     .item_data   (bus_data),
@@ -148,7 +146,7 @@ module fluorite #(
       .out_valid (item_valid),
       .out_ready (item_ready),
       .out_data  (item),
-      .idle      (column_idle[i])
+      .idle      ()
     );
 
     dsp_core #(.CORE_INDEX(i)) u_core (

@@ -5,7 +5,9 @@
 // or drop it. A half becomes full on the clock edge that writes its last word, so
 // the core never reads a word that port B is still writing. The skid entries and
 // the write registers are on clock gates that only an item opens, so an idle
-// loader clocks a few control flops.
+// loader clocks a few control flops. An abort from the router is obeyed as soon
+// as it reaches the input, whatever waits at the head: the entries empty, the
+// open packet ends and a half that was loading returns to empty.
 module loader
   import fluorite_pkg::*;
 (
@@ -65,6 +67,13 @@ module loader
 
   localparam int ITEM_BITS = 3 + 9 + 64 + 1;
 
+  // abort after a stream-side flush
+  // It is taken from the bus slice's registers rather than from an entry, because the items
+  // ahead of it may be waiting for a full half and would hold it back for good.
+  logic abort;
+
+  assign abort = item_valid && item_kind == ITEM_ABORT;
+
   // skid buffer
   logic [1:0][ITEM_BITS-1:0] slot;
   logic                      read_slot;
@@ -90,6 +99,11 @@ module loader
       write_slot <= 1'b0;
       count      <= '0;
       item_ready <= 1'b0;
+    end else if (abort) begin
+      read_slot  <= 1'b0;
+      write_slot <= 1'b0;
+      count      <= '0;
+      item_ready <= 1'b1;
     end else begin
       if (take)
         write_slot <= !write_slot;
@@ -130,7 +144,8 @@ module loader
   logic        last;
   logic [1:0]  half;
 
-  assign head_valid              = count != 2'd0;
+  // the head item does nothing on the edge that an abort empties the entries
+  assign head_valid              = count != 2'd0 && !abort;
   assign {kind, addr, data, last} = slot[read_slot];
   assign half                    = {kind[0], addr[8]};
 
@@ -202,10 +217,6 @@ module loader
       end
     end
   end
-
-  logic abort;
-
-  assign abort = head_valid && kind == ITEM_ABORT;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

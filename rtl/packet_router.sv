@@ -6,7 +6,7 @@
 //
 // Items move one at a time, and only when every named column's slice is ready, so a broadcast
 // reaches all its cores on the same edge. A flush from the stream side drops the packet in flight,
-// and the router then sends an abort item to every core that may hold part of it.
+// and the router then sends one abort item to every core, which empties that core's loader.
 module packet_router #(
   parameter int NUM_CORES = 3
 ) (
@@ -20,7 +20,6 @@ module packet_router #(
   input  logic                 word_last,
   output logic [NUM_CORES-1:0] item_valid,
   input  logic [NUM_CORES-1:0] item_ready,
-  input  logic [NUM_CORES-1:0] column_idle,
   output logic [2:0]           item_kind,
   output logic [8:0]           item_addr,
   output logic [63:0]          item_data,
@@ -68,8 +67,7 @@ module packet_router #(
   logic [63:0]          stage_data;
   logic                 stage_last;
 
-  logic [NUM_CORES-1:0] open_cores;
-  logic [NUM_CORES-1:0] abort_mask;
+  logic                 abort_pending;
   logic                 flush_delayed;
 
   logic [NUM_CORES-1:0] header_mask;
@@ -106,7 +104,7 @@ module packet_router #(
 
   always_comb begin
     case (state)
-      HEADER:  word_ready = abort_mask == '0;
+      HEADER:  word_ready = ~abort_pending;
       BODY:    word_ready = ~(new_item & hold_valid & stage_valid);
       DROP:    word_ready = 1'b1;
       default: word_ready = 1'b0;
@@ -327,8 +325,7 @@ module packet_router #(
   // takes an item, so every named slice takes this one on the next edge.
   assign output_free = item_valid == '0;
   assign issue       = stage_valid & output_free & (&(item_ready | ~stage_mask));
-  assign abort_issue = (state == HEADER) & (abort_mask != '0) & ~stage_valid & output_free
-                     & (&(item_ready | ~abort_mask));
+  assign abort_issue = (state == HEADER) & abort_pending & ~stage_valid & output_free & (&item_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -338,7 +335,7 @@ module packet_router #(
     end else if (issue) begin
       item_valid <= stage_mask;
     end else if (abort_issue) begin
-      item_valid <= abort_mask;
+      item_valid <= '1;
     end else begin
       item_valid <= item_valid & ~item_ready;
     end
@@ -370,25 +367,22 @@ module packet_router #(
     end
   end
 
-  // cores that may hold part of a packet
-  // On entering a flush, every core with an open packet, an item on its way or an item still in
-  // its column's slice is owed an abort, since the flush clears the slices.
+  // abort after a flush
+  // Every core gets the abort, not only those that the dropped packet named, because an older
+  // packet can still wait in a loader for a full half after the router has finished with it.
+  // The flush that follows a core reset arms no abort, since that reset has emptied the loaders.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      open_cores    <= '0;
-      abort_mask    <= '0;
+      abort_pending <= 1'b0;
       flush_delayed <= 1'b1;
     end else begin
       flush_delayed <= flush;
       if (flush) begin
-        open_cores <= '0;
         if (!flush_delayed) begin
-          abort_mask <= abort_mask | open_cores | item_valid | ~column_idle;
+          abort_pending <= 1'b1;
         end
-      end else if (issue) begin
-        open_cores <= (open_cores & ~stage_mask) | (stage_last ? '0 : stage_mask);
       end else if (abort_issue) begin
-        abort_mask <= '0;
+        abort_pending <= 1'b0;
       end
     end
   end

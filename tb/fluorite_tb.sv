@@ -2113,6 +2113,7 @@ module fluorite_tb;
   endtask
 
 `include "output_tests.svh"
+`include "fluorite_tb_flush.svh"
 
   // main
 
@@ -2180,6 +2181,7 @@ module fluorite_tb;
         "backpressure": run_backpressure();
         "core_reset": run_core_reset();
         "stream_reset": run_stream_reset();
+        "stream_flush": run_stream_flush();
         "status_pc": run_status_pc();
         "saturation": begin
           run_cued_case("saturation");
