@@ -402,9 +402,13 @@ takes packets from the cores in turn (round-robin) and starts a packet only when
 its end mark is in the queue. A packet thus does not wait on the core that makes
 it, and it can be no longer than the queue, 16 words. Longer packets would let
 one core hold the output for a whole FIR half of 16,384 cycles while the other
-queues fill and their cores stall (design review, case R4). The output port is a
-two-entry skid buffer, and ``m_axis_tready`` reaches only the enables of its two
-registers.
+queues fill and their cores stall (design review, case R4). Each queue keeps the
+word at its head in a register, and the merge pops one word a cycle from those
+registers into a two-entry buffer, issuing a pop only when the buffer is sure to
+have room for its word. Words therefore leave at one a cycle while packets wait,
+and the next header follows the last word of a packet without a gap. The output
+port is a two-entry skid buffer, and ``m_axis_tready`` reaches only the enables
+of its two registers.
 
 Memories and timing budget
 --------------------------
@@ -950,8 +954,23 @@ address that ``dsp_core`` passes to it, with the model, the status_pc case and
 its vectors, and the testbench's masks of a running core's field. The RTL is
 frozen again at commit c259a6d. Every later change to rtl/ needs a reason from
 a report, a review or a failing test, and is listed here with that reason.
-ECO 2 (release 2.1) leaves rtl/ as it is, so that make still builds release
-2.0's database: its RTL change is a patch in eco/sat_flag/ (section ECO 2).
+
+Release 3.0 changes the RTL for these reasons, each with a test that fails on
+the RTL before it:
+
+- The saturation flag, which the chip took with release 2.1 (ECO 2), comes
+  into the sources as ECO 2's patches gave it.
+- A status request on the edge at which the output merge takes the status word
+  was lost, with the packet showing the state before it (bench run
+  status_capture).
+- The output moved one body word every second cycle, so a workload that needs
+  more than half of the port stalled on its queues (bench run output_rate).
+- After ``stream_rst_n`` a packet waiting at a core for a full half kept the
+  core's input blocked, since the router's abort waited behind it (bench run
+  stream_flush).
+- ``core_rst_n`` could clear a register behind a memory input inside the
+  memory's setup and hold window and write a word at another address (section
+  Core reset and the memories, ``make memory-inputs``).
 
 Changes after tape-out
 ----------------------
@@ -1001,10 +1020,12 @@ clock is stopped has not happened yet. The register runs on the free core clock
 beside the error flags, so that a clear errors command acts while the core is
 stopped. A clamp at the edge of a clear leaves the flag set.
 
-The RTL, model, testbench, cases and vectors of the change are patches in
-eco/sat_flag/, which make applies to a copy of the frozen sources, as for ECO 1.
-The layout change is a stage on release 2.0's routed database
-(flow/eco_spares.tcl with eco/sat_flag/layout.tcl). No net is named by hand:
+Release 3.0 holds the flag in its sources. For release 2.1 the RTL, model,
+testbench, cases and vectors of the change were patches in eco/sat_flag/, which
+make applied to a copy of the frozen sources, and the layout change was a stage
+on release 2.0's routed database (flow/eco_spares.tcl with
+eco/sat_flag/layout.tcl). Both run with the Makefile of commit f0ce1dd. No net
+is named by hand:
 
 =====================  ===================================================================
 Net                    How the stage finds it
