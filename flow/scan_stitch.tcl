@@ -59,6 +59,12 @@ proc has_reset {inst} {
     return [expr {[llength [[$reset getNet] getBTerms]] > 0 || [llength [[$reset getNet] getITerms]] > 1}]
 }
 
+# A flop that may end a chain, as a {x y instance} entry
+proc can_end {member} {
+    set flop [lindex $member 2]
+    expr {![regexp $::env(SCAN_SYNC_FIRST_STAGE) [$flop getName]] && [has_reset $flop]}
+}
+
 # Scan flops by clock domain
 set domains {}
 set clock_of {}
@@ -82,8 +88,38 @@ foreach {clock count} $::env(SCAN_CHAINS) {
     }
     set flops [lsort -integer -index 1 [dict get $domains $clock]]
     set total [llength $flops]
+    set bands {}
     for {set band 0} {$band < $count} {incr band} {
-        set members [lrange $flops [expr {$band * $total / $count}] [expr {($band + 1) * $total / $count - 1}]]
+        lappend bands [lrange $flops [expr {$band * $total / $count}] [expr {($band + 1) * $total / $count - 1}]]
+    }
+
+    # A band with no flop that may end a chain (see below) takes the nearest one in height from a
+    # band that has two or more, since storage without a reset can fill a whole band
+    for {set band 0} {$band < $count} {incr band} {
+        set members [lindex $bands $band]
+        if {[lsearch [lmap member $members { can_end $member }] 1] >= 0} continue
+        set middle [lindex $members [expr {[llength $members] / 2}] 1]
+        set best {}
+        for {set other 0} {$other < $count} {incr other} {
+            set enders [lsearch -all [lmap member [lindex $bands $other] { can_end $member }] 1]
+            if {$other == $band || [llength $enders] < 2} continue
+            foreach index $enders {
+                set distance [expr {abs([lindex $bands $other $index 1] - $middle)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $other $index]
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "chain [expr {$chain + $band}] has no flop with a reset that may end it"
+        }
+        lassign $best distance other index
+        lset bands $band [concat $members [list [lindex $bands $other $index]]]
+        lset bands $other [lreplace [lindex $bands $other] $index $index]
+        puts "Scan chain [expr {$chain + $band}]: takes an end flop from chain [expr {$chain + $other}]"
+    }
+
+    foreach members $bands {
         set half [expr {[llength $members] / 2}]
         set order [concat \
             [lsort -integer -index 0 [lrange $members 0 [expr {$half - 1}]]] \
