@@ -61,10 +61,11 @@ until both clocks run.
 Event                          Outcome
 =============================  =================================================================
 ``stream_rst_n`` low           ``s_axis_tready`` low. The FIFO is flushed on both sides. The packet
-                               router drops the packet it was passing, so a half that was loading
-                               returns to empty. Packets whose words were in the FIFO can be
-                               lost. The packet that is cut sets no error flag. The cores keep
-                               running.
+                               router drops the packet it was passing, and every core drops the
+                               items that wait at its loader, so a half that was loading returns
+                               to empty. Packets whose words were in the FIFO, or whose items
+                               still wait at a core, can be lost. The packet that is cut sets no
+                               error flag. The cores keep running.
 ``core_rst_n`` low             Every core is halted and cleared (below), at the second or third
                                ``core_clk`` edge after the fall, so ``core_clk`` must run; a
                                memory write already under way completes. The output stream is

@@ -828,57 +828,72 @@ delay words and the shadow rule) and rejects a program that breaks one. Test
 inputs that the project writes itself are in tests/cases/.
 
 The testbench ``fluorite_tb`` is written from this specification and the
-interface specification by someone other than the RTL's author. It has thirteen
-runs, each selected by ``+test=NAME``, all under 40 seconds of RTL simulation
-together, and each with a watchdog. Sign-off takes at most twelve runs, so
-design.json gives ``+test=startup,status_pc``, which runs both from reset one
-after the other.
+interface specification by someone other than the RTL's author. It has eighteen
+runs, each selected by ``+test=NAME`` and each with a watchdog. Sign-off takes
+at most twelve runs, so design.json gives three entries that name several runs,
+which run from reset one after the other: ``+test=startup,status_pc,saturation,saturation_status``,
+``+test=halves,output_rate,status_capture`` and ``+test=stream_reset,stream_flush``.
 
-================  ==============================================================================
-Run               Covers
-================  ==============================================================================
-workload          the 64-tap FIR on all cores with X halves streamed continuously. Prints
-                  ``FIGURE fir_cycles_per_sample X`` for the worst core over a steady-state window
-                  of whole halves, and gives the full-load activity
-partial           core 0 on the 8-bit absolute-difference motion search, the others halted,
-                  for the partial-load activity
-idle              all cores halted, clocks running, no traffic after set-up, for the idle
-                  activity
-units             directed programs for every unit: MAC modes, ALU operations and lanes, pack
-                  operations and shifts, all 16 switch patterns, AGU linear, modulo,
-                  bit-reversed, jump and reload, nested loops (four deep, one-word loop, shared
-                  end word, 256 passes), output end marks and the 16-word auto-close, and the
-                  MACs and the absolute-difference sum driven past their 40-bit and 16-bit lane
-                  limits in plain, q15 and lane modes
-startup           all cores loaded and started straight after reset, and a broadcast of
-                  program, data and control to halted cores
-status_pc         the program counter in the status word of every core, each from its own
-                  origin: after reset, at a halt word in straight-line code and at a loop's
-                  end word with a pass to go and on the last pass, by a halt command, by
-                  ``sb_halt_req`` and a restart that it holds with START_PC written again
-                  while it holds, while the core waits on a half, in a running one-word loop
-                  with passes to go, after a program write behind a halt word, at a halt
-                  word at 511, at the fifth loop word, at a halt word that is a one-word
-                  loop's body, and with status and halt in one command
-halts             halts of a core waiting on an empty half and of a core stalled on a full
-                  queue, halt then program back to back, sideband halt and release at many
-                  points of a looping program with results equal to the uninterrupted run,
-                  control-word halt and resume
-stalls            half waits and queue-full stalls at every word position of a loop, including
-                  a one-word loop and a loop end word
-halves            claims and releases with core writes, a loader waiting on a claimed half, a
-                  result leaving the core while a younger word waits for the next half
-errors            configuration to a running core, data for a full half of a halted core,
-                  LENGTH and RANGE errors, clear errors, status command, headers whose core
-                  mask is empty
-backpressure      ``m_axis_tready`` held low and toggled while all cores stream results, and
-                  gaps in ``s_axis_tvalid``
-core_reset        ``core_rst_n`` alone in mid-traffic, on a tlast word and as a pulse shorter
-                  than a clock period, with an access in the first cycle after release
-stream_reset      ``stream_rst_n`` alone in mid-traffic, with pulses shorter than a stream_clk
-                  period and between stream edges, and an access in the first cycle after
-                  release
-================  ==============================================================================
+==================  ==============================================================================
+Run                 Covers
+==================  ==============================================================================
+workload            the 64-tap FIR on all cores with X halves streamed continuously. Prints
+                    ``FIGURE fir_cycles_per_sample X`` for the worst core over a steady-state window
+                    of whole halves, and gives the full-load activity
+partial             core 0 on the 8-bit absolute-difference motion search, the others halted,
+                    for the partial-load activity
+idle                all cores halted, clocks running, no traffic after set-up, for the idle
+                    activity
+units               directed programs for every unit: MAC modes, ALU operations and lanes, pack
+                    operations and shifts, all 16 switch patterns, AGU linear, modulo,
+                    bit-reversed, jump and reload, nested loops (four deep, one-word loop, shared
+                    end word, 256 passes), output end marks and the 16-word auto-close, and the
+                    MACs and the absolute-difference sum driven past their 40-bit and 16-bit lane
+                    limits in plain, q15 and lane modes
+startup             all cores loaded and started straight after reset, and a broadcast of
+                    program, data and control to halted cores
+status_pc           the program counter in the status word of every core, each from its own
+                    origin: after reset, at a halt word in straight-line code and at a loop's
+                    end word with a pass to go and on the last pass, by a halt command, by
+                    ``sb_halt_req`` and a restart that it holds with START_PC written again
+                    while it holds, while the core waits on a half, in a running one-word loop
+                    with passes to go, after a program write behind a halt word, at a halt
+                    word at 511, at the fifth loop word, at a halt word that is a one-word
+                    loop's body, and with status and halt in one command
+halts               halts of a core waiting on an empty half and of a core stalled on a full
+                    queue, halt then program back to back, sideband halt and release at many
+                    points of a looping program with results equal to the uninterrupted run,
+                    control-word halt and resume
+stalls              half waits and queue-full stalls at every word position of a loop, including
+                    a one-word loop and a loop end word
+halves              claims and releases with core writes, a loader waiting on a claimed half, a
+                    result leaving the core while a younger word waits for the next half
+errors              configuration to a running core, data for a full half of a halted core,
+                    LENGTH and RANGE errors, clear errors, status command, headers whose core
+                    mask is empty
+backpressure        ``m_axis_tready`` held low and toggled while all cores stream results, and
+                    gaps in ``s_axis_tvalid``
+core_reset          ``core_rst_n`` alone in mid-traffic, on a tlast word and as a pulse shorter
+                    than a clock period, with an access in the first cycle after release
+stream_reset        ``stream_rst_n`` alone in mid-traffic, with pulses shorter than a stream_clk
+                    period and between stream edges, and an access in the first cycle after
+                    release
+stream_flush        ``stream_rst_n`` alone while items wait at a core: a long data packet for a
+                    running core's full half, a broadcast to a core with a full half and one with
+                    an empty half, and whole data and program packets queued at the loader. Each
+                    core must then answer a status command, load its other half and run to its
+                    halt word, and nothing that waited may act
+saturation          the sticky saturation flag: a FIR that leaves it clear, packs on each side of
+                    every limit at every width, and a clamp in the cycle of a clear errors
+                    command, with the sideband, a run, a halt, a restart and ``core_rst_n``
+saturation_status   the saturation flag in status packets that the model writes, from halted
+                    cores
+output_rate         four result packets waiting in the queues leave at one word a cycle once
+                    ``m_axis_tready`` rises, with one cycle allowed at each change of core
+status_capture      a status request and a newly set error flag in the cycle in which the output
+                    merge takes a status word, over the phases of the two clocks: a further
+                    status packet must show the new state
+==================  ==============================================================================
 
 The generator writes its vectors under tb/vectors/CASE/, and the testbench reads
 them with ``$readmemh`` from the project root. Each file has one word a line in
