@@ -352,6 +352,10 @@ for a pulse of any length, including one shorter than a clock period of either
 domain, and no stale write pointer survives a short reset (design review, case
 S4). After ``core_rst_n`` alone the write side discards the rest of the packet
 in flight up to its tlast. The next word that the router sees is then a header.
+After ``stream_rst_n`` alone the router sends one abort item to every core, and
+each loader obeys it as soon as it reaches its input, whatever waits at its
+head: its entries empty, its open packet ends and a half that was loading
+returns to empty.
 
 The only crossings are the two Gray pointers, the flush requests and
 acknowledges, and the two resets. They are listed for the crossing check.
