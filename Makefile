@@ -164,12 +164,15 @@ check-final: $(RESULTS)/6_final.def $(RESULTS)/2_floorplan.def
 	    CHECK_LEFS="$(LEFS)" $(OPENROAD) flow/check_placement.tcl
 
 # The same check on a copy with a memory moved into the north pin window, and on a floorplan with a
-# twentieth of its cells taken out, each of which must fail there
+# twentieth of its cells taken out, each of which must fail there. The first and the spare cells'
+# case read signoff/pending as the layout's check does, so that each fails on its own fault alone;
+# the short outline reads no listing, since a listed utilization would stand open there.
 check-bad: $(RESULTS)/3_place.def $(RESULTS)/2_floorplan.def
 	mkdir -p $(BUILD)/check
 	CASE_DEF=$< CASE_OUT=$(BUILD)/check/memory_in_window.def CASE_LEFS="$(LEFS)" \
 	    $(OPENROAD) tests/cases/memory_in_window.tcl
-	CHECK_DEF=$(BUILD)/check/memory_in_window.def CHECK_FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def CHECK_CONFIG=flow/config.mk \
+	CHECK_DEF=$(BUILD)/check/memory_in_window.def CHECK_FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def CHECK_PENDING=signoff/pending \
+	    CHECK_CONFIG=flow/config.mk \
 	    CHECK_LEFS="$(LEFS)" $(OPENROAD) flow/check_placement.tcl > $(BUILD)/check/memory_in_window.log 2>&1; \
 	    status=$$?; grep -E '^FAIL|CHECK' $(BUILD)/check/memory_in_window.log; \
 	    test $$status -ne 0 && grep -q '^FAIL .*clear of the pin windows' $(BUILD)/check/memory_in_window.log
@@ -180,7 +183,8 @@ check-bad: $(RESULTS)/3_place.def $(RESULTS)/2_floorplan.def
 	    status=$$?; grep -E '^FAIL|CHECK' $(BUILD)/check/outline_short_of_cells.log; \
 	    test $$status -ne 0 && grep -q '^FAIL outline at .* utilization' $(BUILD)/check/outline_short_of_cells.log
 	CASE_DEF=$< CASE_OUT=$(BUILD)/check/spare_faults.def CASE_LEFS="$(LEFS)" $(OPENROAD) tests/cases/spare_faults.tcl
-	CHECK_DEF=$(BUILD)/check/spare_faults.def CHECK_FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def CHECK_CONFIG=flow/config.mk \
+	CHECK_DEF=$(BUILD)/check/spare_faults.def CHECK_FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def CHECK_PENDING=signoff/pending \
+	    CHECK_CONFIG=flow/config.mk \
 	    CHECK_LEFS="$(LEFS)" $(OPENROAD) flow/check_placement.tcl > $(BUILD)/check/spare_faults.log 2>&1; \
 	    status=$$?; grep -E '^FAIL|CHECK' $(BUILD)/check/spare_faults.log; \
 	    test $$status -ne 0 && grep -q '^FAIL spare groups present, 71 of 72' $(BUILD)/check/spare_faults.log \
