@@ -5,8 +5,43 @@ Fluorite-DSP is delivered as one hard macro, ``fluorite``, of 4484.16 x 1134.00
 um in IHP SG13G2, with four cores. This note gives what the chip needs to place,
 power, clock, time and test it. The ports and their behaviour are in the
 interface specification, and the design in the specification. Every figure
-below names the run that gave it: release-2.1 for what ECO 2 changed, and
-release-2.0 for the rest, which ECO 2 left as it was.
+below is from release 3.0's layout (run record release-3.0) unless it names
+another run.
+
+Release 3.0
+-----------
+
+Release 3.0 is a full implementation of RTL that mends four defects of
+release 2.1 and holds its saturation flag in the sources (release notes,
+Release 3.0). Software sees the status word of release 2.1, and the ports
+keep their timing budgets. It keeps release 1.1's outline, pins, pin order,
+layers and supply straps, so the chip places and wires it as before. Every
+cell and wire inside is new, and the spare groups stand where release 2.0's
+grid put them.
+
+================================  ===============================================================
+View                              Release 3.0
+================================  ===============================================================
+Pins, outline, supply straps      stay: release 1.1's
+``fluorite.lef``                  take again: every line equals release 1.1's LEF but the pins'
+                                  antenna figures (``ANTENNA*``), which follow the new routing
+                                  to each pin, so the chip's antenna check needs this LEF
+``constraints/fluorite_*.sdc``    stay: the committed constraints did not change
+All base layers, metal and vias   take again: every mask is new
+``fluorite.gds``                  take again
+``fluorite.v``, ``fluorite.def``  take again
+``fluorite_*.spef``               take again, all three corners
+``fluorite_*.lib``                take again, all three corners, each from its own SPEF
+``fluorite_func.sdc``,            take again: the budgets are the same, but the register
+``fluorite_shift.sdc``            that they count from is chosen again on each layout
+Scan test                         take again: every chain is new (section Test)
+================================  ===============================================================
+
+Two changes reach the chip's side of the ports. The output gives one word a
+cycle while packets wait, where releases up to 2.1 gave one body word every
+second cycle, so a sink that holds ``m_axis_tready`` high sees ``m_axis_tvalid``
+high for whole packets. After ``stream_rst_n`` alone, every core also drops the
+items that wait at its loader (interface specification, section Resets).
 
 Release 2.1
 -----------
@@ -127,7 +162,7 @@ Group     Ports                            Levels  Clock       Flops     Registe
 ========  ===============================  ======  ==========  ========  ===================================
 Stream    ``s_axis_tdata[31:0]`` in        0       stream_clk  512       FIFO words, each gated
 in        ``s_axis_tlast`` in              0-2     stream_clk  18        FIFO words, packet state
-          ``s_axis_tvalid`` in             3-7     stream_clk  29        FIFO word gates, write pointer
+          ``s_axis_tvalid`` in             2-7     stream_clk  29        FIFO word gates, write pointer
           ``s_axis_tready`` out            0       stream_clk  1         ``u_stream_fifo.s_axis_tready``
 Stream    ``m_axis_tdata[31:0]``,          0       core_clk    33        output slice data register
 out       ``m_axis_tlast`` out
@@ -137,14 +172,13 @@ Sideband  ``sb_halt_req[3:0]`` in          0       core_clk    4         ``halt_
           ``sb_halted[3:0]``,              0       core_clk    5         ``sb_halted``, ``sb_error``
           ``sb_error`` out
 Scan      ``scan_in``, ``scan_out``        0       either      1 each    first and last flop of each chain
-          ``scan_en``, ``scan_mode`` in    0, 1    both        all       every flop and clock gate
-Resets    ``core_rst_n``,                  0-1     own domain  all       reset synchronizer, then the
-          ``stream_rst_n``                                               scan bypass multiplexer
+          ``scan_en``, ``scan_mode`` in    0, 1-5  both        all       every flop and clock gate
+Resets    ``core_rst_n``,                  0-5,    own domain  all       reset synchronizer, then the
+          ``stream_rst_n``                 0-1                           scan bypass multiplexer
 ========  ===============================  ======  ==========  ========  ===================================
 
 Levels counts the logic cells between the pin and the register, buffers aside.
-No path runs from an input straight to an output (``make port-registers``, run
-record release-2.0).
+No path runs from an input straight to an output (``make port-registers``).
 
 Power
 -----
@@ -156,39 +190,38 @@ chip joins them from TopMetal2 straps that cross them, with
 ``add_pdn_connect`` alone in a macro grid.
 
 The block's own static IR drop was judged with the supply fed where such
-TopMetal2 straps would cross, one row every 200 um (five rows), and is 0.127% on
-VDD and 0.118% on VSS at full load (run record release-2.0). The 3% of the
+TopMetal2 straps would cross, one row every 200 um (five rows), and is 0.104% on
+VDD and 0.100% on VSS at full load. The 3% of the
 specification then leaves the rest for the chip's grid, as long as the chip
 feeds at least as densely.
 
 The power of the three testbench runs, on the routed netlist with each
-corner's parasitics (run record release-2.0), in mW:
+corner's parasitics, in mW:
 
 ========  =========================  =============  ===============  ===============
 Run       What runs                  Corner         Cells            Memories
 ========  =========================  =============  ===============  ===============
-Full      all cores on a 64-tap FIR  slow           40.166           37.053
-load                                 typical        48.948           45.659
-Partial   core 0 on an 8-bit         slow           11.695 (0.291)   13.769
-          search, the others halted  typical        14.317 (0.292)   16.956
-Idle      all cores halted, clocks   slow           5.904 (0.147)    0.026
-          running                    typical        7.315 (0.149)    0.004
+Full      all cores on a 64-tap FIR  slow           40.238           37.056
+load                                 typical        48.924           45.663
+Partial   core 0 on an 8-bit         slow           11.399 (0.283)   13.793
+          search, the others halted  typical        13.916 (0.284)   16.986
+Idle      all cores halted, clocks   slow           5.526 (0.137)    0.026
+          running                    typical        6.822 (0.139)    0.004
 ========  =========================  =============  ===============  ===============
 
 The ratios to full load are in brackets. The slow corner is 1.08 V and 125 C,
 the typical 1.2 V and 25 C. At full load and the slow corner the block draws
-71.5 mA from VDD, which returns through VSS: 37.2 mA for the standard cells,
-of which 10.3 mA for the clock network, and 34.3 mA for the memories (run
-record release-2.0). These are averages over the run, power over the supply
+71.6 mA from VDD, which returns through VSS: 37.3 mA for the standard cells,
+of which 9.9 mA for the clock network, and 34.3 mA for the memories. These
+are averages over the run, power over the supply
 voltage. Peaks within a cycle were not analysed.
 
 The same static analysis gives the current of every segment and via of the
 grid, which ``make em-check`` holds to the technology LEF's DC current
-density limits. The worst element uses 28% of its limit, a cell's Metal1
-supply pin judged at the layer's least width. The rails use at most 10.6%,
-the via stacks from the rails 4.4%, the Metal5 straps 3.3%, TopVia1 2.9%, the
-memories' Metal4 pins 1.8% and the TopMetal1 straps 0.8% (run record
-release-2.0). The limits are the kit's averages at 105 C, and the margins
+density limits. The worst element uses 24% of its limit, a cell's Metal1
+supply pin judged at the layer's least width. The rails use at most 8.9%,
+the via stacks from the rails 3.6%, the Metal5 straps 3.3%, TopVia1 2.9%, the
+memories' Metal4 pins 1.8% and the TopMetal1 straps 0.8%. The limits are the kit's averages at 105 C, and the margins
 leave room for their derating at 125 C.
 
 Clocks and resets
@@ -199,23 +232,23 @@ other, and each has its own tree inside the block. Both reach the registers
 through the block's tree, so the chip must time the block with propagated
 clocks. The insertion delay from the clock pin to the register clock pins, in
 ns with the functional constraints' 5% late derate, each corner with its own
-parasitics (run record release-2.0):
+parasitics:
 
 ==========  =========  =========  =====  =====  =====  =====
 Clock       Corner     Registers  Min    Mean   Max    Skew
 ==========  =========  =========  =====  =====  =====  =====
-core_clk    slow       10369      2.672  2.773  2.955  0.283
-core_clk    typical    10369      1.701  1.771  1.869  0.168
-core_clk    fast       10369      1.154  1.215  1.278  0.125
-stream_clk  slow       561        0.778  0.795  0.811  0.033
-stream_clk  typical    561        0.501  0.511  0.520  0.019
-stream_clk  fast       561        0.344  0.354  0.363  0.019
+core_clk    slow       10577      2.688  2.798  2.976  0.287
+core_clk    typical    10577      1.699  1.771  1.877  0.178
+core_clk    fast       10577      1.151  1.205  1.267  0.116
+stream_clk  slow       561        0.774  0.792  0.821  0.047
+stream_clk  typical    561        0.499  0.510  0.537  0.038
+stream_clk  fast       561        0.344  0.354  0.378  0.035
 ==========  =========  =========  =====  =====  =====  =====
 
-The memories' clock pins are reached earlier on purpose, 2.157 to 2.404 ns at
-the slow corner and 0.950 to 1.076 ns at the fast one. The registers on the
-port paths lie within 0.165 ns of their mean at the slow corner, and within
-0.038 ns at the fast one (sign-off's port skew). The 72 spare flops have their
+The memories' clock pins are reached earlier on purpose, 2.131 to 2.464 ns at
+the slow corner and 0.938 to 1.064 ns at the fast one. The registers on the
+port paths lie within 0.170 ns of their mean at the slow corner, and within
+0.059 ns at the fast one, in either mode (sign-off's port skew). The 72 spare flops have their
 clocks tied low and are not counted.
 
 Both resets are asserted asynchronously and released through a synchronizer
@@ -259,8 +292,8 @@ delay off every arc, so the block must be timed with propagated clocks.
 ``make views-models`` times a wrapper that holds the block through its model,
 with the specification's port budgets, and compares every port's setup and hold
 slack with the block's own timing on the routed netlist and the same corner's
-SPEF. At the slow corner the two differ by at most 6.1 ps and at the fast corner
-by 1.5 ps, against a bound of 10 ps (run record release-2.0). A model written from
+SPEF. At the slow corner the two differ by at most 7.8 ps and at the fast corner
+by 3.4 ps, against a bound of 10 ps. A model written from
 the wrong corner's SPEF differs by 60 to 240 ps and fails. The reset ports are
 not compared, since their bound is a maximum delay without clock latency, which
 a model arc can't hold.
@@ -286,16 +319,8 @@ Test
 ----
 
 Every flop of the design is a scan flop on one of 16 chains, 14 on ``core_clk``
-(740 or 741 flops in release 2.0) and 2 on ``stream_clk`` (280 and 281 flops).
-Release 2.0's 72 spare flops are on none. Release 2.1 puts its four flags
-into chains 6, 10, 11 and 12, so those are 742, 742, 741 and 742 flops long,
-and the longest chain one shift longer than in release 2.0; its 68 unused
-spare flops are on none (run record release-2.1). Each flag sits ahead of a
-flop on its own clock leaf: core 0's between ``a_y_op[1]`` and
-``u_loader.program_write``, core 1's between ``w_write[10]`` and
-``u_core_regs.flush``, core 2's between core 3's ``u_loader.program_word[57]``
-and its own ``x_write_enable``, and core 3's between ``m_write[3]`` and
-``u_loader.program_write``. Each chain runs from
+(755 or 756 flops) and 2 on ``stream_clk`` (279 and 282 flops). The 72 spare
+flops are on none. Each chain runs from
 ``scan_in[N]`` to ``scan_out[N]`` and keeps to one clock, so no lockup latch is
 needed. For shift, hold ``scan_mode`` and ``scan_en`` high and run both clocks
 at 25 MHz. ``scan_mode`` hands every flop's reset to the reset ports past the
