@@ -1,6 +1,90 @@
 Fluorite-DSP release notes
 ==========================
 
+Release 3.0
+-----------
+
+Release 3.0 of the ``fluorite`` hard macro is the block of the chip's next
+revision: a full implementation of RTL that mends four defects of release 2.1
+and holds release 2.1's saturation flag in the sources (specification,
+section RTL freeze). It keeps release 1.1's outline, pins, pin order, layers
+and supply straps, so the chip places and wires it as before, and it carries
+72 groups of spare cells. Software sees the status word of release 2.1.
+
+From a clean checkout of commit 4737cc4, ``make signoff SIGNOFF_ARGS=--record``
+built the layout, ran the whole sign-off, built the views and ran the
+project's own checks, in 51 minutes (run record release-3.0). The verdict is
+SIGNOFF OPEN: 27 checks pass, and drc fails only on TopMetal2's global density
+(TM2.c), the chip's layer, as since release 1.1. ``signoff run
+signoff/fluorite.toml --release`` on the same build, beside the
+specification's lock, gave SIGNOFF FAIL on that rule alone, with 29 checks
+passing, the lock and the 22 recorded figures among them. The kit's extra DRC
+rules found no marker on the GDS. Every project check passed. The final DEF has the SHA-256 659fecf6..., and CI built the same
+file. Its figures are in runs/signoff.csv.
+
+=========================  ==========================  ==============================
+Figure                     Target                      Release 3.0
+=========================  ==========================  ==============================
+Setup, slow corner         7.692 ns (130 MHz)          +0.320 ns (func), +5.207 ns (shift)
+Hold, every corner         at least 0                  +0.087 ns, fast corner
+FIR throughput             at most 32 cycles a sample  32.0 on every core
+Cells                      about 100,000               75,498 from synthesis; 92,270 and
+                                                       1,368 spares in the layout
+Utilization                62% at the start            62.35% at the floorplan (missed)
+Static IR drop             at most 3% a rail           0.104% on VDD, 0.100% on VSS
+Electromigration           the technology LEF's        at most 24% of a limit
+                           DC limits
+Power, typical, workload   --                          86.86 mW (release 2.0: 86.84)
+Idle / partial power       at most 0.15 / 0.40         0.137 / 0.283 at the slow corner,
+                                                       0.139 / 0.284 at typical
+=========================  ==========================  ==============================
+
+What the chip takes again and what stays is in the integration notes, section
+Release 3.0.
+
+Open items
+~~~~~~~~~~
+
+- TM2.c, as since release 1.1: the chip must bring TopMetal2 to its global
+  density over the block.
+- The pins' antenna figures in the LEF differ from release 1.1's, since they
+  follow the new routing (``abstract_antenna`` in signoff/pending). The chip
+  takes release 3.0's LEF for its antenna check.
+- The held outline is filled to 62.35% at the floorplan, against 62% at the
+  start: the cells with scan grew by about 20,500 um2, and a 62% outline
+  would need about 5,119,000 um2 of die, over the 5,090,000 um2 allowed
+  (``placement_utilization`` in signoff/pending).
+- Setup at the slow corner is 88 ps under release 2.0's, on core 0's program
+  memory read path, whose clock leads its registers by 0.328 ns.
+- Not run: dynamic IR drop.
+
+Changes since release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- SAT in bit 25 of the status word is in the RTL, model, test cases, testbench
+  and vectors, as release 2.1's patches gave it.
+- A status request or a newly set error flag in the cycle in which the output
+  merge takes a status word sends a further status packet; it had been lost
+  (bench run status_capture).
+- The output merge moves one word a cycle while packets wait: each queue keeps
+  its head word in a register, and the merge pops into a two-entry buffer. It
+  had moved one body word every second cycle (bench run output_rate).
+- After ``stream_rst_n`` the router sends its abort to every core, and each
+  loader obeys it whatever waits at its head, so a packet that waited at a
+  core for a full half no longer keeps the core's input blocked (bench run
+  stream_flush; interface specification, section Resets).
+- No register behind a memory input has an asynchronous clear. The cores, bus
+  slices, router and the ``sb_halt_req`` register take a copy of the core
+  reset that asserts at a clock edge; the FIFO, the output merge,
+  ``sb_halted`` and ``sb_error`` keep the immediate one. A core reset asserted
+  during a memory write could before write a word at another address (``make
+  memory-inputs``; specification, section Core reset and the memories).
+- ECO 2's stage, checks and sign-off left the build and CI; they run with the
+  Makefile of commit f0ce1dd.
+- The global route's overflow gate reads the congestion report through
+  tools/route_overflow.sh, which sets aside a report that holds an earlier
+  route's markers, with a failing case in CI.
+
 Release 2.1
 -----------
 
@@ -174,6 +258,8 @@ gives the release bars.
 =======  =========  =====================================================  ====================
 Release  Commit     Commands                                               Last rebuilt by run
 =======  =========  =====================================================  ====================
+3.0      4737cc4    ``make signoff``, then ``signoff run                   release-3.0
+                    signoff/fluorite.toml --release``
 2.1      d9a97a1    ``make signoff`` (builds release 2.0 and ECO 2 on      release-2.1 (ECO 2's
                     it), then ``signoff run signoff/fluorite-eco2.toml     steps on release
                     --release``                                            2.0's layout)

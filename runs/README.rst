@@ -33,6 +33,7 @@ eco1             6f6a345 +  GDS         +0.346 f   0         +0.036  0         0
 release-1.2      2b3b6df    sign-off    +0.441     0         +0.042  0         1    5.085 (1.428)
 release-2.0      547df17    sign-off    +0.408     0         +0.076  0         1    5.085 (1.459)
 release-2.1      fb92ada +  sign-off    +0.294     0         +0.077  0         1    5.085 (1.459)
+release-3.0      4737cc4    sign-off    +0.320     0         +0.087  0         1    5.085 (1.481)
 ===============  =========  ==========  =========  ========  ======  ========  ===  =============
 
 "26cbab9 +" and "9ccc6e8 +" are those commits with the work tree's
@@ -107,3 +108,7 @@ Records
   checks with the list of used spares, the base layers and the LEF against
   release 2.0's, the idle power miss, why release 2.0's idle ratio rose, and
   the model's START_PC fix.
+- ``release-3.0.rst``: ``make signoff`` from a clean checkout of release 3.0's
+  RTL on release 1.1's outline: SIGNOFF OPEN with TM2.c, the floorplan's
+  utilization over 62% and why the outline stays, the memory input check, the
+  power ratios, the LEF against release 1.1's, and the release bars.
