@@ -19,8 +19,11 @@ SIGNOFF OPEN: 27 checks pass, and drc fails only on TopMetal2's global density
 signoff/fluorite.toml --release`` on the same build, beside the
 specification's lock, gave SIGNOFF FAIL on that rule alone, with 29 checks
 passing, the lock and the 22 recorded figures among them. The kit's extra DRC
-rules found no marker on the GDS. Every project check passed. The final DEF has the SHA-256 659fecf6..., and CI built the same
-file. Its figures are in runs/signoff.csv.
+rules found no marker on the GDS. Every project check passed. Release 3.0 is
+commit 8557a18: the commits after 4737cc4 change documents, the recorded
+figures and the wording of a pending row, and no file that the layout reads.
+CI on 85adb48 built the same final DEF (SHA-256 659fecf6...). Its figures are
+in runs/signoff.csv.
 
 =========================  ==========================  ==============================
 Figure                     Target                      Release 3.0
@@ -258,7 +261,7 @@ gives the release bars.
 =======  =========  =====================================================  ====================
 Release  Commit     Commands                                               Last rebuilt by run
 =======  =========  =====================================================  ====================
-3.0      4737cc4    ``make signoff``, then ``signoff run                   release-3.0
+3.0      8557a18    ``make signoff``, then ``signoff run                   release-3.0
                     signoff/fluorite.toml --release``
 2.1      d9a97a1    ``make signoff`` (builds release 2.0 and ECO 2 on      release-2.1 (ECO 2's
                     it), then ``signoff run signoff/fluorite-eco2.toml     steps on release

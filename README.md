@@ -50,7 +50,7 @@ commit 4737cc4 (run record release-3.0).
 
 ## Status
 
-Release 3.0 is the block of the chip's next revision: the layout built again
+Release 3.0, commit 8557a18, is the block of the chip's next revision: the layout built again
 from RTL that mends four defects of release 2.1 and holds ECO 2's saturation
 flag in the sources (specification, section RTL freeze). A status request in
 the cycle in which the output merge takes a status word is no longer lost; the
