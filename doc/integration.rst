@@ -255,7 +255,7 @@ Both resets are asserted asynchronously and released through a synchronizer
 in their own domain. Inside the block they need no timing beyond a bounded
 delay of one core clock period. The cores take ``core_rst_n`` at a clock edge,
 two or three ``core_clk`` cycles after it falls, so ``core_clk`` must run for
-at least three cycles while the reset is low.
+at least three cycles after the fall; the pulse itself may be of any length.
 
 Timing views
 ------------
