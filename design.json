@@ -69,7 +69,7 @@
       "+test=startup,status_pc,saturation,saturation_status",
       "+test=halts",
       "+test=stalls",
-      "+test=halves,output_rate,status_capture",
+      "+test=halves,output_rate,status_capture,status_halt",
       "+test=errors",
       "+test=backpressure",
       "+test=core_reset",

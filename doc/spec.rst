@@ -841,11 +841,11 @@ delay words and the shadow rule) and rejects a program that breaks one. Test
 inputs that the project writes itself are in tests/cases/.
 
 The testbench ``fluorite_tb`` is written from this specification and the
-interface specification by someone other than the RTL's author. It has eighteen
+interface specification by someone other than the RTL's author. It has nineteen
 runs, each selected by ``+test=NAME`` and each with a watchdog. Sign-off takes
 at most twelve runs, so design.json gives three entries that name several runs,
 which run from reset one after the other: ``+test=startup,status_pc,saturation,saturation_status``,
-``+test=halves,output_rate,status_capture`` and ``+test=stream_reset,stream_flush``.
+``+test=halves,output_rate,status_capture,status_halt`` and ``+test=stream_reset,stream_flush``.
 
 ==================  ==============================================================================
 Run                 Covers
@@ -906,6 +906,10 @@ output_rate         four result packets waiting in the queues leave at one word 
 status_capture      a status request and a newly set error flag in the cycle in which the output
                     merge takes a status word, over the phases of the two clocks: a further
                     status packet must show the new state
+status_halt         status and halt in one command while a status packet of the core waits
+                    behind a full output, with ``m_axis_tready`` rising at each of 24 cycles
+                    around the command: the last status packet must show running 0 and
+                    halted 1 and equal a later status command's word
 ==================  ==============================================================================
 
 The generator writes its vectors under tb/vectors/CASE/, and the testbench reads

@@ -2188,7 +2188,7 @@ module fluorite_tb;
           quiet_period(400);
         end
         "saturation_status": run_vector_case("saturation_status");
-        "output_rate", "status_capture": run_output_test(test_name);
+        "output_rate", "status_capture", "status_halt": run_output_test(test_name);
         default: fail($sformatf("unknown run %s", test_name));
       endcase
     end

@@ -82,24 +82,13 @@
     end
   endfunction
 
-  task automatic run_status_capture();
+  // Every core runs from WAIT_ADDRESS and waits there, with no status packet sent yet.
+  task automatic start_waiting_cores();
     logic [63:0] wait_word;
     logic [31:0] body [$];
-    logic [31:0] words [$];
-    real         phase;
-    int          start;
-    int          core;
-    int          single_packets;
-    int          double_packets;
 
-    source_gap_pct   = 0;
-    sink_ready_pct   = 100;
-    sink_hold_low    = 1'b0;
-    compare_mode     = MODE_WORDS;
-    status_loose     = 1'b1;
-    errors_forbidden = 1'b0;
-    power_on_reset();
-
+    // the words that earlier runs sent before their reset
+    status_seen.delete();
     wait_word = '0;
     wait_word[CW_XAGU_AR +: 2] = 2'd0;
     wait_word[CW_XAGU_OP +: 2] = AGU_READ0;
@@ -115,13 +104,32 @@
     body.delete();
     body.push_back(32'((1 << CMD_RUN) | (1 << CMD_RESTART)));
     queue_packet(input_header(KIND_CONTROL, ALL_CORES, REG_CMD, 1), body, 16'd0);
-    wait_input_taken("status_capture, set-up");
+    wait_input_taken({test_name, ", set-up"});
     core_cycles(50);
     if (sb_halted != '0 || sb_error || status_seen.size() != 0) begin
       fail($sformatf("after the set-up sb_halted is %b, sb_error %b and %0d status packets were sent",
                      sb_halted, sb_error, status_seen.size()));
       finish_run();
     end
+  endtask
+
+  task automatic run_status_capture();
+    logic [31:0] body [$];
+    logic [31:0] words [$];
+    real         phase;
+    int          start;
+    int          core;
+    int          single_packets;
+    int          double_packets;
+
+    source_gap_pct   = 0;
+    sink_ready_pct   = 100;
+    sink_hold_low    = 1'b0;
+    compare_mode     = MODE_WORDS;
+    status_loose     = 1'b1;
+    errors_forbidden = 1'b0;
+    power_on_reset();
+    start_waiting_cores();
 
     // Each try sends a status command, then START_PC, which a running core refuses with error
     // RUNNING, and MODE, dropped with it. The items reach the core a few cycles apart, so the
@@ -288,9 +296,127 @@
     quiet_period(200);
   endtask
 
+  // status_halt
+
+  // A status packet of core c waits while the output is held, with the output merge's buffer and
+  // the port register full of the other cores' status packets. Status and halt then come in one CMD
+  // write, and m_axis_tready rises a number of core cycles after its packet has been taken, stepped
+  // over the cycles in which the write acts. The last status packet of core c after the command
+  // must show the halt as acted (running 0, halted 1) and equal the word of a later status command
+  // to the halted core. An earlier packet may show the state before.
+  localparam int HALT_TRIES   = 48;
+  localparam int HALT_OFFSETS = 24;
+
+  task automatic run_status_halt();
+    logic [31:0] body [$];
+    logic [31:0] words [$];
+    logic [31:0] last_word;
+    logic [3:0]  others;
+    int          start;
+    int          core;
+    int          offset;
+    int          single_packets;
+    int          double_packets;
+
+    source_gap_pct   = 0;
+    sink_ready_pct   = 100;
+    sink_hold_low    = 1'b0;
+    compare_mode     = MODE_WORDS;
+    status_loose     = 1'b1;
+    errors_forbidden = 1'b1;
+    power_on_reset();
+    start_waiting_cores();
+    if (NUM_CORES < 3) begin
+      fail($sformatf("status_halt fills the output with two other cores' status packets, and has %0d cores",
+                     NUM_CORES));
+      finish_run();
+    end
+
+    single_packets = 0;
+    double_packets = 0;
+    for (int attempt = 0; attempt < HALT_TRIES; attempt++) begin
+      core   = attempt % NUM_CORES;
+      offset = attempt % HALT_OFFSETS;
+      others = ALL_CORES & ~4'(1 << core);
+
+      // the other cores' status packets fill the merge while the output is held
+      sink_hold_low = 1'b1;
+      core_cycles(4);
+      body.delete();
+      body.push_back(32'(1 << CMD_STATUS));
+      queue_packet(input_header(KIND_CONTROL, others, REG_CMD, 1), body, 16'd0);
+      wait_input_taken(test_name);
+      core_cycles(30);
+
+      // core c's status packet waits, then status and halt in one write
+      start = status_seen.size();
+      send_command(core, 32'(1 << CMD_STATUS));
+      core_cycles(20);
+      if (!m_axis_tvalid || status_seen.size() != start) begin
+        fail($sformatf("try %0d, core %0d: the output is not held full (tvalid %b, %0d status packets out)",
+                       attempt, core, m_axis_tvalid, status_seen.size() - start));
+      end
+      send_command(core, 32'((1 << CMD_STATUS) | (1 << CMD_HALT)));
+      core_cycles(offset);
+      sink_hold_low = 1'b0;
+      core_cycles(80);
+
+      status_words_since(core, start, words);
+      if (!sb_halted[core]) begin
+        fail($sformatf("try %0d (offset %0d), core %0d: sb_halted low after the halt", attempt, offset, core));
+      end
+      if (words.size() == 0 || words.size() > 2) begin
+        fail($sformatf("try %0d (offset %0d), core %0d: %0d status packets for the two commands", attempt,
+                       offset, core, words.size()));
+        last_word = 'x;
+      end else begin
+        last_word = words[words.size() - 1];
+        if (last_word[STATUS_RUNNING] || !last_word[STATUS_HALTED]) begin
+          fail($sformatf("try %0d (offset %0d), core %0d: %0d status packets, the last %h shows running %b, halted %b",
+                         attempt, offset, core, words.size(), last_word, last_word[STATUS_RUNNING],
+                         last_word[STATUS_HALTED]));
+        end
+        if (words.size() == 1) begin
+          single_packets++;
+        end else begin
+          double_packets++;
+        end
+      end
+
+      // a later status command to the halted core gives the same word
+      start = status_seen.size();
+      send_command(core, 32'(1 << CMD_STATUS));
+      core_cycles(40);
+      status_words_since(core, start, words);
+      if (words.size() != 1) begin
+        fail($sformatf("try %0d, core %0d: status command to the halted core gave %0d packets", attempt, core,
+                       words.size()));
+      end else if (words[0] !== last_word) begin
+        fail($sformatf("try %0d (offset %0d), core %0d: last status word %h after status and halt, %h from the halted core",
+                       attempt, offset, core, last_word, words[0]));
+      end
+
+      // the core runs again and waits where it stopped
+      send_command(core, 32'(1 << CMD_RUN));
+      core_cycles(20);
+      if (sb_halted[core]) begin
+        fail($sformatf("try %0d, core %0d: still halted after a run command", attempt, core));
+      end
+    end
+    note($sformatf("%0d tries: %0d with one status packet after status and halt, %0d with two",
+                   HALT_TRIES, single_packets, double_packets));
+
+    wait_until_done("status_halt");
+    quiet_period(200);
+    compare_mode = MODE_PACKETS;
+    status_loose = 1'b0;
+    errors_forbidden = 1'b0;
+  endtask
+
   task automatic run_output_test(string name);
     case (name)
       "status_capture": run_status_capture();
+      "status_halt": run_status_halt();
       "output_rate": run_output_rate();
       default: fail($sformatf("unknown run %s", name));
     endcase
