@@ -187,7 +187,9 @@ Halt, run and restart
 A halt from ``sb_halt_req`` or the CMD halt bit freezes the core in place. The
 root clock gate closes and the core's memory ports are deselected. Each word in
 flight keeps its stage, including a word that waits for a half or for the queue.
-``sb_halted`` rises the next cycle. Run opens the gate again, and the pipeline
+``sb_halted`` rises the next cycle. The status request of a CMD write reaches
+the output queue a cycle after the write, so that the status word shows what a
+halt or run in the same write has done, ``sb_halted`` included. Run opens the gate again, and the pipeline
 goes on as if it had not stopped, with any stall judged afresh. Because nothing
 is discarded, a halt can come at any point of a loop without losing or repeating
 a pass (design review, case S1). A halt word differs only in where it stops. The
@@ -1003,6 +1005,15 @@ the RTL before it:
 - ``core_rst_n`` could clear a register behind a memory input inside the
   memory's setup and hold window and write a word at another address (section
   Core reset and the memories, ``make memory-inputs``).
+
+Release 3.1 changes the RTL for one reason, with a test that fails on the RTL
+before it:
+
+- With status and halt in one CMD write while a status packet of the core was
+  already pending, the status word could be taken on the edge at which
+  ``halted`` rose, showing running 0 and halted 0, with no further packet. A
+  CMD write's status request now comes a cycle after the write (bench run
+  status_halt).
 
 Changes after tape-out
 ----------------------

@@ -71,7 +71,21 @@ module core_regs
 
   assign flags_kept     = do_clear ? 5'd0 : error_flags;
   assign flags_next     = flags_kept | error_set;
-  assign status_request = do_status || |(error_set & ~flags_kept);
+  assign status_request = status_command || |(error_set & ~flags_kept);
+
+  // The status request of a CMD write is raised in the cycle after the write. The write's halt or
+  // run sets stopped on the write's edge, and halted follows on the next edge. A status word that
+  // the output queue loads on that next edge is followed by a further packet, so the last word sent
+  // shows every field after the write has acted.
+  logic status_command;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_command <= 1'b0;
+    end else begin
+      status_command <= do_status;
+    end
+  end
 
   // SAT is sticky like the error flags, and a clamp at the edge of a clear leaves it set. It
   // requests no status packet and stays out of error.
