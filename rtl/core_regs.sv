@@ -61,6 +61,7 @@ module core_regs
   logic       saturated;
   logic [4:0] flags_kept;
   logic [4:0] flags_next;
+  logic       status_command;
 
   // CMD, in the order clear errors, send status, halt, run
   assign do_clear  = command_write && command_bits[CMD_CLEAR_ERR];
@@ -77,8 +78,6 @@ module core_regs
   // run sets stopped on the write's edge, and halted follows on the next edge. A status word that
   // the output queue loads on that next edge is followed by a further packet, so the last word sent
   // shows every field after the write has acted.
-  logic status_command;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_command <= 1'b0;
