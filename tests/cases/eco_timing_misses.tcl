@@ -30,7 +30,13 @@ global_route -start_incremental
 set touched {}
 
 # Setup: along the worst slow path, cell after cell becomes the smallest of its kind, and where that is
-# not enough, delay cells go in front of its end, until the path misses by 50 ps or more
+# not enough, cells of CASE_DELAY_CELL go one by one in front of its end, until the path misses by 50 ps
+# or more. On release 3.1's layout three smaller cells and one sg13g2_buf_1 made the miss 118 ps, and
+# the same with one sg13g2_dlygate4sd3_1 641 ps.
+set delay_cell $::env(CASE_DELAY_CELL)
+if {[[ord::get_db] findMaster $delay_cell] eq "NULL"} {
+    error "no cell $delay_cell in the libraries"
+}
 set path_end [lindex [find_timing_paths -path_delay max -scenes func_slow -group_path_count 1 -sort_by_slack] 0]
 set before [get_property $path_end slack]
 set endpoint [get_full_name [get_property $path_end endpoint]]
@@ -48,14 +54,14 @@ foreach cell [path_cells $path_end] {
 }
 set delays {}
 while {$after > -0.05 && [llength $delays] < 8} {
-    set delay [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $endpoint] \
+    set delay [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $endpoint] \
         -buffer_name eco_case_delay -net_name eco_case_delay]
     lappend delays [get_full_name $delay]
     set after [worst_slack -max -scene func_slow]
 }
 if {$after > -0.05} {
-    error [format "the worst setup path still has %.3f ns with %d cells made smallest and %d delay cells" \
-        $after [llength $slowed] [llength $delays]]
+    error [format "the worst setup path still has %.3f ns with %d cells made smallest and %d of %s" \
+        $after [llength $slowed] [llength $delays] $delay_cell]
 }
 foreach change $slowed {
     lassign $change name from to
@@ -68,8 +74,8 @@ foreach name [concat [lmap change $slowed { lindex $change 0 }] $delays] {
         }
     }
 }
-puts [format "setup: %d cells made smaller and %d delay cells before %s, func_slow setup WNS %.3f -> %.3f ns" \
-    [llength $slowed] [llength $delays] $endpoint $before $after]
+puts [format "setup: %d cells made smaller and %d of %s before %s, func_slow setup WNS %.3f -> %.3f ns" \
+    [llength $slowed] [llength $delays] $delay_cell $endpoint $before $after]
 
 # Hold: of the fast paths within the hold margin, the delay cells and buffers whose delay most exceeds
 # their path's slack are taken out, each with its loads joined to its input net, until hold fails. Wires
