@@ -329,10 +329,11 @@ grown outline of 4490.88 x 1122.66 um that the held outline replaces.
      - medium
      - The specification gives both counts: 62.04% by the outline script, 61.96%
        by the placement check without the floorplan's tie cells, and 63.9%
-       placed and 65.2% final with the spares. Release 3.0's cells read 62.35%
-       by the placement check, over the 62% start; the die-area limit keeps
-       the outline, and the miss stands in signoff/pending.
-     - placement check (run records release-2.0 and release-3.0)
+       placed and 65.2% final with the spares. Release 3.1's cells read 62.29%
+       by the placement check (release 3.0: 62.35%), over the 62% start; the
+       die-area limit keeps the outline, and the miss stands in
+       signoff/pending.
+     - placement check (run records release-2.0, release-3.0 and release-3.1)
    * - V3
      - One tie cell drives a group's 40 inputs, against the kit's default
        fanout limit of 8.

@@ -5,8 +5,37 @@ Fluorite-DSP is delivered as one hard macro, ``fluorite``, of 4484.16 x 1134.00
 um in IHP SG13G2, with four cores. This note gives what the chip needs to place,
 power, clock, time and test it. The ports and their behaviour are in the
 interface specification, and the design in the specification. Every figure
-below is from release 3.0's layout (run record release-3.0) unless it names
+below is from release 3.1's layout (run record release-3.1) unless it names
 another run.
+
+Release 3.1
+-----------
+
+Release 3.1 is a full implementation of release 3.0's RTL with one defect
+mended (release notes, Release 3.1): with status and halt in one CMD write,
+the last status packet of the core now always shows running 0 and halted 1,
+also when a status packet of that core was already waiting. Software sees the
+status word of release 2.1 otherwise, and the ports keep their timing budgets.
+It keeps release 1.1's outline, pins, pin order, layers and supply straps, so
+the chip places and wires it as before. Every cell and wire inside is new.
+
+================================  ===============================================================
+View                              Release 3.1
+================================  ===============================================================
+Pins, outline, supply straps      stay: release 1.1's
+``fluorite.lef``                  take again: every line equals release 1.1's LEF but the pins'
+                                  antenna figures (``ANTENNA*``), which follow the new routing
+                                  to each pin, so the chip's antenna check needs this LEF
+``constraints/fluorite_*.sdc``    stay: the committed constraints did not change
+All base layers, metal and vias   take again: every mask is new
+``fluorite.gds``                  take again
+``fluorite.v``, ``fluorite.def``  take again
+``fluorite_*.spef``               take again, all three corners
+``fluorite_*.lib``                take again, all three corners, each from its own SPEF
+``fluorite_func.sdc``,            take again: the budgets are the same, but the register
+``fluorite_shift.sdc``            that they count from is chosen again on each layout
+Scan test                         take again: every chain is new (section Test)
+================================  ===============================================================
 
 Release 3.0
 -----------
@@ -162,7 +191,7 @@ Group     Ports                            Levels  Clock       Flops     Registe
 ========  ===============================  ======  ==========  ========  ===================================
 Stream    ``s_axis_tdata[31:0]`` in        0       stream_clk  512       FIFO words, each gated
 in        ``s_axis_tlast`` in              0-2     stream_clk  18        FIFO words, packet state
-          ``s_axis_tvalid`` in             2-7     stream_clk  29        FIFO word gates, write pointer
+          ``s_axis_tvalid`` in             2-8     stream_clk  29        FIFO word gates, write pointer
           ``s_axis_tready`` out            0       stream_clk  1         ``u_stream_fifo.s_axis_tready``
 Stream    ``m_axis_tdata[31:0]``,          0       core_clk    33        output slice data register
 out       ``m_axis_tlast`` out
@@ -190,8 +219,8 @@ chip joins them from TopMetal2 straps that cross them, with
 ``add_pdn_connect`` alone in a macro grid.
 
 The block's own static IR drop was judged with the supply fed where such
-TopMetal2 straps would cross, one row every 200 um (five rows), and is 0.104% on
-VDD and 0.100% on VSS at full load. The 3% of the
+TopMetal2 straps would cross, one row every 200 um (five rows), and is 0.113% on
+VDD and 0.106% on VSS at full load. The 3% of the
 specification then leaves the rest for the chip's grid, as long as the chip
 feeds at least as densely.
 
@@ -201,26 +230,26 @@ corner's parasitics, in mW:
 ========  =========================  =============  ===============  ===============
 Run       What runs                  Corner         Cells            Memories
 ========  =========================  =============  ===============  ===============
-Full      all cores on a 64-tap FIR  slow           40.238           37.056
-load                                 typical        48.924           45.663
-Partial   core 0 on an 8-bit         slow           11.399 (0.283)   13.793
-          search, the others halted  typical        13.916 (0.284)   16.986
-Idle      all cores halted, clocks   slow           5.526 (0.137)    0.026
-          running                    typical        6.822 (0.139)    0.004
+Full      all cores on a 64-tap FIR  slow           39.970           37.056
+load                                 typical        48.660           45.663
+Partial   core 0 on an 8-bit         slow           11.627 (0.291)   13.793
+          search, the others halted  typical        14.209 (0.292)   16.986
+Idle      all cores halted, clocks   slow           5.837 (0.146)    0.026
+          running                    typical        7.210 (0.148)    0.004
 ========  =========================  =============  ===============  ===============
 
 The ratios to full load are in brackets. The slow corner is 1.08 V and 125 C,
 the typical 1.2 V and 25 C. At full load and the slow corner the block draws
-71.6 mA from VDD, which returns through VSS: 37.3 mA for the standard cells,
-of which 9.9 mA for the clock network, and 34.3 mA for the memories. These
+71.3 mA from VDD, which returns through VSS: 37.0 mA for the standard cells,
+of which 10.1 mA for the clock network, and 34.3 mA for the memories. These
 are averages over the run, power over the supply
 voltage. Peaks within a cycle were not analysed.
 
 The same static analysis gives the current of every segment and via of the
 grid, which ``make em-check`` holds to the technology LEF's DC current
-density limits. The worst element uses 24% of its limit, a cell's Metal1
-supply pin judged at the layer's least width. The rails use at most 8.9%,
-the via stacks from the rails 3.6%, the Metal5 straps 3.3%, TopVia1 2.9%, the
+density limits. The worst element uses 22% of its limit, a cell's Metal1
+supply pin judged at the layer's least width. The rails use at most 12.0%,
+the via stacks from the rails 3.8%, the Metal5 straps 3.2%, TopVia1 2.9%, the
 memories' Metal4 pins 1.8% and the TopMetal1 straps 0.8%. The limits are the kit's averages at 105 C, and the margins
 leave room for their derating at 125 C.
 
@@ -237,18 +266,18 @@ parasitics:
 ==========  =========  =========  =====  =====  =====  =====
 Clock       Corner     Registers  Min    Mean   Max    Skew
 ==========  =========  =========  =====  =====  =====  =====
-core_clk    slow       10577      2.688  2.798  2.976  0.287
-core_clk    typical    10577      1.699  1.771  1.877  0.178
-core_clk    fast       10577      1.151  1.205  1.267  0.116
-stream_clk  slow       561        0.774  0.792  0.821  0.047
-stream_clk  typical    561        0.499  0.510  0.537  0.038
-stream_clk  fast       561        0.344  0.354  0.378  0.035
+core_clk    slow       10581      2.711  2.806  2.998  0.287
+core_clk    typical    10581      1.691  1.755  1.853  0.162
+core_clk    fast       10581      1.124  1.176  1.233  0.108
+stream_clk  slow       561        0.789  0.808  0.832  0.042
+stream_clk  typical    561        0.505  0.520  0.532  0.027
+stream_clk  fast       561        0.347  0.359  0.369  0.022
 ==========  =========  =========  =====  =====  =====  =====
 
-The memories' clock pins are reached earlier on purpose, 2.131 to 2.464 ns at
-the slow corner and 0.938 to 1.064 ns at the fast one. The registers on the
-port paths lie within 0.170 ns of their mean at the slow corner, and within
-0.059 ns at the fast one, in either mode (sign-off's port skew). The 72 spare flops have their
+The memories' clock pins are reached earlier on purpose, 2.250 to 2.383 ns at
+the slow corner and 0.938 to 0.982 ns at the fast one. The registers on the
+port paths lie within 0.183 ns of their mean at the slow corner, and within
+0.054 ns at the fast one, in either mode (sign-off's port skew). The 72 spare flops have their
 clocks tied low and are not counted.
 
 Both resets are asserted asynchronously and released through a synchronizer
@@ -292,9 +321,10 @@ delay off every arc, so the block must be timed with propagated clocks.
 ``make views-models`` times a wrapper that holds the block through its model,
 with the specification's port budgets, and compares every port's setup and hold
 slack with the block's own timing on the routed netlist and the same corner's
-SPEF. At the slow corner the two differ by at most 7.8 ps and at the fast corner
-by 3.4 ps, against a bound of 10 ps. A model written from
-the wrong corner's SPEF differs by 60 to 240 ps and fails. The reset ports are
+SPEF. At the slow corner the two differ by at most 8.7 ps and at the fast corner
+by 3.7 ps, against a bound of 10 ps. A slow model written from the typical
+SPEF differs by up to 161 ps and fails at 187 port checks (``make
+views-models-bad``). The reset ports are
 not compared, since their bound is a maximum delay without clock latency, which
 a model arc can't hold.
 

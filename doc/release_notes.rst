@@ -1,6 +1,85 @@
 Fluorite-DSP release notes
 ==========================
 
+Release 3.1
+-----------
+
+Release 3.1 of the ``fluorite`` hard macro is the block of the chip's next
+revision: a full implementation of release 3.0's RTL with one defect mended
+(specification, section RTL freeze). With status and halt in one CMD write
+while a status packet of the core was already pending, release 3.0 could send
+that packet with running 0 and halted 0 and no packet after it, where the
+interface specification (section Program counter) asks for a word taken after
+the halt has acted. It keeps release 1.1's outline, pins, pin order, layers
+and supply straps, so the chip places and wires it as before, and it carries
+72 groups of spare cells. Software sees the status word of release 2.1.
+
+From a clean checkout of commit 5edda76, beside the specification's lock,
+``make signoff SIGNOFF_ARGS=--record`` built the layout, ran the whole
+sign-off, built the views and ran the project's own checks, in 46 minutes (run
+record release-3.1). The verdict is SIGNOFF OPEN: 28 checks pass, the lock
+among them, and drc fails only on TopMetal2's global density (TM2.c), the
+chip's layer, as since release 1.1. ``signoff run signoff/fluorite.toml
+--release`` on the same build gave SIGNOFF FAIL on that rule alone, with 29
+checks passing, the lock and the 22 recorded figures among them. The kit's
+extra DRC rules found no marker on the GDS. Every project check passed. Its
+figures are in runs/signoff.csv.
+
+=========================  ==========================  ==============================
+Figure                     Target                      Release 3.1
+=========================  ==========================  ==============================
+Setup, slow corner         7.692 ns (130 MHz)          +0.309 ns (func), +5.380 ns (shift)
+Hold, every corner         at least 0                  +0.090 ns, fast corner
+FIR throughput             at most 32 cycles a sample  32.0 on every core
+Cells                      about 100,000               75,403 from synthesis; 92,562 and
+                                                       1,368 spares in the layout
+Utilization                62% at the start            62.29% at the floorplan (missed)
+Static IR drop             at most 3% a rail           0.113% on VDD, 0.106% on VSS
+Electromigration           the technology LEF's        at most 22% of a limit
+                           DC limits
+Power, typical, workload   --                          86.69 mW (release 3.0: 86.86)
+Idle / partial power       at most 0.15 / 0.40         0.146 / 0.291 at the slow corner,
+                                                       0.148 / 0.292 at typical
+=========================  ==========================  ==============================
+
+What the chip takes again and what stays is in the integration notes, section
+Release 3.1.
+
+Open items
+~~~~~~~~~~
+
+- TM2.c, as since release 1.1: the chip must bring TopMetal2 to its global
+  density over the block.
+- The pins' antenna figures in the LEF differ from release 1.1's, since they
+  follow the new routing (``abstract_antenna`` in signoff/pending). The chip
+  takes release 3.1's LEF for its antenna check.
+- The held outline is filled to 62.29% at the floorplan, against 62% at the
+  start: the cells with scan grew by about 18,400 um2 since the outline was
+  sized, and a 62% outline would need about 5,119,000 um2 of die, over the
+  5,090,000 um2 allowed (``placement_utilization`` in signoff/pending).
+- Idle power is 0.148 of full load at the typical corner, 0.002 under its
+  target: the core clock's trunk above the clock gates came out larger than
+  release 3.0's (772 cells against 525), for reasons not analysed.
+- Setup at the slow corner is 99 ps under release 2.0's, on core 0's program
+  memory read path, whose clock leads its registers by 0.387 ns.
+- Not run: dynamic IR drop.
+
+Changes since release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The status request of a CMD write comes a cycle after the write, so a
+  status word that the output queue loads on the edge at which ``halted``
+  follows a halt (or a run) is followed by a further packet. The last status
+  packet after status and halt in one write shows running 0 and halted 1
+  (bench run status_halt, which fails on release 3.0's RTL).
+- The integration notes ask ``core_clk`` to run three cycles after a
+  ``core_rst_n`` fall, and allow a pulse of any length.
+- The post-route ECO's failing case (``make eco-bad``) slows its path with
+  buffers, which keep the miss near 50 ps. Its first form, with a delay cell,
+  makes a 641 ps miss on this layout that the ECO stage does not clear; it
+  stays as ``make eco-bad-delay``, outside CI, as a listed miss (run record
+  release-3.1).
+
 Release 3.0
 -----------
 

@@ -620,14 +620,15 @@ The spare cells come on top, 19,204 um2 or 0.38% of the core. The placed
 layout fills 63.9% of it (release 1.1: 63.4%), and the final one 65.2% (run
 record release-2.0).
 
-Release 3.0 keeps the outline too. Its changes (section RTL freeze) bring the
-cells with scan to 1,317,521 um2, about 20,500 um2 over the frozen netlist, so
-the outline script reads 62.37% and the placement check 62.35%, over the 62%
-at the start. A 62% outline would need a die of about 5,119,000 um2, over the
-limit of 5,090,000 um2, and a new abstract at the chip, so the miss stands in
-signoff/pending as ``placement_utilization``. The placed layout fills 64.2% of
-the core and the final one 65.6%, and it routed with no overflow and no marker
-(run record release-3.0).
+Releases 3.0 and 3.1 keep the outline too. Their changes (section RTL freeze)
+bring release 3.1's cells with scan to 1,315,400 um2, about 18,400 um2 over
+the frozen netlist, so the outline script reads 62.33% and the placement check
+62.29%, over the 62% at the start (release 3.0: 62.35%). A 62% outline would
+need a die of about 5,119,000 um2, over the limit of 5,090,000 um2, and a new
+abstract at the chip, so the miss stands in signoff/pending as
+``placement_utilization``. The placed layout fills 64.1% of the core and the
+final one 65.6%, and it routed with no overflow and no marker (run record
+release-3.1).
 
 Spare cells
 ~~~~~~~~~~~

@@ -34,6 +34,7 @@ release-1.2      2b3b6df    sign-off    +0.441     0         +0.042  0         1
 release-2.0      547df17    sign-off    +0.408     0         +0.076  0         1    5.085 (1.459)
 release-2.1      fb92ada +  sign-off    +0.294     0         +0.077  0         1    5.085 (1.459)
 release-3.0      4737cc4    sign-off    +0.320     0         +0.087  0         1    5.085 (1.481)
+release-3.1      5edda76    sign-off    +0.309     0         +0.090  0         1    5.085 (1.479)
 ===============  =========  ==========  =========  ========  ======  ========  ===  =============
 
 "26cbab9 +" and "9ccc6e8 +" are those commits with the work tree's
@@ -112,3 +113,8 @@ Records
   RTL on release 1.1's outline: SIGNOFF OPEN with TM2.c, the floorplan's
   utilization over 62% and why the outline stays, the memory input check, the
   power ratios, the LEF against release 1.1's, and the release bars.
+- ``release-3.1.rst``: ``make signoff`` from a clean checkout of release 3.1's
+  RTL, which mends the status word of a status and halt write: the bench run
+  that fails before the mend, SIGNOFF OPEN with TM2.c, the utilization at the
+  floorplan, the idle power's rise and where it sits, the LEF against release
+  1.1's, and the release bars.

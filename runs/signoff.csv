@@ -6,19 +6,19 @@ fluorite,bench_partial_end_ns,163566
 fluorite,bench_partial_start_ns,35863.9
 fluorite,bench_steady_end_ns,547005
 fluorite,bench_steady_start_ns,168928
-fluorite,cell_area_um2,1.48079e+06
+fluorite,cell_area_um2,1.47894e+06
 fluorite,core_area_um2,5.00757e+06
 fluorite,die_area_um2,5.08504e+06
 fluorite,excepted_endpoints,202
 fluorite,exceptions,26
-fluorite,hold_slack_ns,0.08746
+fluorite,hold_slack_ns,0.090397
 fluorite,max_delays_ns,7.692
 fluorite,period_ns,7.692
-fluorite,power_mw,86.8558
-fluorite,setup_slack_ns,0.319722
-fluorite,synth_cells,75498
-fluorite,timed_endpoints,67019
-fluorite,wire_length_um,5.08057e+06
+fluorite,power_mw,86.6944
+fluorite,setup_slack_ns,0.30881
+fluorite,synth_cells,75403
+fluorite,timed_endpoints,67043
+fluorite,wire_length_um,5.0901e+06
 fluorite-eco1,bench_fir_cycles_per_sample,32
 fluorite-eco1,bench_idle_end_ns,46602
 fluorite-eco1,bench_idle_start_ns,26602.8
