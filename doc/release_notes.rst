@@ -22,8 +22,11 @@ among them, and drc fails only on TopMetal2's global density (TM2.c), the
 chip's layer, as since release 1.1. ``signoff run signoff/fluorite.toml
 --release`` on the same build gave SIGNOFF FAIL on that rule alone, with 29
 checks passing, the lock and the 22 recorded figures among them. The kit's
-extra DRC rules found no marker on the GDS. Every project check passed. Its
-figures are in runs/signoff.csv.
+extra DRC rules found no marker on the GDS. Every project check passed.
+Release 3.1 is commit f687b34: the commits after 5edda76 move one
+declaration in the RTL, which synthesizes to a byte-identical netlist, change
+the ECO's failing case, which the layout does not read, and add documents and
+the recorded figures. Its figures are in runs/signoff.csv.
 
 =========================  ==========================  ==============================
 Figure                     Target                      Release 3.1
@@ -340,6 +343,8 @@ gives the release bars.
 =======  =========  =====================================================  ====================
 Release  Commit     Commands                                               Last rebuilt by run
 =======  =========  =====================================================  ====================
+3.1      f687b34    ``make signoff``, then ``signoff run                   release-3.1
+                    signoff/fluorite.toml --release``
 3.0      8557a18    ``make signoff``, then ``signoff run                   release-3.0
                     signoff/fluorite.toml --release``
 2.1      d9a97a1    ``make signoff`` (builds release 2.0 and ECO 2 on      release-2.1 (ECO 2's

@@ -50,8 +50,8 @@ commit 5edda76 (run record release-3.1).
 
 ## Status
 
-Release 3.1 is the block of the chip's next revision: the layout built again
-from release 3.0's RTL with one defect mended (specification, section RTL
+Release 3.1, commit f687b34, is the block of the chip's next revision: the
+layout built again from release 3.0's RTL with one defect mended (specification, section RTL
 freeze). With status and halt in one CMD write, the last status
 packet of the core now shows running 0 and halted 1 also when a status packet
 of that core was already waiting, as the interface specification asks
