@@ -26,7 +26,8 @@ extra DRC rules found no marker on the GDS. Every project check passed.
 Release 3.1 is commit f687b34: the commits after 5edda76 move one
 declaration in the RTL, which synthesizes to a byte-identical netlist, change
 the ECO's failing case, which the layout does not read, and add documents and
-the recorded figures. Its figures are in runs/signoff.csv.
+the recorded figures. CI on 3726f68 built the same final DEF (SHA-256
+43ffde37...). Its figures are in runs/signoff.csv.
 
 =========================  ==========================  ==============================
 Figure                     Target                      Release 3.1

@@ -51,10 +51,10 @@ commit 5edda76 (run record release-3.1).
 ## Status
 
 Release 3.1, commit f687b34, is the block of the chip's next revision: the
-layout built again from release 3.0's RTL with one defect mended (specification, section RTL
-freeze). With status and halt in one CMD write, the last status
-packet of the core now shows running 0 and halted 1 also when a status packet
-of that core was already waiting, as the interface specification asks
+layout built again from release 3.0's RTL with one defect mended
+(specification, section RTL freeze). With status and halt in one CMD write,
+the last status packet of the core now shows running 0 and halted 1 also when
+a status packet of that core was already waiting, as the interface specification asks
 (section Program counter); bench run status_halt fails on release 3.0's RTL.
 Release 3.0 had mended four defects of release 2.1 and brought ECO 2's
 saturation flag into the sources. Software sees the status word of release
@@ -78,7 +78,8 @@ on that rule alone, with 29 checks passing, the lock and the 22 recorded
 figures among them, since a release allows no open item. Every project check
 passed on the same layout (run record release-3.1). The commits after 5edda76
 move one declaration in the RTL, which synthesizes to a byte-identical
-netlist, and change documents and the recorded figures.
+netlist, change the ECO's failing case, which the layout does not read, and
+add documents and the recorded figures.
 
 Open: the chip must bring TopMetal2 to its density over the block, and take
 release 3.1's LEF for its antenna check. The held outline is filled to 62.29%
@@ -121,8 +122,8 @@ ECO's failing case; and sign-off's static IR analysis with the
 electromigration check on its currents and that check's failing cases. Every
 run is pinned to 8 threads (`THREADS` in the Makefile), so that CI and `make
 signoff` build the same layout. A clean-clone run of `.ci/run` with an empty
-HOME took 14 min 57 s on commit 85adb48 (15 cores, 47 GB), and built the same
-final DEF as release 3.0's `make signoff`.
+HOME took 14 min 26 s on commit 3726f68 (15 cores, 47 GB), and built the same
+final DEF as release 3.1's `make signoff`.
 
 `make signoff` builds the layout from the checkout and runs the whole
 sign-off, then builds the hand-off views (GDS, LEF, Liberty and SPEF at three
