@@ -261,10 +261,11 @@ Output packets
 Every output packet is a header word followed by 1 to 16 body words, and its
 last word carries ``m_axis_tlast``. The output merge takes packets from the
 cores in turn (round-robin). A core's pending status packet goes ahead of
-every result packet of that core except one that the output merge has already
-taken, so at most one of its result packets whose header is not yet on
-``m_axis`` comes before it. Packets of different cores can come in any order,
-and the result packets of one core come in the order they were made.
+every result packet of that core except two at most, one that the output merge
+holds and one that the core's queue offers to it, so at most two of its result
+packets whose header is not yet on ``m_axis`` come before it. Packets of
+different cores can come in any order, and the result packets of one core come
+in the order they were made.
 
 ==========  =======  ========================================================
 Bits        Field    Meaning
@@ -397,11 +398,11 @@ clamping pack after that run sets it.
 SAT is not an error flag. Setting it sends no status packet and leaves
 ``sb_error`` low, and it is read when the status word is taken, like every
 other field. A pending status packet goes ahead of every result packet of its
-core except one that the output merge has already taken, so a status word can
-show SAT before the result packet that holds the clamped word. Only the packing network sets SAT: the MAC's 40-bit
-saturation and the ALU's lane saturation never do. ``stream_rst_n`` alone
-leaves it as it was. Releases up to 2.0 read zero in bit 25. SAT comes with release
-2.1, which is ECO 2 on release 2.0.
+core except two at most (section Output packets), so a status word can show
+SAT before the result packet that holds the clamped word. Only the packing
+network sets SAT: the MAC's 40-bit saturation and the ALU's lane saturation
+never do. ``stream_rst_n`` alone leaves it as it was. Releases up to 2.0 read
+zero in bit 25. SAT comes with release 2.1, which is ECO 2 on release 2.0.
 
 Control word
 ------------
