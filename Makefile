@@ -129,6 +129,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco.hash $(RESULTS)/5_3_fillcell.odb
 # Metal fill with shapes from 5 x 5 down to 1 x 1 um on Metal1 to Metal5 and none on TopMetal2, which
 # the chip owns, then the final database with its DEF, netlist and SPEF
 $(BUILD)/fill.json: $(KIT_DIR)/fill.json flow/fill_rules.py
+	mkdir -p $(@D)
 	python3 flow/fill_rules.py $< $@
 
 $(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(BUILD)/fill.json
