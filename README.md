@@ -122,8 +122,14 @@ ECO's failing case; and sign-off's static IR analysis with the
 electromigration check on its currents and that check's failing cases. Every
 run is pinned to 8 threads (`THREADS` in the Makefile), so that CI and `make
 signoff` build the same layout. A clean-clone run of `.ci/run` with an empty
-HOME took 14 min 26 s on commit 3726f68 (15 cores, 47 GB), and built the same
-final DEF as release 3.1's `make signoff`.
+HOME took 23 min 46 s on commit d7b457f (15 cores, 47 GB), and built the same
+final DEF as release 3.1's `make signoff`. Two more such runs on d7b457f, with
+the project's makes taking goals and prerequisites in reverse order and in a
+shuffled order (GNU make's `--shuffle=reverse` and `--shuffle=7`), passed in
+18 min 51 s and 19 min 23 s with the same final DEF. The flow's own make was
+left in order there: one rule gives it the routing and fill-cell steps as two
+goals of one call, and with that call reversed too the run stopped at the
+fill-cell step, which found no routed database.
 
 `make signoff` builds the layout from the checkout and runs the whole
 sign-off, then builds the hand-off views (GDS, LEF, Liberty and SPEF at three
